@@ -1,0 +1,127 @@
+// ============================================================================
+// dmc_buffer_bank.sv  One buffer bank: four data and one strobe macro
+// ============================================================================
+
+module dmc_buffer_bank
+  import dmc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Write port
+  input  logic              write_valid,
+  input  logic [5:0]        write_row,
+  input  logic [DATA_W-1:0] write_data,
+  input  logic [STRB_W-1:0] write_strb,
+  input  logic              strobe_write_valid,
+  input  logic [SLOT_W-1:0] strobe_write_slot,
+  input  logic [63:0]       strobe_write_data,
+  input  logic [63:0]       strobe_write_mask,
+
+  // Read requests
+  input  logic              merge_read_valid,
+  input  logic [SLOT_W-1:0] merge_read_slot,
+  input  logic              forward_valid,
+  input  logic [5:0]        forward_row,
+  output logic              forward_grant,
+  input  logic              drain_valid,
+  input  logic [5:0]        drain_row,
+  input  logic              drain_strobe,
+  output logic              drain_grant,
+
+  // Read data, valid the cycle after the grant
+  output logic [DATA_W-1:0] read_data,
+  output logic [63:0]       strobe_data
+);
+
+  // ----------------------------------------------------------------------------
+  // Read port arbitration
+  // ----------------------------------------------------------------------------
+  // Forwarding wins the data read port because R has no slack, while the drain
+  // FIFO runs two beats ahead. A drain refused twice in a row takes the next
+  // cycle, so the port alternates when both keep waiting.
+  logic       forward_blocked;
+  logic       drain_blocked;
+  logic       forward_can;
+  logic       drain_can;
+  logic [1:0] drain_refused;
+  logic       drain_first;
+
+  assign forward_blocked = write_valid && (write_row == forward_row);
+  assign drain_blocked   = (write_valid && (write_row == drain_row)) ||
+                           (drain_strobe && merge_read_valid) ||
+                           (drain_strobe && strobe_write_valid && (strobe_write_slot == drain_row[5:1]));
+  assign forward_can     = forward_valid && !forward_blocked;
+  assign drain_can       = drain_valid && !drain_blocked;
+  assign drain_first     = drain_refused[1];
+  assign forward_grant   = forward_can && !(drain_can && drain_first);
+  assign drain_grant     = drain_can && !forward_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_refused <= 2'd0;
+    end else if (drain_can && !drain_grant) begin
+      drain_refused <= {drain_refused[0], 1'b1};
+    end else begin
+      drain_refused <= 2'd0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Data macros, row 2*entry+beat
+  // ----------------------------------------------------------------------------
+  logic              data_read_enable;
+  logic [5:0]        data_read_row;
+  logic [DATA_W-1:0] write_mask;
+
+  assign data_read_enable = forward_grant || drain_grant;
+  assign data_read_row    = forward_grant ? forward_row : drain_row;
+
+  for (genvar byte_lane = 0; byte_lane < STRB_W; byte_lane++) begin : g_mask
+    assign write_mask[8*byte_lane +: 8] = {8{write_strb[byte_lane]}};
+  end
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_data
+    dmc_sram_64x64 u_macro (
+      .clk   (clk),
+      .ren   (data_read_enable),
+      .raddr (data_read_row),
+      .rdata (read_data[64*macro +: 64]),
+      .wen   (write_valid),
+      .waddr (write_row),
+      .wdata (write_data[64*macro +: 64]),
+      .wmask (write_mask[64*macro +: 64])
+    );
+  end
+
+  // ----------------------------------------------------------------------------
+  // Strobe macro, row entry (rows 32 to 63 unused)
+  // ----------------------------------------------------------------------------
+  logic              strobe_read_enable;
+  logic [SLOT_W-1:0] strobe_read_slot;
+
+  assign strobe_read_enable = merge_read_valid || (drain_grant && drain_strobe);
+  assign strobe_read_slot   = merge_read_valid ? merge_read_slot : drain_row[5:1];
+
+  dmc_sram_64x64 u_strobe (
+    .clk   (clk),
+    .ren   (strobe_read_enable),
+    .raddr ({1'b0, strobe_read_slot}),
+    .rdata (strobe_data),
+    .wen   (strobe_write_valid),
+    .waddr ({1'b0, strobe_write_slot}),
+    .wdata (strobe_write_data),
+    .wmask (strobe_write_mask)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(merge_read_valid && strobe_write_valid && (strobe_write_slot == merge_read_slot)))
+        else $error("strobe row %0d read and written in one cycle", merge_read_slot);
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// ============================================================================
+// dmc_command_port.sv  Back-end command choice and output register
+// ============================================================================
+
+module dmc_command_port
+  import dmc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_port_n,
+  input  logic               rst_logic_n,
+  input  logic               scan_en,
+
+  // Reads from the class arbiter
+  output logic               read_allowed,
+  input  logic               read_valid,
+  input  logic [BURST_W-1:0] read_addr,
+  input  logic [1:0]         read_class,
+  input  logic [TOKEN_W-1:0] read_token,
+
+  // Drains
+  input  logic               drain_valid,
+  input  logic               drain_high,
+  input  logic [BURST_W-1:0] drain_addr,
+  output logic               drain_accept,
+
+  output logic               be_cmd_valid,
+  input  logic               be_cmd_ready,
+  output logic               be_cmd_write,
+  output logic [BURST_W-1:0] be_cmd_addr,
+  output logic [TOKEN_W-1:0] be_cmd_tag,
+  output logic [1:0]         be_cmd_class
+);
+
+  localparam int CMD_WIDTH = 1 + BURST_W + TOKEN_W + 2;
+
+  logic                 in_ready;
+  logic                 push;
+  logic [CMD_WIDTH-1:0] command;
+
+  // A drain at high priority takes the slot, a low-priority one only a free slot
+  assign read_allowed = in_ready && !(drain_valid && drain_high);
+  assign drain_accept = in_ready && drain_valid && (drain_high || !read_valid);
+  assign push         = (read_valid && read_allowed) || drain_accept;
+  assign command      = drain_accept ? {1'b1, drain_addr, TOKEN_W'(0), CLASS_WRITE} :
+                                       {1'b0, read_addr, read_token, read_class};
+
+  dmc_skid_buffer #(
+    .WIDTH (CMD_WIDTH)
+  ) u_cmd_port (
+    .clk         (clk),
+    .rst_port_n  (rst_port_n),
+    .rst_logic_n (rst_logic_n),
+    .scan_en     (scan_en),
+    .in_valid    (push),
+    .in_ready    (in_ready),
+    .in_data     (command),
+    .out_valid   (be_cmd_valid),
+    .out_ready   (be_cmd_ready),
+    .out_data    ({be_cmd_write, be_cmd_addr, be_cmd_tag, be_cmd_class})
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_logic_n) begin
+      assert (!(read_valid && !read_allowed))
+        else $error("read command offered without a slot");
+    end
+  end
+
+endmodule
