@@ -3,7 +3,7 @@
 // ============================================================================
 
 module secchiara_dmc #(
-  parameter int RQ_DEPTH = 16
+  parameter int RQ_DEPTH = 12
 ) (
   // clocks, resets, test (west edge)
   input  logic         core_clk,
