@@ -28,6 +28,63 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port drivers and loads beyond the specification's budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name   = ["s_axi_*"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = ["be_*"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["s_axil_*"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Idle chain ends in the functional mode
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Tester budget in shift, 40% of the scan_clk period
+[[timing.port]]
+name      = ["s_axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 25
+
+[[timing.port]]
+name      = ["be_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's own model of this register file has other pin names, so the

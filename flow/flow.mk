@@ -1,0 +1,59 @@
+# ============================================================================
+# flow.mk  Floorplan and placement stages of the layout
+# ============================================================================
+
+FLOOR_DIR := $(BUILD_DIR)/floor
+PLACE_DIR := $(BUILD_DIR)/place
+
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl
+
+PLACED_DB       := $(PLACE_DIR)/$(TOP).placed.odb
+PLACED_DEF      := $(PLACE_DIR)/$(TOP).placed.def
+PLACED_NETLIST  := $(PLACE_DIR)/$(TOP).placed.v
+PLACED_PICTURE  := $(PLACE_DIR)/$(TOP).placed.png
+SCAN_CHAINS     := $(PLACE_DIR)/scan_chains.tsv
+FLOORPLAN_CHECK := CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+SCAN_SHIFT      := PLACED_NETLIST=$(PLACED_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+                   SCAN_BUILD_DIR=$(BUILD_DIR)/scan scripts/scan_shift.sh
+
+export SDC_FUNC
+
+# run_stage SCRIPT,LOG
+define run_stage
+	@mkdir -p $(@D)
+	$(PNR) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+	@grep -h "^FLOW\|^floorplan:\|^north:\|^west:\|^macros:\|^taps:\|^supplies:\|^scan:\|^place:" $(2) || true
+endef
+
+# ----------------------------------------------------------------------------
+# Floorplan stages
+# ----------------------------------------------------------------------------
+.PHONY: floorplan
+
+floorplan: $(FLOOR_DIR)/$(TOP).scan_swap.odb
+
+$(FLOOR_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF))
+
+$(FLOOR_DIR)/$(TOP).%.odb: flow/%.tcl $(FLOW_COMMON)
+	$(call run_stage,$<,$(FLOOR_DIR)/$*.log)
+
+$(FLOOR_DIR)/$(TOP).floorplan.odb: $(FLOOR_DIR)/inputs.sha256
+$(FLOOR_DIR)/$(TOP).pins.odb:      $(FLOOR_DIR)/$(TOP).floorplan.odb
+$(FLOOR_DIR)/$(TOP).macros.odb:    $(FLOOR_DIR)/$(TOP).pins.odb
+$(FLOOR_DIR)/$(TOP).tapcell.odb:   $(FLOOR_DIR)/$(TOP).macros.odb
+$(FLOOR_DIR)/$(TOP).power.odb:     $(FLOOR_DIR)/$(TOP).tapcell.odb
+$(FLOOR_DIR)/$(TOP).scan_swap.odb: $(FLOOR_DIR)/$(TOP).power.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place: $(PLACED_PICTURE)
+
+$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: flow/place.tcl \
+        flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOOR_DIR)/$(TOP).scan_swap.odb $(SDC_FUNC)
+	$(call run_stage,flow/place.tcl,$(PLACE_DIR)/place.log)
+
+$(PLACED_PICTURE): flow/picture.tcl $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
