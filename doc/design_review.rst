@@ -1,0 +1,202 @@
+############################
+Secchiara-DMC Design Review
+############################
+
+.. sectnum::
+
+=======
+Results
+=======
+
+The architecture was worked through concrete cases before any design work, in
+two passes. Each case that failed is listed in the following table with its
+severity, the fix now in the design and the test or run that covers it. Cases
+O1 to O5 concern ordinary operation, L1 to L5 limits, errors and mode changes,
+B1 to B3 budgets, and S1 to S5 come from the second pass.
+
+Bench runs are named by their ``+test`` value. ``make model`` runs the two
+Murphi models. Every status stays open until the run that covers the case has
+passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - A display read waits on a draining entry whose command is not yet
+       accepted, ages past the urgent age and pauses the batch, so the entry
+       never leaves and the read hangs.
+     - high
+     - A drain that a read waits on becomes urgent. Urgent drains ignore the
+       pause, and a pause stops only the choice of new batch entries.
+     - ``urgent``, ``make model``
+     - open
+   * - O2
+     - A read matches an older draining entry and a newer acknowledged one,
+       waits only for the older drain and misses the newer bytes. Or the newer
+       entry's urgent drain passes the older one and the back end ends with the
+       older data.
+     - high
+     - The youngest entry decides a multiple hit. Drains of one burst leave
+       oldest first, and an urgent drain pulls the older ones ahead.
+     - ``make model``, ``forward``
+     - open
+   * - O3
+     - An urgent drain of a merging entry leaves before the merge's W beats
+       arrive. The entry is freed and reused, the late beats corrupt the new
+       owner and the acknowledged write never reaches the back end.
+     - high
+     - A drain request closes the entry to merges at once, and its command
+       leaves only after every W beat of the entry is written.
+     - ``make model``, ``forward`` (W ten cycles behind AW)
+     - open
+   * - O4
+     - With forwarded reads, forwards and drains collide on one bank about one
+       cycle in four, and each lost cycle is lost for good at full rate.
+     - medium
+     - A four-beat drain data FIFO filled ahead and a two-beat buffer in front
+       of R.
+     - ``workload`` (a quarter of reads forwarded, 25.6 GB/s each way),
+       sign-off goals check
+     - open
+   * - O5
+     - A best-effort read and a later display read share an ID, so the display
+       read waits on best-effort priority and its age pauses drains for
+       nothing. A full best-effort queue blocking the AR intake does the same.
+     - medium
+     - A read is arbitrated at the highest class linked behind it, a full
+       queue blocking the intake takes the class waiting there, and only
+       eligible urgent reads count toward the pause.
+     - ``same_id`` (mixed QoS on one ID under load)
+     - open
+   * - L1
+     - A core reset alone leaves the neighbours half done. The back end pairs
+       later data with the wrong commands after a drain command lost its data
+       beats, and a return arrives at a cleared tracker.
+     - high
+     - ``core_rst_n`` is the channel reset. The bridge's AXI4 state and the
+       back end's state are reset with it, as the integration notes require.
+     - ``reset_core`` (a drain and a read outstanding at assertion, bench
+       bridge and back end reset together)
+     - open
+   * - L2
+     - The reset falls just before an edge, so some synchronous-reset flops
+       reset and others load their next state. A neighbour can accept a
+       corrupted command, and a registered ready can complete a handshake while
+       the logic behind it resets.
+     - high
+     - Three-stage synchronizer with synchronous assertion and release. Port
+       valid and ready registers take stage two and all other flops stage
+       three.
+     - ``reset_core`` and ``reset_csr`` (reset edge swept across the clock
+       phase), four-state reset simulation, sign-off crossings check
+     - open
+   * - L3
+     - A registered ``be_cmd_ready`` cannot stop the output register in the
+       cycle the command is refused, which halves the command rate.
+     - medium
+     - Ready inputs drive the hold enable of the output register and one skid
+       register through buffers only, with 590 ps (AXI4) or 765 ps (back end)
+       for that fanout.
+     - ``backpressure`` at full rate, sign-off slack check on the routed design
+     - open
+   * - L4
+     - With both watermarks at 64, start and stop hold together, and an update
+       written as two registers passes through such a state.
+     - medium
+     - Both watermarks sit in one register, and the low watermark in effect is
+       ``min(low, high - 1)``. The outcomes at 0 and above 128 are specified.
+     - ``extremes``
+     - open
+   * - L5
+     - A read-to-clear of a sticky bit wipes a core event that set it after the
+       value was read.
+     - low
+     - Core events are held for two core cycles, the sticky bits live in the
+       register file and are cleared by writing 1, and an event wins over a
+       clear in the same cycle.
+     - ``illegal`` (an event in the cycle of a status read and of a clear)
+     - open
+   * - B1
+     - The outline was not derived from 52% utilization, and the macro area
+       was taken from Liberty instead of the 234.08 um2 footprint.
+     - high
+     - Core = (cell area after scan + 4,682) / 0.52 at 3:1, with the channel,
+       pin and trunk budgets following the width.
+     - utilization script on the placed design, sign-off placement check, die
+       area at RTL freeze
+     - open
+   * - B2
+     - A 280 ps median plus a 120 ps late offset gives 400 ps against the
+       350 ps insertion cap.
+     - medium
+     - median + late offset + 15 ps stays within 350 ps, larger offsets are
+       early, the target is 260 ps, and clock buffers count in the SLVT share.
+     - insertion, skew and schedule scripts and SLVT share on the routed
+       design, sign-off clocks check
+     - open
+   * - B3
+     - The 2,840 macro inputs are each about 25 ps short of hold at FF. At
+       five buffers each, plus scan-shift hold, the hold buffers reach 12 to
+       15% of cell area.
+     - medium
+     - Hold is budgeted by source, with one delay cell per shared stem, macro
+       clock pins on the register tree and no late offset on macro clock pins.
+     - hold-buffer share by source on the routed design, sign-off slack check
+       at FF
+     - open
+   * - S1
+     - The back end reorders two drained writes to one burst, and the older
+       data stays in DRAM for good.
+     - high
+     - The back-end contract requires writes to the same burst address to be
+       performed in command order.
+     - ``random`` and ``workload`` with the bench's back end reordering all
+       else, ``make model``
+     - open
+   * - S2
+     - A bank reads and writes one macro row in the same cycle, as a strobe
+       read for the full flags against a later merge's strobe write or a
+       forward read of a row being merged, and the read data is undefined.
+     - high
+     - A bank never reads a row in the cycle that writes it, and the read waits
+       a cycle. The macro's simulation model returns inverted data and asserts
+       on such a collision.
+     - every bench run, ``forward`` (merge and forward on one entry back to
+       back), ``make model``
+     - open
+   * - S3
+     - AW and AR to one burst, with W sent only after R. A partial-hit read
+       waits for an urgent drain that waits for the W beats, which wait for
+       the read.
+     - high
+     - The W intake stages two bursts, and a legal write merges or allocates
+       only when both its beats are staged, so no entry waits on the master's
+       W data.
+     - ``backpressure`` (W held back until the read returns), ``make model``
+     - open
+   * - S4
+     - Two same-ID reads of one burst return new data and then older data.
+       R1 misses, R2 hits E1 and waits behind R1, E1 drains, W2 takes E2 and
+       drains, R1 reads W2 from DRAM and R2 then returns W1.
+     - high
+     - No drain command leaves for an entry while an older entry of the same
+       burst has forwards pending. The reference model checks successive
+       same-ID reads of one burst together.
+     - ``same_id``, ``make model``
+     - open
+   * - S5
+     - A register-file reset alone leaves the AXI4-Lite master waiting for a B
+       or R that never comes.
+     - medium
+     - The specification and the integration notes require the AXI4-Lite
+       master's transaction state to be reset with ``csr_rst_n``.
+     - ``reset_csr`` (an access outstanding at the reset)
+     - open
+
