@@ -69,7 +69,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=forward",
+      "+test=full",
+      "+test=urgent",
+      "+test=same_id",
+      "+test=backpressure",
+      "+test=extremes",
+      "+test=illegal",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

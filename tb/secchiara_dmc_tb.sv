@@ -1,0 +1,1956 @@
+// ============================================================================
+// secchiara_dmc_tb.sv  Self-checking testbench of secchiara_dmc
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module secchiara_dmc_tb;
+
+  import dmc_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real         period_ns;
+  logic        core_clk;
+  logic        csr_clk;
+  logic        scan_clk;
+  logic        core_rst_n;
+  logic        csr_rst_n;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  longint      watchdog_cycles;
+
+  // The register clock toggles on every core rising edge, so its rising
+  // edges line up with every other core rising edge.
+  initial begin
+    core_clk = 1'b0;
+    csr_clk  = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      csr_clk  = ~csr_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_cycle == watchdog_cycles) begin
+      check(1'b0, $sformatf("watchdog expired after %0d core cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Design and bench components
+  // ==========================================================================
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [9:0]   s_axi_arid;
+  logic [33:0]  s_axi_araddr;
+  logic [7:0]   s_axi_arlen;
+  logic [2:0]   s_axi_arsize;
+  logic [1:0]   s_axi_arburst;
+  logic [3:0]   s_axi_arqos;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [9:0]   s_axi_awid;
+  logic [33:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [255:0] s_axi_wdata;
+  logic [31:0]  s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [9:0]   s_axi_rid;
+  logic [255:0] s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rlast;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [9:0]   s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+  logic         be_cmd_valid;
+  logic         be_cmd_ready;
+  logic         be_cmd_write;
+  logic [27:0]  be_cmd_addr;
+  logic [5:0]   be_cmd_tag;
+  logic [1:0]   be_cmd_class;
+  logic         be_wd_valid;
+  logic         be_wd_ready;
+  logic [255:0] be_wd_data;
+  logic [31:0]  be_wd_strb;
+  logic         be_wd_last;
+  logic         be_rd_valid;
+  logic         be_rd_ready;
+  logic [255:0] be_rd_data;
+  logic [5:0]   be_rd_tag;
+  logic         be_rd_last;
+
+  secchiara_dmc dut (.*);
+
+  dmc_axi_master u_master (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_arid    (s_axi_arid),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arlen   (s_axi_arlen),
+    .s_axi_arsize  (s_axi_arsize),
+    .s_axi_arburst (s_axi_arburst),
+    .s_axi_arqos   (s_axi_arqos),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awid    (s_axi_awid),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awlen   (s_axi_awlen),
+    .s_axi_awsize  (s_axi_awsize),
+    .s_axi_awburst (s_axi_awburst),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wlast   (s_axi_wlast),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready)
+  );
+
+  dmc_axil_master u_lite (
+    .core_clk       (core_clk),
+    .csr_clk        (csr_clk),
+    .csr_rst_n      (csr_rst_n),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp)
+  );
+
+  dmc_backend_model u_backend (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .be_cmd_valid (be_cmd_valid),
+    .be_cmd_ready (be_cmd_ready),
+    .be_cmd_write (be_cmd_write),
+    .be_cmd_addr  (be_cmd_addr),
+    .be_cmd_tag   (be_cmd_tag),
+    .be_cmd_class (be_cmd_class),
+    .be_wd_valid  (be_wd_valid),
+    .be_wd_ready  (be_wd_ready),
+    .be_wd_data   (be_wd_data),
+    .be_wd_strb   (be_wd_strb),
+    .be_wd_last   (be_wd_last),
+    .be_rd_valid  (be_rd_valid),
+    .be_rd_ready  (be_rd_ready),
+    .be_rd_data   (be_rd_data),
+    .be_rd_tag    (be_rd_tag),
+    .be_rd_last   (be_rd_last)
+  );
+
+  dmc_scoreboard u_scoreboard (.*);
+
+  // ==========================================================================
+  // Command log
+  // ==========================================================================
+  typedef struct {
+    bit        write;
+    bit [27:0] addr;
+    bit [1:0]  class_code;
+    longint    cycle;
+  } command_t;
+
+  command_t command_log [$];
+  bit       logging;
+
+  always @(posedge core_clk) begin
+    if (logging && core_rst_n && be_cmd_valid && be_cmd_ready)
+      command_log.push_back('{write: be_cmd_write, addr: be_cmd_addr, class_code: be_cmd_class,
+                              cycle: core_cycle});
+  end
+
+  function automatic void start_log();
+    command_log.delete();
+    logging = 1'b1;
+  endfunction
+
+  function automatic int log_position(bit write, bit [27:0] addr);
+    int position;
+    position = 0;
+    foreach (command_log[i]) begin
+      if (command_log[i].write == write) begin
+        if (command_log[i].addr == addr)
+          return position;
+        position++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Index in the whole log of the last command of this kind for the burst
+  function automatic int log_last(bit write, bit [27:0] addr);
+    int index;
+    index = -1;
+    foreach (command_log[i])
+      if (command_log[i].write == write && command_log[i].addr == addr)
+        index = i;
+    return index;
+  endfunction
+
+  function automatic int log_count(bit write);
+    int count;
+    count = 0;
+    foreach (command_log[i])
+      count += (command_log[i].write == write);
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+  logic [511:0] last_written [bit [27:0]];
+  bit [27:0]    pool         [$];
+  int           next_id;
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic axi_request_t make_request(bit [27:0] burst, int id, int qos, bit wrap,
+                                                bit upper);
+    axi_request_t request;
+    request.id    = 10'(id);
+    request.addr  = {burst, upper, 5'd0};
+    request.len   = 8'd1;
+    request.size  = 3'd5;
+    request.burst = wrap ? BURST_WRAP : BURST_INCR;
+    request.qos   = 4'(qos);
+    return request;
+  endfunction
+
+  // Fresh data differs in every byte from the burst's last write and its
+  // initial contents, so that old and new data can be told apart.
+  function automatic logic [511:0] fresh_data(bit [27:0] burst);
+    logic [511:0] initial_line;
+    initial_line = dmc_line::initial_data(burst);
+    return dmc_line::fresh(last_written.exists(burst) ? last_written[burst] : initial_line,
+                           initial_line);
+  endfunction
+
+  // Legal write, beats in the order that the burst type asks for
+  function automatic void send_write(bit [27:0] burst, logic [511:0] data, logic [63:0] strobe,
+                                     int id, bit wrap, bit upper);
+    axi_request_t request;
+    axi_beat_t    beat;
+    int           half;
+    request = make_request(burst, id, 0, wrap, upper && wrap);
+    u_master.push_address(request);
+    for (int i = 0; i < 2; i++) begin
+      half      = first_beat(request) ^ i;
+      beat.data = data[256*half +: 256];
+      beat.strb = strobe[32*half +: 32];
+      beat.last = (i == 1);
+      u_master.push_beat(beat);
+    end
+    last_written[burst] = dmc_line::merge(last_written.exists(burst) ? last_written[burst] :
+                                          dmc_line::initial_data(burst), data, strobe);
+  endfunction
+
+  function automatic void write_fresh(bit [27:0] burst, logic [63:0] strobe);
+    send_write(burst, fresh_data(burst), strobe, next_id, 1'b0, 1'b0);
+    next_id = (next_id + 1) % 1024;
+  endfunction
+
+  function automatic void send_read(bit [27:0] burst, int id, int qos, bit wrap, bit upper);
+    u_master.push_read(make_request(burst, id, qos, wrap, upper && wrap));
+  endfunction
+
+  function automatic void read_plain(bit [27:0] burst, int qos);
+    send_read(burst, next_id, qos, 1'b0, 1'b0);
+    next_id = (next_id + 1) % 1024;
+  endfunction
+
+  // Any request, legal or not, with the W beats that its length asks for
+  function automatic void send_raw_write(axi_request_t request);
+    axi_beat_t beat;
+    u_master.push_address(request);
+    for (int i = 0; i <= int'(request.len); i++) begin
+      beat.data = {8{$urandom()}};
+      beat.strb = '1;
+      beat.last = (i == int'(request.len));
+      u_master.push_beat(beat);
+    end
+  endfunction
+
+  function automatic bit [27:0] random_burst();
+    return 28'({$urandom_range(32'h0FFF_FFFF, 0)});
+  endfunction
+
+  typedef bit [27:0] burst_list_t [$];
+
+  // Bursts that the chosen hash puts into one bank
+  function automatic burst_list_t bank_bursts(int count, int bank, logic [1:0] hash_select);
+    burst_list_t bursts;
+    bit [27:0]   burst;
+    bit          taken [bit [27:0]];
+    while (bursts.size() < count) begin
+      burst = random_burst();
+      if (bank_of(burst, hash_select) == 2'(bank) && !taken.exists(burst)) begin
+        taken[burst] = 1'b1;
+        bursts.push_back(burst);
+      end
+    end
+    return bursts;
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  function automatic bit traffic_done();
+    return u_master.drained() && u_scoreboard.reads_outstanding() == 0 &&
+           u_scoreboard.writes_outstanding() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    int count;
+    count = 0;
+    while (!traffic_done()) begin
+      @(negedge core_clk);
+      count++;
+      if (count > limit) begin
+        check(1'b0, $sformatf("%s: %0d reads and %0d writes still open after %0d cycles", what,
+                              u_scoreboard.reads_outstanding(), u_scoreboard.writes_outstanding(),
+                              limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_writes(int target, int limit, string what);
+    int count;
+    count = 0;
+    while (u_scoreboard.writes_completed < target) begin
+      @(negedge core_clk);
+      count++;
+      if (count > limit) begin
+        check(1'b0, $sformatf("%s: only %0d of %0d B responses after %0d cycles", what,
+                              u_scoreboard.writes_completed, target, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_drains(int target, int limit, string what);
+    int count;
+    count = 0;
+    while (u_scoreboard.be_writes < target) begin
+      @(negedge core_clk);
+      count++;
+      if (count > limit) begin
+        check(1'b0, $sformatf("%s: only %0d of %0d write commands after %0d cycles", what,
+                              u_scoreboard.be_writes, target, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads(int target, int limit, string what);
+    int count;
+    count = 0;
+    while (u_scoreboard.reads_completed < target) begin
+      @(negedge core_clk);
+      count++;
+      if (count > limit) begin
+        check(1'b0, $sformatf("%s: only %0d of %0d reads complete after %0d cycles", what,
+                              u_scoreboard.reads_completed, target, limit));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    int ticket;
+    ticket = u_lite.submit_write(address, data, strobe);
+    wait (u_lite.writes_finished > ticket);
+    check(u_lite.write_completed[ticket], $sformatf("register write to %03h did not complete",
+                                                    address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int ticket;
+    ticket = u_lite.submit_read(address);
+    wait (u_lite.reads_finished > ticket);
+    data = u_lite.read_data[ticket];
+    check(u_lite.read_completed[ticket], $sformatf("register read of %03h did not complete",
+                                                   address));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
+                                 string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    check((value & mask) == (expected & mask),
+          $sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address,
+                    value, expected, mask));
+  endtask
+
+  function automatic logic [31:0] watermark(int high, int low);
+    return {8'd0, 8'(low), 8'd0, 8'(high)};
+  endfunction
+
+  task automatic occupancy(output int value);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    value = int'(status[7:0]);
+  endtask
+
+  task automatic wait_occupancy(int target, int limit, string what);
+    int value;
+    int start;
+    start = int'(core_cycle);
+    forever begin
+      occupancy(value);
+      if (value == target)
+        return;
+      if (int'(core_cycle) - start > limit) begin
+        check(1'b0, $sformatf("%s: occupancy %0d, expected %0d within %0d cycles", what, value,
+                              target, limit));
+        return;
+      end
+      cycles(8);
+    end
+  endtask
+
+  // Drain everything and compare the back end's image with the newest writes
+  task automatic flush_and_check(string what);
+    int idle_cycles;
+    wait_quiet(4000, what);
+    reg_write(REG_WATERMARK, watermark(0, 0));
+    wait_occupancy(0, 3000, what);
+    idle_cycles = 0;
+    while (idle_cycles < 16) begin
+      @(negedge core_clk);
+      idle_cycles = (u_backend.idle() && u_scoreboard.core_idle()) ? idle_cycles + 1 : 0;
+      if (core_cycle >= watchdog_cycles - 2)
+        break;
+    end
+    void'(u_scoreboard.model.check_image());
+    foreach (last_written[burst])
+      check(u_backend.line_of(burst) == u_scoreboard.model.dram_of(burst),
+            $sformatf("back end and model disagree on burst %07h", burst));
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+  typedef struct {
+    int read_percent;
+    int write_percent;
+    int fresh_percent;
+    int partial_percent;
+    int wrap_percent;
+    int illegal_percent;
+    int id_count;
+    int max_reads;
+    int max_writes;
+  } traffic_t;
+
+  bit traffic_on;
+
+  function automatic traffic_t default_traffic();
+    traffic_t profile;
+    profile.read_percent    = 40;
+    profile.write_percent   = 40;
+    profile.fresh_percent   = 20;
+    profile.partial_percent = 30;
+    profile.wrap_percent    = 20;
+    profile.illegal_percent = 0;
+    profile.id_count        = 16;
+    profile.max_reads       = 40;
+    profile.max_writes      = 24;
+    return profile;
+  endfunction
+
+  function automatic void make_pool(int count, int same_bank);
+    bit [27:0] bank_group [$];
+    pool.delete();
+    bank_group = bank_bursts(same_bank, 3, 2'd1);
+    foreach (bank_group[i])
+      pool.push_back(bank_group[i]);
+    while (pool.size() < count)
+      pool.push_back(random_burst());
+  endfunction
+
+  function automatic bit [27:0] pick_burst(int fresh_percent);
+    if (pool.size() == 0 || $urandom_range(99) < fresh_percent)
+      return random_burst();
+    return pool[$urandom_range(pool.size() - 1)];
+  endfunction
+
+  function automatic axi_request_t illegal_request(int id);
+    axi_request_t request;
+    request      = make_request(random_burst(), id, $urandom_range(15), 1'b0, 1'b0);
+    case ($urandom_range(7))
+      0: request.burst = BURST_FIXED;
+      1: request.burst = BURST_RESERVED;
+      2: request.size  = 3'($urandom_range(4));
+      3: request.len   = 8'(2 + $urandom_range(5));
+      4: request.len   = 8'd0;
+      5: request.addr[5:0] = 6'(1 + $urandom_range(62));
+      6: begin
+        request.burst     = BURST_WRAP;
+        request.addr[4:0] = 5'(1 + $urandom_range(30));
+      end
+      default: request.size = 3'd6 + 3'($urandom_range(1));
+    endcase
+    return request;
+  endfunction
+
+  // One cycle of random traffic
+  function automatic void traffic_step(traffic_t profile);
+    if (u_master.ar_queue.size() < 2 && u_scoreboard.reads_outstanding() < profile.max_reads &&
+        $urandom_range(99) < profile.read_percent) begin
+      int id;
+      id = $urandom_range(profile.id_count - 1);
+      if ($urandom_range(99) < profile.illegal_percent) begin
+        u_master.push_read(illegal_request(id));
+      end else begin
+        bit wrap;
+        wrap = $urandom_range(99) < profile.wrap_percent;
+        send_read(pick_burst(profile.fresh_percent), id, $urandom_range(15), wrap,
+                  1'($urandom_range(1)));
+      end
+    end
+    if (u_master.aw_queue.size() < 2 && u_scoreboard.writes_outstanding() < profile.max_writes &&
+        $urandom_range(99) < profile.write_percent) begin
+      int id;
+      id = $urandom_range(profile.id_count - 1);
+      if ($urandom_range(99) < profile.illegal_percent) begin
+        send_raw_write(illegal_request(id));
+      end else begin
+        bit [27:0]   burst;
+        logic [63:0] strobe;
+        bit          wrap;
+        burst  = pick_burst(profile.fresh_percent);
+        strobe = $urandom_range(99) < profile.partial_percent ? dmc_line::random_strobe() : '1;
+        wrap   = $urandom_range(99) < profile.wrap_percent;
+        send_write(burst, fresh_data(burst), strobe, id, wrap, 1'($urandom_range(1)));
+      end
+    end
+  endfunction
+
+  // These run in the background under their switches. The bench uses no
+  // fork, because the simulator loses a fork's state when it splits a large
+  // process into several functions.
+  traffic_t traffic_profile;
+  bit       polling;
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (traffic_on && core_rst_n)
+        traffic_step(traffic_profile);
+    end
+  end
+
+  initial begin
+    forever begin
+      logic [31:0] value;
+      wait (polling);
+      reg_read(REG_STATUS, value);
+      reg_read(REG_EVENTS, value);
+      reg_read(12'h01C, value);
+      cycles(40);
+    end
+  end
+
+  task automatic traffic(int duration, traffic_t profile);
+    traffic_profile = profile;
+    traffic_on      = 1'b1;
+    cycles(duration);
+    traffic_on      = 1'b0;
+  endtask
+
+  function automatic void ideal_back_end();
+    u_backend.cmd_ready_percent = 100;
+    u_backend.wd_ready_percent  = 100;
+    u_backend.cmd_hold          = 1'b0;
+    u_backend.wd_hold           = 1'b0;
+    u_backend.wd_budget         = -1;
+    u_backend.read_latency_min  = 2;
+    u_backend.read_latency_max  = 2;
+    u_backend.rd_gap_percent    = 0;
+    u_backend.read_hold         = 1'b0;
+  endfunction
+
+  function automatic void quiet_master();
+    u_master.ar_idle_percent = 0;
+    u_master.aw_idle_percent = 0;
+    u_master.w_idle_percent  = 0;
+    u_master.r_stall_percent = 0;
+    u_master.b_stall_percent = 0;
+    u_master.r_hold          = 1'b0;
+    u_master.b_hold          = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    csr_rst_n  = 1'b0;
+    cycles(20);
+    csr_rst_n  = 1'b1;
+    cycles(1);
+    core_rst_n = 1'b1;
+    cycles(10);
+  endtask
+
+  // Move to a point a fraction of a core period after a rising edge
+  task automatic to_phase(real fraction);
+    @(posedge core_clk);
+    if (fraction > 0.0)
+      #(period_ns * fraction);
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  bit        workload_on;
+  bit [27:0] workload_written [$];
+  int        workload_reads;
+  int        workload_writes;
+
+  // Reads: three misses, then a burst written 24 writes earlier
+  function automatic void workload_read();
+    bit [27:0] burst;
+    if (workload_reads % 4 == 3 && workload_written.size() > 40)
+      burst = workload_written[workload_written.size() - 24];
+    else
+      burst = 28'h080_0000 + 28'(workload_reads);
+    send_read(burst, workload_reads % 1024, (workload_reads * 7) % 16, workload_reads % 8 == 5,
+              1'(workload_reads / 8));
+    workload_reads++;
+  endfunction
+
+  // Writes: new bursts, one in ten a partial merge into a recent one
+  function automatic void workload_write();
+    bit [27:0] burst;
+    if (workload_writes % 10 == 7 && workload_written.size() > 4) begin
+      burst = workload_written[workload_written.size() - 2];
+      send_write(burst, fresh_data(burst), dmc_line::random_strobe(), workload_writes % 1024,
+                 1'b0, 1'b0);
+    end else begin
+      burst = 28'h010_0000 + 28'(workload_writes);
+      send_write(burst, fresh_data(burst), '1, workload_writes % 1024, workload_writes % 8 == 3,
+                 1'b1);
+    end
+    workload_written.push_back(burst);
+    workload_writes++;
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (workload_on) begin
+        if (u_master.ar_queue.size() < 4)
+          workload_read();
+        if (u_master.aw_queue.size() < 4)
+          workload_write();
+      end
+    end
+  end
+
+  task automatic run_workload();
+    localparam int WARM_UP = 800;
+    localparam int WINDOW  = 3000;
+    int  r_start;
+    int  w_start;
+    int  r_beats;
+    int  w_beats;
+    real read_gbps;
+    real write_gbps;
+    real window_start;
+
+    watchdog_cycles = 12000;
+    ideal_back_end();
+    u_backend.read_latency_min = 3;
+    u_backend.read_latency_max = 3;
+    quiet_master();
+
+    workload_on = 1'b1;
+    polling     = 1'b1;
+    cycles(WARM_UP);
+    r_start      = u_scoreboard.r_beats;
+    w_start      = u_scoreboard.w_beats_total;
+    window_start = $realtime;
+    cycles(WINDOW);
+    r_beats = u_scoreboard.r_beats - r_start;
+    w_beats = u_scoreboard.w_beats_total - w_start;
+    workload_on = 1'b0;
+    polling     = 1'b0;
+
+    read_gbps  = (32.0 * r_beats) / (WINDOW * period_ns);
+    write_gbps = (32.0 * w_beats) / (WINDOW * period_ns);
+    $display("FIGURE read_gbps %0.2f", read_gbps);
+    $display("FIGURE write_gbps %0.2f", write_gbps);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", window_start + WINDOW * period_ns);
+    check(r_beats >= WINDOW, $sformatf("read throughput %0.2f GB/s (%0d R beats in %0d cycles)",
+                                       read_gbps, r_beats, WINDOW));
+    check(w_beats >= WINDOW, $sformatf("write throughput %0.2f GB/s (%0d W beats in %0d cycles)",
+                                       write_gbps, w_beats, WINDOW));
+    flush_and_check("workload");
+  endtask
+
+  // ==========================================================================
+  // Run: core reset alone
+  // ==========================================================================
+  task automatic run_reset_core();
+    real         assert_phase  [4] = '{0.0, 0.3, 0.55, 0.8};
+    real         release_phase [4] = '{0.7, 0.0, 0.45, 0.2};
+    traffic_t    profile;
+    logic [31:0] value;
+    int          reads_before;
+    int          writes_before;
+    int          waited;
+    int          ticket;
+
+    watchdog_cycles = 16000;
+    ideal_back_end();
+    u_backend.read_latency_min = 4;
+    u_backend.read_latency_max = 20;
+    quiet_master();
+    make_pool(40, 8);
+    profile = default_traffic();
+    profile.fresh_percent = 50;
+
+    reg_write(REG_QOS, 32'h0000_050A);
+    reg_write(REG_URGENT, 32'h0064_0006);
+    reg_write(REG_STARVE, 32'h0000_012C);
+    reg_write(REG_HASH, 32'h0000_0002);
+    reg_write(REG_WATERMARK, watermark(8, 2));
+
+    for (int round = 0; round < 4; round++) begin
+      traffic(300, profile);
+      u_backend.wd_budget = 1;
+      u_backend.read_hold = 1'b1;
+      traffic(200, profile);
+
+      // A drain and a read must be open at the back end
+      waited = 0;
+      while ((u_backend.write_data_waiting() == 0 || u_backend.reads_waiting() == 0) &&
+             waited < 400) begin
+        if (u_backend.write_data_waiting() == 0 && waited % 50 == 10)
+          for (int i = 0; i < 4; i++)
+            write_fresh(random_burst(), '1);
+        if (u_backend.reads_waiting() == 0 && waited % 50 == 10)
+          read_plain(random_burst(), 2);
+        cycles(1);
+        waited++;
+      end
+      check(u_backend.write_data_waiting() > 0 && u_backend.reads_waiting() > 0,
+            $sformatf("round %0d: no drain (%0d) or read (%0d) open at the back end", round,
+                      u_backend.write_data_waiting(), u_backend.reads_waiting()));
+
+      // Reset in mid-traffic
+      to_phase(assert_phase[round]);
+      core_rst_n = 1'b0;
+      note($sformatf("core reset asserted, round %0d", round));
+      cycles(3);
+      ideal_back_end();
+      u_backend.read_latency_min = 4;
+      u_backend.read_latency_max = 20;
+      expect_register(REG_QOS, 32'h0000_050A, '1, "register kept over core reset");
+      expect_register(REG_HASH, 32'h0000_0002, '1, "register kept over core reset");
+      expect_register(REG_WATERMARK, watermark(8, 2), '1, "register kept over core reset");
+      expect_register(REG_STATUS, 32'h0, MASK_STATUS, "STATUS during core reset");
+      cycles(4);
+
+      // An access on every port in the first cycle after release
+      reads_before  = u_scoreboard.reads_completed;
+      writes_before = u_scoreboard.writes_completed;
+      read_plain(random_burst(), 15);
+      write_fresh(pool[round], '1);
+      ticket = u_lite.submit_read(REG_URGENT);
+      to_phase(release_phase[round]);
+      core_rst_n = 1'b1;
+      wait_reads(reads_before + 1, 400, "first read after core reset");
+      wait_writes(writes_before + 1, 400, "first write after core reset");
+      wait (u_lite.reads_finished > ticket);
+      check(u_lite.read_data[ticket] == 32'h0064_0006,
+            $sformatf("URGENT reads %08h after core reset", u_lite.read_data[ticket]));
+      read_plain(pool[round], 1);
+      wait_quiet(1000, "after core reset");
+    end
+
+    traffic(600, profile);
+    flush_and_check("reset_core");
+    check(u_scoreboard.core_resets == 5, $sformatf("%0d core resets seen",
+                                                   u_scoreboard.core_resets));
+  endtask
+
+  // ==========================================================================
+  // Run: register reset alone
+  // ==========================================================================
+  task automatic program_registers();
+    reg_write(REG_QOS, 32'h0000_0208);
+    reg_write(REG_WATERMARK, watermark(16, 4));
+    reg_write(REG_STARVE, 32'h0000_0032);
+    reg_write(REG_HASH, 32'h0000_0003);
+    reg_write(REG_URGENT, 32'h0020_0002);
+  endtask
+
+  task automatic run_reset_csr();
+    real         assert_phase  [3] = '{0.0, 1.35, 1.0};
+    real         release_phase [3] = '{0.6, 1.0, 0.0};
+    traffic_t    profile;
+    logic [31:0] value;
+    int          ticket;
+
+    watchdog_cycles = 12000;
+    ideal_back_end();
+    u_backend.read_latency_min = 3;
+    u_backend.read_latency_max = 12;
+    quiet_master();
+    make_pool(40, 6);
+    profile = default_traffic();
+    program_registers();
+
+    traffic_profile = profile;
+    traffic_on      = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      cycles(200);
+
+      // A write is accepted and its B held back
+      u_lite.b_hold = 1'b1;
+      ticket = u_lite.submit_write(REG_QOS, 32'h0000_0305, 4'hF);
+      wait (s_axil_bvalid === 1'b1);
+      cycles(3);
+
+      // Assert at a phase of the register clock
+      @(posedge csr_clk);
+      if (assert_phase[round] > 0.0)
+        #(period_ns * assert_phase[round]);
+      csr_rst_n = 1'b0;
+      note($sformatf("register reset asserted, round %0d", round));
+      wait (u_lite.writes_finished > ticket);
+      check(!u_lite.write_completed[ticket], "register write completed across its reset");
+      u_lite.b_hold = 1'b0;
+      cycles(16);
+
+      // An access in the first register cycle after release
+      @(posedge csr_clk);
+      if (release_phase[round] > 0.0)
+        #(period_ns * release_phase[round]);
+      csr_rst_n = 1'b1;
+      reg_read(REG_WATERMARK, value);
+      check(value == DEFAULT_WATERMARK, $sformatf("WATERMARK reads %08h after reset", value));
+      expect_register(REG_QOS, DEFAULT_QOS, '1, "default after register reset");
+      expect_register(REG_URGENT, DEFAULT_URGENT, '1, "default after register reset");
+      expect_register(REG_HASH, DEFAULT_HASH, '1, "default after register reset");
+      expect_register(REG_STARVE, DEFAULT_STARVE, '1, "default after register reset");
+      expect_register(REG_EVENTS, 32'h0, 32'h0000_000C, "events after register reset");
+      cycles(300);
+      program_registers();
+    end
+    traffic_on = 1'b0;
+    flush_and_check("reset_csr");
+  endtask
+
+  // ==========================================================================
+  // Run: forwarding
+  // ==========================================================================
+  task automatic forwarded_read(bit [27:0] burst, int qos, bit wrap, bit upper, string what);
+    int reads_before;
+    int be_before;
+    cycles(12);
+    reads_before = u_scoreboard.reads_completed;
+    be_before    = u_scoreboard.be_reads;
+    send_read(burst, next_id, qos, wrap, upper);
+    next_id = (next_id + 1) % 1024;
+    wait_reads(reads_before + 1, 200, what);
+    check(u_scoreboard.last_read_latency <= 5,
+          $sformatf("%s: first R beat %0d cycles after AR", what, u_scoreboard.last_read_latency));
+    check(u_scoreboard.be_reads == be_before,
+          $sformatf("%s: read of a fully written burst went to the back end", what));
+  endtask
+
+  task automatic run_forward();
+    bit [27:0]   burst;
+    bit [27:0]   other;
+    logic [63:0] strobe;
+    int          writes_before;
+    int          reads_before;
+    int          be_writes_before;
+    int          be_reads_before;
+
+    watchdog_cycles = 16000;
+    ideal_back_end();
+    quiet_master();
+
+    // Full writes, then reads with nothing competing
+    for (int i = 0; i < 6; i++) begin
+      burst = random_burst();
+      writes_before = u_scoreboard.writes_completed;
+      send_write(burst, fresh_data(burst), '1, next_id, i >= 3, i % 2);
+      wait_writes(writes_before + 1, 100, "full write");
+      forwarded_read(burst, 3 * i, i >= 2, i % 2 == 1, $sformatf("forwarded read %0d", i));
+    end
+
+    // Two halves merged into one fully written entry
+    burst = random_burst();
+    writes_before = u_scoreboard.writes_completed;
+    strobe = 64'h0000_FFFF_FFFF_0000;
+    write_fresh(burst, strobe);
+    write_fresh(burst, ~strobe);
+    wait_writes(writes_before + 2, 100, "merged writes");
+    forwarded_read(burst, 15, 1'b1, 1'b1, "read of a merged entry");
+
+    // Partial hit: the entry drains before the read goes to DRAM
+    for (int i = 0; i < 3; i++) begin
+      burst = random_burst();
+      writes_before = u_scoreboard.writes_completed;
+      write_fresh(burst, dmc_line::random_strobe());
+      wait_writes(writes_before + 1, 100, "partial write");
+      cycles(5);
+      start_log();
+      reads_before = u_scoreboard.reads_completed;
+      send_read(burst, next_id, 4 * i, i == 2, 1'b1);
+      next_id++;
+      wait_reads(reads_before + 1, 300, "partial hit");
+      check(log_position(1'b1, burst) == 0 && log_count(1'b1) == 1,
+            $sformatf("partial hit %0d: %0d write commands, burst at %0d", i, log_count(1'b1),
+                      log_position(1'b1, burst)));
+      check(log_position(1'b0, burst) == 0, "partial hit: read command for the burst missing");
+      if (log_position(1'b0, burst) == 0 && log_position(1'b1, burst) == 0)
+        check(command_log[0].write, "partial hit: read command before its drain");
+    end
+
+    // Older entry draining, younger full entry serves the read
+    burst = random_burst();
+    writes_before = u_scoreboard.writes_completed;
+    write_fresh(burst, 64'h0000_0000_FFFF_FFFF);
+    wait_writes(writes_before + 1, 100, "first entry");
+    u_backend.cmd_hold = 1'b1;
+    reads_before = u_scoreboard.reads_completed;
+    read_plain(burst, 14);
+    cycles(10);
+    write_fresh(burst, '1);
+    wait_writes(writes_before + 2, 200, "younger entry beside a draining one");
+    forwarded_read(burst, 13, 1'b0, 1'b0, "read served by the younger entry");
+    u_backend.cmd_hold = 1'b0;
+    wait_quiet(300, "older and younger entry");
+
+    // Older entry draining, younger partial entry: both drain, oldest first.
+    // The second round moves the burst to another bank between the entries.
+    for (int round = 0; round < 2; round++) begin
+      burst = random_burst();
+      other = random_burst();
+      writes_before = u_scoreboard.writes_completed;
+      write_fresh(other, 64'h0000_0000_FFFF_FFFF);
+      write_fresh(burst, 64'h0000_FFFF_0000_FFFF);
+      wait_writes(writes_before + 2, 100, "first partial entry");
+      start_log();
+      u_backend.cmd_hold = 1'b1;
+      u_backend.wd_hold  = 1'b1;
+      read_plain(random_burst(), 1);
+      read_plain(other, 1);
+      cycles(4);
+      read_plain(burst, 2);
+      cycles(10);
+      if (round == 1)
+        reg_write(REG_HASH, 32'h2);
+      write_fresh(burst, 64'h00FF_FF00_00FF_FF00);
+      wait_writes(writes_before + 3, 200, "second partial entry");
+      reads_before = u_scoreboard.reads_completed;
+      read_plain(burst, 15);
+      cycles(10);
+      u_backend.cmd_hold = 1'b0;
+      u_backend.wd_hold  = 1'b0;
+      wait_reads(reads_before + 4, 300, "read behind two drains");
+      wait_quiet(300, "two partial entries");
+      check(log_count(1'b1) == 3 && log_last(1'b0, burst) > log_last(1'b1, burst),
+            $sformatf("two partial entries: %0d drains, last read at %0d, last drain at %0d",
+                      log_count(1'b1), log_last(1'b0, burst), log_last(1'b1, burst)));
+    end
+    reg_write(REG_HASH, DEFAULT_HASH);
+
+    // W lags AW by ten cycles while a read hits the older entry
+    burst = random_burst();
+    writes_before = u_scoreboard.writes_completed;
+    write_fresh(burst, 64'h0000_FFFF_0000_FFFF);
+    wait_writes(writes_before + 1, 100, "entry before a late write");
+    begin
+      axi_request_t request;
+      axi_beat_t    beat;
+      logic [511:0] data;
+      request = make_request(burst, next_id, 0, 1'b0, 1'b0);
+      next_id++;
+      data = fresh_data(burst);
+      u_master.push_address(request);
+      cycles(1);
+      read_plain(burst, 12);
+      cycles(10);
+      for (int i = 0; i < 2; i++) begin
+        beat.data = data[256*i +: 256];
+        beat.strb = 32'hFFFF_0000;
+        beat.last = (i == 1);
+        u_master.push_beat(beat);
+      end
+      last_written[burst] = data;
+    end
+    wait_quiet(400, "W ten cycles behind AW");
+
+    // A fresh write whose W lags by ten cycles, then a forwarded read
+    burst = random_burst();
+    writes_before = u_scoreboard.writes_completed;
+    begin
+      axi_request_t request;
+      axi_beat_t    beat;
+      logic [511:0] data;
+      request = make_request(burst, next_id, 0, 1'b0, 1'b0);
+      next_id++;
+      data = fresh_data(burst);
+      u_master.push_address(request);
+      cycles(10);
+      for (int i = 0; i < 2; i++) begin
+        beat.data = data[256*i +: 256];
+        beat.strb = '1;
+        beat.last = (i == 1);
+        u_master.push_beat(beat);
+      end
+      last_written[burst] = data;
+    end
+    wait_writes(writes_before + 1, 100, "late W");
+    forwarded_read(burst, 6, 1'b0, 1'b0, "read after a late W");
+
+    // AW, then AR of the same burst, with W only after R completes
+    for (int i = 0; i < 2; i++) begin
+      axi_request_t request;
+      axi_beat_t    beat;
+      logic [511:0] data;
+      burst = random_burst();
+      if (i == 1) begin
+        writes_before = u_scoreboard.writes_completed;
+        write_fresh(burst, '1);
+        wait_writes(writes_before + 1, 100, "entry before a held write");
+      end
+      writes_before = u_scoreboard.writes_completed;
+      reads_before  = u_scoreboard.reads_completed;
+      request = make_request(burst, next_id, 0, 1'b0, 1'b0);
+      next_id++;
+      u_master.push_address(request);
+      cycles(2);
+      read_plain(burst, 7);
+      wait_reads(reads_before + 1, 300, "read while an AW waits for its W");
+      data = fresh_data(burst);
+      for (int j = 0; j < 2; j++) begin
+        beat.data = data[256*j +: 256];
+        beat.strb = '1;
+        beat.last = (j == 1);
+        u_master.push_beat(beat);
+      end
+      last_written[burst] = data;
+      wait_writes(writes_before + 1, 300, "write whose W followed the read");
+    end
+
+    // WRAP from either half, served from the buffer and from DRAM
+    for (int i = 0; i < 4; i++) begin
+      burst = random_burst();
+      other = random_burst();
+      writes_before = u_scoreboard.writes_completed;
+      send_write(burst, fresh_data(burst), '1, next_id, 1'b1, i % 2);
+      send_write(other, fresh_data(other), dmc_line::random_strobe(), next_id + 1, 1'b1, i / 2);
+      next_id += 2;
+      wait_writes(writes_before + 2, 100, "WRAP writes");
+      forwarded_read(burst, 15, 1'b1, i / 2, "WRAP read from the buffer");
+      forwarded_read(burst, 0, 1'b0, 1'b0, "INCR read of a WRAP write");
+      send_read(other, next_id, 9, 1'b1, i % 2);
+      next_id++;
+      wait_quiet(300, "WRAP read of a partial entry");
+    end
+
+    flush_and_check("forward");
+
+    // The same bursts from DRAM
+    foreach (last_written[b]) begin
+      send_read(b, next_id, 8, next_id % 3 == 0, next_id % 2);
+      next_id = (next_id + 1) % 1024;
+    end
+    wait_quiet(2000, "reads from DRAM");
+  endtask
+
+  // ==========================================================================
+  // Run: full bank and full buffer
+  // ==========================================================================
+  task automatic run_full();
+    bit [27:0]   bursts [$];
+    logic [31:0] value;
+    int          count;
+    int          writes_before;
+    int          be_writes_before;
+
+    watchdog_cycles = 20000;
+    ideal_back_end();
+    quiet_master();
+
+    for (int hash = 0; hash < 4; hash++) begin
+      reg_write(REG_HASH, 32'(hash));
+      reg_write(REG_WATERMARK, watermark(200, 0));
+      reg_write(REG_EVENTS, 32'hF);
+      bursts = bank_bursts(40, hash, 2'(hash));
+
+      // One short of a full bank: nothing drains
+      writes_before    = u_scoreboard.writes_completed;
+      be_writes_before = u_scoreboard.be_writes;
+      for (int i = 0; i < 31; i++)
+        write_fresh(bursts[i], '1);
+      wait_writes(writes_before + 31, 400, "bank filling");
+      cycles(40);
+      check(u_scoreboard.be_writes == be_writes_before,
+            $sformatf("hash %0d: drain before the bank was full", hash));
+      occupancy(count);
+      check(count == 31, $sformatf("hash %0d: occupancy %0d with 31 entries", hash, count));
+
+      // The 32nd entry fills the bank and forces a batch
+      u_backend.cmd_hold = 1'b1;
+      u_backend.wd_hold  = 1'b1;
+      start_log();
+      write_fresh(bursts[31], '1);
+      wait_writes(writes_before + 32, 100, "last entry of the bank");
+
+      // Further writes to the full bank wait with AWREADY low
+      for (int i = 32; i < 40; i++)
+        write_fresh(bursts[i], '1);
+      cycles(150);
+      check(u_scoreboard.writes_completed - writes_before <= 34,
+            $sformatf("hash %0d: %0d writes accepted into a bank of 32 with the back end stopped",
+                      hash, u_scoreboard.writes_completed - writes_before));
+      check(!s_axi_awready && s_axi_awvalid, $sformatf("hash %0d: AWREADY high with the bank full",
+                                                       hash));
+      reg_read(REG_STATUS, value);
+      check(value[9], $sformatf("hash %0d: STATUS %08h shows no forced batch", hash, value));
+      expect_register(REG_EVENTS, BANK_FULL, BANK_FULL, "bank full event");
+      u_backend.cmd_hold = 1'b0;
+      u_backend.wd_hold  = 1'b0;
+      wait_quiet(2000, "full bank");
+      check(log_count(1'b1) > 0 && command_log[0].addr == bursts[0],
+            $sformatf("hash %0d: first forced drain is %07h, oldest entry is %07h", hash,
+                      log_count(1'b1) > 0 ? command_log[0].addr : 28'h0, bursts[0]));
+      flush_and_check($sformatf("full bank, hash %0d", hash));
+    end
+
+    // Full buffer: 32 entries in every bank, filled in turn
+    reg_write(REG_HASH, 32'h1);
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    begin
+      bit [27:0] bank_lists [4][$];
+      for (int bank = 0; bank < 4; bank++)
+        bank_lists[bank] = bank_bursts(34, bank, 2'd1);
+      writes_before    = u_scoreboard.writes_completed;
+      be_writes_before = u_scoreboard.be_writes;
+      for (int i = 0; i < 31; i++)
+        for (int bank = 0; bank < 4; bank++)
+          write_fresh(bank_lists[bank][i], '1);
+      wait_writes(writes_before + 124, 1000, "buffer filling");
+      cycles(40);
+      check(u_scoreboard.be_writes == be_writes_before, "drain before any bank was full");
+      occupancy(count);
+      check(count == 124, $sformatf("occupancy %0d with 124 entries", count));
+
+      u_backend.cmd_hold = 1'b1;
+      u_backend.wd_hold  = 1'b1;
+      for (int bank = 0; bank < 4; bank++)
+        write_fresh(bank_lists[bank][31], '1);
+      wait_writes(writes_before + 128, 200, "last entries of the buffer");
+      occupancy(count);
+      check(count >= 126 && count <= 128, $sformatf("occupancy %0d with a full buffer", count));
+      for (int i = 32; i < 34; i++)
+        for (int bank = 0; bank < 4; bank++)
+          write_fresh(bank_lists[bank][i], '1);
+      cycles(150);
+      check(u_scoreboard.writes_completed - writes_before <= 130,
+            $sformatf("%0d writes accepted into a full buffer with the back end stopped",
+                      u_scoreboard.writes_completed - writes_before));
+      u_backend.cmd_hold = 1'b0;
+      u_backend.wd_hold  = 1'b0;
+      wait_quiet(3000, "full buffer");
+    end
+    flush_and_check("full buffer");
+  endtask
+
+  // ==========================================================================
+  // Run: urgent pause
+  // ==========================================================================
+  task automatic batch_with_display_reads(int reads, output bit paused_seen);
+    logic [31:0] value;
+    int          writes_before;
+    int          drains_before;
+
+    writes_before = u_scoreboard.writes_completed;
+    drains_before = u_scoreboard.be_writes;
+    u_backend.cmd_ready_percent = 25;
+    start_log();
+    for (int i = 0; i < 32; i++)
+      write_fresh(random_burst(), '1);
+    wait_writes(writes_before + 32, 400, "batch writes");
+    wait_drains(drains_before + 1, 100, "batch start");
+    for (int i = 0; i < reads; i++)
+      read_plain(random_burst(), 15);
+    paused_seen = 1'b0;
+    for (int poll = 0; poll < 12; poll++) begin
+      reg_read(REG_STATUS, value);
+      paused_seen |= value[10];
+    end
+    wait_quiet(3000, "batch with display reads");
+    u_backend.cmd_ready_percent = 100;
+  endtask
+
+  task automatic run_urgent();
+    bit          paused_seen;
+    int          before_last_drain;
+    int          last_drain;
+    int          reads_before;
+    bit [27:0]   bursts [$];
+    logic [31:0] value;
+
+    watchdog_cycles = 16000;
+    ideal_back_end();
+    quiet_master();
+
+    // Pause by count
+    reg_write(REG_URGENT, 32'hFFFF_0002);
+    reg_write(REG_WATERMARK, watermark(32, 0));
+    reg_write(REG_EVENTS, 32'hF);
+    batch_with_display_reads(8, paused_seen);
+    last_drain = -1;
+    foreach (command_log[i])
+      if (command_log[i].write)
+        last_drain = i;
+    before_last_drain = 0;
+    foreach (command_log[i])
+      if (!command_log[i].write && command_log[i].class_code == 2'd0 && i < last_drain)
+        before_last_drain++;
+    check(before_last_drain >= 5,
+          $sformatf("pause by count: only %0d of 8 display reads went before the batch ended",
+                    before_last_drain));
+    check(paused_seen, "pause by count: STATUS never showed batch_paused");
+    expect_register(REG_EVENTS, URGENT_PAUSE, URGENT_PAUSE, "urgent pause event");
+    flush_and_check("pause by count");
+
+    // No pause at the largest count and age
+    reg_write(REG_URGENT, 32'hFFFF_00FF);
+    reg_write(REG_WATERMARK, watermark(32, 0));
+    reg_write(REG_EVENTS, 32'hF);
+    batch_with_display_reads(8, paused_seen);
+    check(!paused_seen, "no pause expected: STATUS showed batch_paused");
+    expect_register(REG_EVENTS, 32'h0, URGENT_PAUSE, "no urgent pause event");
+    flush_and_check("no pause");
+
+    // Pause by age
+    reg_write(REG_URGENT, 32'h0008_00FF);
+    reg_write(REG_WATERMARK, watermark(32, 0));
+    reg_write(REG_EVENTS, 32'hF);
+    batch_with_display_reads(1, paused_seen);
+    expect_register(REG_EVENTS, URGENT_PAUSE, URGENT_PAUSE, "urgent pause event by age");
+    flush_and_check("pause by age");
+
+    // Tiny age with display reads waiting on draining entries
+    reg_write(REG_URGENT, 32'h0001_00FF);
+    reg_write(REG_WATERMARK, watermark(8, 0));
+    u_backend.cmd_hold = 1'b1;
+    bursts.delete();
+    for (int i = 0; i < 8; i++) begin
+      bursts.push_back(random_burst());
+      write_fresh(bursts[i], i % 2 ? '1 : 64'h0000_FFFF_FFFF_FFFF);
+    end
+    wait_writes(u_scoreboard.writes_accepted, 300, "entries for draining reads");
+    cycles(10);
+    reads_before = u_scoreboard.reads_completed;
+    for (int i = 0; i < 4; i++)
+      read_plain(bursts[i], 15);
+    cycles(30);
+    u_backend.cmd_hold = 1'b0;
+    wait_reads(reads_before + 4, 400, "display reads on draining entries");
+    flush_and_check("tiny urgent age");
+  endtask
+
+  // ==========================================================================
+  // Run: same-ID order
+  // ==========================================================================
+  task automatic run_same_id();
+    bit [27:0] burst;
+    bit [27:0] buffered;
+    traffic_t  profile;
+    int        reads_before;
+    int        writes_before;
+    int        be_before;
+
+    watchdog_cycles = 16000;
+    ideal_back_end();
+    quiet_master();
+
+    // Best effort then display with one ID
+    u_backend.read_latency_min = 20;
+    u_backend.read_latency_max = 40;
+    for (int i = 0; i < 8; i++) begin
+      buffered = random_burst();
+      write_fresh(buffered, '1);
+      send_read(random_burst(), 100 + i, 0, 1'b0, 1'b0);
+      send_read(i % 2 ? buffered : random_burst(), 100 + i, 15, i % 3 == 0, 1'b1);
+    end
+    wait_quiet(1000, "best effort then display");
+
+    // Mixed QoS with few IDs under load
+    make_pool(24, 6);
+    profile = default_traffic();
+    profile.id_count        = 3;
+    profile.read_percent    = 60;
+    profile.write_percent   = 40;
+    profile.fresh_percent   = 30;
+    u_backend.read_latency_min = 2;
+    u_backend.read_latency_max = 30;
+    u_backend.cmd_ready_percent = 70;
+    traffic(2500, profile);
+    wait_quiet(2000, "mixed QoS");
+    flush_and_check("mixed QoS");
+
+    // Two reads of one burst and ID around a drain and a newer entry
+    reg_write(REG_STARVE, 32'h0);
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    ideal_back_end();
+    u_master.r_hold = 1'b1;
+    // More fillers than tokens: the return tracker and the R buffer fill up
+    for (int i = 0; i < 72; i++)
+      send_read(random_burst(), 200 + i, 8, 1'b0, 1'b0);
+    be_before = -1;
+    while (be_before != u_scoreboard.be_reads) begin
+      be_before = u_scoreboard.be_reads;
+      cycles(50);
+    end
+    burst = random_burst();
+    send_read(burst, 5, 0, 1'b0, 1'b0);
+    cycles(10);
+    writes_before = u_scoreboard.writes_completed;
+    write_fresh(burst, '1);
+    wait_writes(writes_before + 1, 200, "first write of the burst");
+    send_read(burst, 5, 0, 1'b0, 1'b0);
+    cycles(10);
+    reg_write(REG_WATERMARK, watermark(1, 0));
+    cycles(40);
+    write_fresh(burst, '1);
+    wait_writes(writes_before + 2, 300, "second write of the burst");
+    cycles(100);
+    u_master.r_hold = 1'b0;
+    wait_quiet(2000, "reads around a newer entry");
+    flush_and_check("same_id");
+  endtask
+
+  // ==========================================================================
+  // Run: back pressure
+  // ==========================================================================
+  task automatic run_backpressure();
+    traffic_t profile;
+
+    watchdog_cycles = 20000;
+    u_backend.cmd_ready_percent = 50;
+    u_backend.wd_ready_percent  = 50;
+    u_backend.read_latency_min  = 10;
+    u_backend.read_latency_max  = 60;
+    u_backend.rd_gap_percent    = 30;
+    u_master.ar_idle_percent    = 20;
+    u_master.aw_idle_percent    = 20;
+    u_master.w_idle_percent     = 30;
+    u_master.r_stall_percent    = 40;
+    u_master.b_stall_percent    = 50;
+    u_lite.b_stall_percent      = 50;
+    u_lite.r_stall_percent      = 50;
+    u_lite.w_offset             = 2;
+    make_pool(32, 8);
+    reg_write(REG_WATERMARK, watermark(24, 8));
+    u_lite.w_offset = -1;
+    reg_write(REG_URGENT, 32'h0020_0003);
+    profile = default_traffic();
+    profile.id_count = 8;
+
+    polling = 1'b1;
+    traffic(6000, profile);
+    polling = 1'b0;
+    flush_and_check("backpressure");
+  endtask
+
+  // ==========================================================================
+  // Run: watermark, threshold and register extremes
+  // ==========================================================================
+  task automatic starvation_order(int limit, output int position);
+    bit [27:0] best_effort;
+    position = -1;
+    reg_write(REG_STARVE, 32'(limit));
+    u_backend.cmd_hold = 1'b1;
+    start_log();
+    for (int i = 0; i < 6; i++)
+      read_plain(random_burst(), 15);
+    best_effort = random_burst();
+    read_plain(best_effort, 0);
+    for (int i = 0; i < 10; i++)
+      read_plain(random_burst(), 15);
+    cycles(40);
+    u_backend.cmd_hold          = 1'b0;
+    u_backend.cmd_ready_percent = 25;
+    wait_quiet(1000, "starvation order");
+    u_backend.cmd_ready_percent = 100;
+    position = log_position(1'b0, best_effort);
+  endtask
+
+  task automatic event_crossing(int index, int offset, bit clear);
+    logic [31:0] value;
+    int          ticket;
+    if (clear)
+      ticket = u_lite.submit_write(REG_EVENTS, 32'(1) << index, 4'hF);
+    else
+      ticket = u_lite.submit_read(REG_EVENTS);
+    if (offset > 0)
+      cycles(offset);
+    if (index == EVENT_ILLEGAL_READ) begin
+      axi_request_t request;
+      request       = make_request(random_burst(), 77, 3, 1'b0, 1'b0);
+      request.burst = BURST_FIXED;
+      u_master.push_read(request);
+    end else begin
+      axi_request_t request;
+      request      = make_request(random_burst(), 78, 0, 1'b0, 1'b0);
+      request.size = 3'd4;
+      send_raw_write(request);
+    end
+    if (clear)
+      wait (u_lite.writes_finished > ticket);
+    else
+      wait (u_lite.reads_finished > ticket);
+    wait_quiet(200, "event crossing");
+    cycles(24);
+    reg_read(REG_EVENTS, value);
+    if (!clear)
+      check(value[index], $sformatf("EVENTS bit %0d lost at offset %0d", index, offset));
+    reg_write(REG_EVENTS, 32'(1) << index);
+    cycles(4);
+    reg_read(REG_EVENTS, value);
+  endtask
+
+  // Drains already chosen when a batch stops: two entries in the drain data
+  // FIFO and three in the command port
+  localparam int BATCH_OVERRUN = 5;
+
+  task automatic run_extremes();
+    logic [31:0] value;
+    int          count;
+    int          be_writes_before;
+    int          position;
+    bit [27:0]   bursts [$];
+
+    watchdog_cycles = 30000;
+    ideal_back_end();
+    quiet_master();
+
+    // Defaults and read-back
+    expect_register(REG_WATERMARK, DEFAULT_WATERMARK, '1, "default");
+    expect_register(REG_URGENT, DEFAULT_URGENT, '1, "default");
+    expect_register(REG_HASH, DEFAULT_HASH, '1, "default");
+    expect_register(REG_QOS, DEFAULT_QOS, '1, "default");
+    expect_register(REG_STARVE, DEFAULT_STARVE, '1, "default");
+    expect_register(REG_STATUS, 32'h0, '1, "idle status");
+    expect_register(REG_EVENTS, 32'h0, '1, "default");
+    for (int address = 12'h000; address <= 12'h018; address += 4) begin
+      reg_write(12'(address), 32'hFFFF_FFFF);
+      reg_read(12'(address), value);
+    end
+    reg_write(REG_EVENTS, 32'h0);
+    reg_write(REG_WATERMARK, 32'h1122_3344, 4'b0100);
+    expect_register(REG_WATERMARK, 32'h0022_00FF, '1, "byte strobe");
+    reg_write(REG_URGENT, 32'h5566_7788, 4'b1001);
+    expect_register(REG_URGENT, 32'h55FF_0088, '1, "byte strobes");
+    reg_write(REG_QOS, 32'h0000_0A0B, 4'b0010);
+    expect_register(REG_QOS, 32'h0000_0A0F, '1, "byte strobe");
+    reg_write(REG_STARVE, 32'h0000_1234, 4'b0000);
+    expect_register(REG_STARVE, 32'h0000_FFFF, '1, "no strobe");
+    reg_write(12'h01C, 32'hDEAD_BEEF);
+    reg_write(12'h800, 32'hDEAD_BEEF);
+    reg_read(12'h01C, value);
+    reg_read(12'h100, value);
+    reg_read(12'h800, value);
+    reg_read(12'hFFC, value);
+    reg_write(REG_WATERMARK, DEFAULT_WATERMARK);
+    reg_write(REG_URGENT, DEFAULT_URGENT);
+    reg_write(REG_HASH, DEFAULT_HASH);
+    reg_write(REG_QOS, DEFAULT_QOS);
+    reg_write(REG_STARVE, DEFAULT_STARVE);
+
+    // High watermark 0 drains continuously
+    reg_write(REG_WATERMARK, watermark(0, 0));
+    for (int i = 0; i < 20; i++)
+      write_fresh(random_burst(), '1);
+    wait_quiet(400, "high watermark 0");
+    wait_occupancy(0, 400, "high watermark 0");
+    expect_register(REG_STATUS, 32'h100, 32'h100, "batch active at high watermark 0");
+
+    // High watermark above 128 never starts a batch
+    reg_write(REG_WATERMARK, watermark(200, 10));
+    be_writes_before = u_scoreboard.be_writes;
+    for (int i = 0; i < 100; i++)
+      write_fresh(28'h200_0000 + 28'(i), '1);
+    wait_quiet(1000, "high watermark 200");
+    cycles(40);
+    check(u_scoreboard.be_writes == be_writes_before, "high watermark 200: a batch drained");
+    occupancy(count);
+    check(count == 100, $sformatf("high watermark 200: occupancy %0d with 100 entries", count));
+    flush_and_check("high watermark 200");
+
+    // Low watermark at or above the high one
+    reg_write(REG_WATERMARK, watermark(40, 100));
+    be_writes_before = u_scoreboard.be_writes;
+    for (int i = 0; i < 40; i++)
+      write_fresh(28'h300_0000 + 28'(i), '1);
+    wait_quiet(1000, "low above high");
+    cycles(100);
+    occupancy(count);
+    check(u_scoreboard.be_writes - be_writes_before >= 1 &&
+          u_scoreboard.be_writes - be_writes_before <= 1 + BATCH_OVERRUN,
+          $sformatf("low above high: %0d drains", u_scoreboard.be_writes - be_writes_before));
+    check(count >= 39 - BATCH_OVERRUN && count <= 39,
+          $sformatf("low above high: occupancy %0d", count));
+    flush_and_check("low above high");
+
+    // Ordinary batch from 48 down to 16
+    reg_write(REG_WATERMARK, watermark(48, 16));
+    be_writes_before = u_scoreboard.be_writes;
+    for (int i = 0; i < 48; i++)
+      write_fresh(28'h400_0000 + 28'(i), '1);
+    wait_quiet(1000, "batch 48 to 16");
+    cycles(100);
+    occupancy(count);
+    check(count >= 16 - BATCH_OVERRUN && count <= 16,
+          $sformatf("batch 48 to 16: occupancy %0d", count));
+    check(u_scoreboard.be_writes - be_writes_before == 48 - count,
+          $sformatf("batch 48 to 16: %0d drains for occupancy %0d",
+                    u_scoreboard.be_writes - be_writes_before, count));
+    flush_and_check("batch 48 to 16");
+
+    // Urgent count 0 pauses on one display read, 255 with the largest age never
+    reg_write(REG_URGENT, 32'hFFFF_0000);
+    reg_write(REG_WATERMARK, watermark(16, 0));
+    reg_write(REG_EVENTS, 32'hF);
+    u_backend.cmd_ready_percent = 25;
+    be_writes_before = u_scoreboard.be_writes;
+    for (int i = 0; i < 16; i++)
+      write_fresh(random_burst(), '1);
+    wait_drains(be_writes_before + 1, 300, "urgent count 0 batch");
+    read_plain(random_burst(), 15);
+    wait_quiet(1000, "urgent count 0");
+    u_backend.cmd_ready_percent = 100;
+    expect_register(REG_EVENTS, URGENT_PAUSE, URGENT_PAUSE, "urgent count 0");
+    flush_and_check("urgent count 0");
+    reg_write(REG_URGENT, 32'hFFFF_00FF);
+    reg_write(REG_WATERMARK, watermark(16, 0));
+    reg_write(REG_EVENTS, 32'hF);
+    u_backend.cmd_ready_percent = 25;
+    be_writes_before = u_scoreboard.be_writes;
+    for (int i = 0; i < 16; i++)
+      write_fresh(random_burst(), '1);
+    wait_drains(be_writes_before + 1, 300, "urgent count 255 batch");
+    for (int i = 0; i < 3; i++)
+      read_plain(random_burst(), 15);
+    wait_quiet(1000, "urgent count 255");
+    u_backend.cmd_ready_percent = 100;
+    expect_register(REG_EVENTS, 32'h0, URGENT_PAUSE, "urgent count 255");
+    flush_and_check("urgent count 255");
+    reg_write(REG_URGENT, 32'h0000_00FF);
+    reg_write(REG_WATERMARK, watermark(16, 0));
+    reg_write(REG_EVENTS, 32'hF);
+    u_backend.cmd_ready_percent = 25;
+    be_writes_before = u_scoreboard.be_writes;
+    for (int i = 0; i < 16; i++)
+      write_fresh(random_burst(), '1);
+    wait_drains(be_writes_before + 1, 300, "urgent age 0 batch");
+    read_plain(random_burst(), 15);
+    wait_quiet(1000, "urgent age 0");
+    u_backend.cmd_ready_percent = 100;
+    expect_register(REG_EVENTS, URGENT_PAUSE, URGENT_PAUSE, "urgent age 0");
+    flush_and_check("urgent age 0");
+    reg_write(REG_URGENT, DEFAULT_URGENT);
+    reg_write(REG_WATERMARK, DEFAULT_WATERMARK);
+
+    // Starvation limit 0 disables, 1 grants almost at once
+    starvation_order(0, position);
+    check(position == 16, $sformatf("starvation limit 0: best-effort read issued %0d of 17",
+                                    position));
+    starvation_order(1, position);
+    check(position >= 0 && position <= 6,
+          $sformatf("starvation limit 1: best-effort read issued %0d of 17", position));
+    reg_write(REG_STARVE, DEFAULT_STARVE);
+
+    // QoS thresholds at 0 and 15
+    for (int setting = 0; setting < 4; setting++) begin
+      logic [31:0] thresholds;
+      thresholds = setting == 0 ? 32'h0000_0000 :
+                   setting == 1 ? 32'h0000_0F0F :
+                   setting == 2 ? 32'h0000_000F : 32'h0000_0F00;
+      reg_write(REG_QOS, thresholds);
+      start_log();
+      for (int qos = 0; qos < 16; qos++)
+        read_plain(random_burst(), qos);
+      wait_quiet(600, "QoS thresholds");
+      check(log_count(1'b0) == 16, $sformatf("QoS thresholds %08h: %0d read commands", thresholds,
+                                             log_count(1'b0)));
+    end
+    reg_write(REG_QOS, DEFAULT_QOS);
+
+    // Core events against EVENTS reads and clears
+    for (int offset = 0; offset < 10; offset++) begin
+      event_crossing(EVENT_ILLEGAL_READ, offset, 1'b0);
+      event_crossing(EVENT_ILLEGAL_WRITE, offset, 1'b1);
+      event_crossing(EVENT_ILLEGAL_READ, offset, 1'b1);
+    end
+    flush_and_check("extremes");
+  endtask
+
+  // ==========================================================================
+  // Run: illegal bursts
+  // ==========================================================================
+  task automatic run_illegal();
+    axi_request_t requests [$];
+    axi_request_t request;
+    bit [27:0]    burst;
+
+    watchdog_cycles = 12000;
+    ideal_back_end();
+    quiet_master();
+
+    // One request of every kind
+    burst = random_burst();
+    request = make_request(burst, 7, 5, 1'b0, 1'b0);
+    request.burst = BURST_FIXED;         requests.push_back(request);
+    request = make_request(burst, 7, 5, 1'b0, 1'b0);
+    request.burst = BURST_RESERVED;      requests.push_back(request);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 5)
+        continue;
+      request = make_request(burst, 7, 5, 1'b0, 1'b0);
+      request.size = 3'(size);
+      requests.push_back(request);
+    end
+    for (int length = 0; length < 6; length++) begin
+      request = make_request(burst, 7, 5, length % 2 == 1, 1'b0);
+      request.len = length == 0 ? 8'd0 : length == 1 ? 8'd3 : length == 2 ? 8'd2 :
+                    length == 3 ? 8'd7 : length == 4 ? 8'd15 : 8'd255;
+      requests.push_back(request);
+    end
+    request = make_request(burst, 7, 5, 1'b0, 1'b0);
+    request.addr[5:0] = 6'h20;           requests.push_back(request);
+    request = make_request(burst, 7, 5, 1'b0, 1'b0);
+    request.addr[5:0] = 6'h04;           requests.push_back(request);
+    request = make_request(burst, 7, 5, 1'b1, 1'b0);
+    request.addr[5:0] = 6'h10;           requests.push_back(request);
+    request = make_request(burst, 7, 5, 1'b1, 1'b0);
+    request.addr[5:0] = 6'h28;           requests.push_back(request);
+
+    // Reads, each between legal reads of the same ID
+    u_master.r_stall_percent = 30;
+    write_fresh(burst, '1);
+    foreach (requests[i]) begin
+      send_read(random_burst(), 7, 12, 1'b0, 1'b0);
+      u_master.push_read(requests[i]);
+      send_read(burst, 7, 0, 1'b1, 1'b1);
+    end
+    wait_quiet(3000, "illegal reads");
+
+    // Writes, between legal writes, then reads of the bursts they named
+    u_master.b_stall_percent = 30;
+    foreach (requests[i]) begin
+      axi_request_t write_request;
+      write_request    = requests[i];
+      write_request.id = 10'(i);
+      write_fresh(random_burst(), '1);
+      send_raw_write(write_request);
+    end
+    wait_quiet(3000, "illegal writes");
+    read_plain(burst, 3);
+    send_read(burst, 9, 3, 1'b1, 1'b1);
+    wait_quiet(300, "reads after illegal writes");
+    check(u_scoreboard.illegal_reads == requests.size() &&
+          u_scoreboard.illegal_writes == requests.size(),
+          $sformatf("%0d illegal reads and %0d illegal writes seen", u_scoreboard.illegal_reads,
+                    u_scoreboard.illegal_writes));
+    expect_register(REG_EVENTS, 32'h3, 32'h3, "illegal burst events");
+    reg_write(REG_EVENTS, 32'h3);
+    expect_register(REG_EVENTS, 32'h0, 32'h3, "illegal burst events cleared");
+
+    // Mixed with legal traffic of the same IDs
+    begin
+      traffic_t profile;
+      make_pool(16, 4);
+      profile = default_traffic();
+      profile.illegal_percent = 15;
+      profile.id_count        = 4;
+      traffic(1500, profile);
+    end
+    flush_and_check("illegal");
+  endtask
+
+  // ==========================================================================
+  // Run: constrained random
+  // ==========================================================================
+  task automatic run_random();
+    traffic_t profile;
+
+    watchdog_cycles = 30000;
+    make_pool(48, 12);
+    profile = default_traffic();
+    profile.illegal_percent = 3;
+    profile.id_count        = 8;
+    traffic_profile = profile;
+    traffic_on      = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      longint phase_end;
+      u_backend.cmd_ready_percent = 50 + $urandom_range(50);
+      u_backend.wd_ready_percent  = 50 + $urandom_range(50);
+      u_backend.read_latency_min  = 2 + $urandom_range(8);
+      u_backend.read_latency_max  = u_backend.read_latency_min + $urandom_range(40);
+      u_backend.rd_gap_percent    = $urandom_range(40);
+      u_master.ar_idle_percent    = $urandom_range(50);
+      u_master.aw_idle_percent    = $urandom_range(50);
+      u_master.w_idle_percent     = $urandom_range(50);
+      u_master.r_stall_percent    = $urandom_range(50);
+      u_master.b_stall_percent    = $urandom_range(50);
+      traffic_profile.partial_percent = $urandom_range(60);
+      traffic_profile.fresh_percent   = $urandom_range(40);
+      traffic_profile.read_percent    = 20 + $urandom_range(60);
+      traffic_profile.write_percent   = 20 + $urandom_range(60);
+
+      // Register changes while the traffic runs
+      phase_end = core_cycle + 1800;
+      while (core_cycle < phase_end) begin
+        int high;
+        cycles(150 + $urandom_range(300));
+        high = $urandom_range(5) == 0 ? 0 : $urandom_range(140);
+        case ($urandom_range(5))
+          0: reg_write(REG_WATERMARK, watermark(high, $urandom_range(140)));
+          1: reg_write(REG_URGENT, {16'($urandom_range(200)), 8'd0, 8'($urandom_range(12))});
+          2: reg_write(REG_HASH, 32'($urandom_range(3)));
+          3: reg_write(REG_QOS, {20'd0, 4'($urandom_range(15)), 4'd0, 4'($urandom_range(15))});
+          4: reg_write(REG_STARVE, 32'($urandom_range(400)));
+          default: begin
+            logic [31:0] value;
+            reg_read(12'($urandom_range(7) * 4), value);
+          end
+        endcase
+      end
+    end
+    traffic_on = 1'b0;
+    quiet_master();
+    ideal_back_end();
+    flush_and_check("random");
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  task automatic end_run();
+    cycles(20);
+    finish_run();
+  endtask
+
+  function automatic void finish_run();
+    u_scoreboard.final_check();
+    $display("SUMMARY %s: %0d checks, %0d errors, %0d reads, %0d writes, %0d core cycles",
+             test_name, check_count, error_count, u_scoreboard.reads_completed,
+             u_scoreboard.writes_completed, core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  typedef enum {
+    RUN_NONE,
+    RUN_WORKLOAD,
+    RUN_RESET_CORE,
+    RUN_RESET_CSR,
+    RUN_FORWARD,
+    RUN_FULL,
+    RUN_URGENT,
+    RUN_SAME_ID,
+    RUN_BACKPRESSURE,
+    RUN_EXTREMES,
+    RUN_ILLEGAL,
+    RUN_RANDOM
+  } run_t;
+
+  run_t selected;
+
+  initial begin
+    string test;
+    int    seed;
+
+    selected        = RUN_NONE;
+    core_rst_n      = 1'b0;
+    csr_rst_n       = 1'b0;
+    scan_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    watchdog_cycles = 20000;
+    traffic_on      = 1'b0;
+    polling         = 1'b0;
+    workload_on     = 1'b0;
+    workload_reads  = 0;
+    workload_writes = 0;
+    logging         = 1'b0;
+    next_id         = 0;
+    check_count     = 0;
+    error_count     = 0;
+    core_cycle      = 0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    test_name = test;
+
+    start_up();
+    case (test)
+      "workload":     selected = RUN_WORKLOAD;
+      "reset_core":   selected = RUN_RESET_CORE;
+      "reset_csr":    selected = RUN_RESET_CSR;
+      "forward":      selected = RUN_FORWARD;
+      "full":         selected = RUN_FULL;
+      "urgent":       selected = RUN_URGENT;
+      "same_id":      selected = RUN_SAME_ID;
+      "backpressure": selected = RUN_BACKPRESSURE;
+      "extremes":     selected = RUN_EXTREMES;
+      "illegal":      selected = RUN_ILLEGAL;
+      "random":       selected = RUN_RANDOM;
+      default: begin
+        check(1'b0, $sformatf("unknown test %s", test));
+        finish_run();
+      end
+    endcase
+  end
+
+  // One process per run keeps each run in a function of its own in the
+  // simulator's generated code, which keeps compile time down.
+  initial begin
+    wait (selected == RUN_WORKLOAD);
+    run_workload();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_RESET_CORE);
+    run_reset_core();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_RESET_CSR);
+    run_reset_csr();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_FORWARD);
+    run_forward();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_FULL);
+    run_full();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_URGENT);
+    run_urgent();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_SAME_ID);
+    run_same_id();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_BACKPRESSURE);
+    run_backpressure();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_EXTREMES);
+    run_extremes();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_ILLEGAL);
+    run_illegal();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_RANDOM);
+    run_random();
+    end_run();
+  end
+
+endmodule
