@@ -138,7 +138,10 @@ The back end must keep the contract of the Secchiara-DMC Interface, section
 burst address must be performed in command order, and a write and a later read
 of the same burst address must be performed in command order. Everything else
 may be reordered. Read data must come back in read-command order with the
-command's tag, and write data is paired with write commands in order.
+command's tag, and write data is paired with write commands in order. Write
+data can reach ``be_wd`` before its command reaches ``be_cmd``, so the back end
+must either take it into its write data buffer or hold ``be_wd_ready`` low
+until the command arrives.
 
 =====
 Power

@@ -209,8 +209,9 @@ Write data
 
 Each write command has two beats on ``be_wd``, beat 0 first, with
 ``be_wd_last`` on the second. Write data follows write-command order. The beats
-of a write are offered no earlier than the cycle after its command is first
-offered, and may be offered before the command's handshake.
+of a write can be offered before, with or after its command, also while
+earlier commands are held on ``be_cmd``, because the drain data FIFO is filled
+ahead of the command port.
 ``be_wd_strb`` carries the buffer's strobes of each beat, and a beat whose
 strobes are all 0 is still sent.
 
