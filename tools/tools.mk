@@ -31,15 +31,30 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # full and parallel cases), the netlist may hold any value there.
 EQUIV_LIBS   := $(LIB_FILES_SLOW) $(MACRO_LIB)
 EQUIV_CLOCKS := 'core_clk', 'csr_clk', 'scan_clk'
-EQUIV_WALL_S := 900
 
+# Each proof of the block ends in under a minute at 4 threads. A proof
+# that finds no answer is stopped after 5 minutes and fails, so that CI
+# does not wait out a search of 20 minutes.
+EQUIV_WALL_S := 300
+
+# The reference is written from a copy of the RTL, and the copy must match
+# the text that synthesis read. An RTL file saved between synthesis and the
+# proof would otherwise give a reference of another design, and the proof
+# would end without an answer after its whole budget.
 # prove CHECK,NETLIST,CONSTANTS,REMOVED_OUTPUT
 define prove
 	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
+	@cp --parents $(RTL_FILES) $(EQUIV_DIR)/$(1)/in
+	@awk 'NR == FNR { source[$$1]; next } $$2 in source' <(printf '%s\n' $(RTL_FILES)) \
+	    $(SYNTH_DIR)/inputs.sha256 > $(EQUIV_DIR)/$(1)/in/rtl.sha256
+	@test $$(wc -l < $(EQUIV_DIR)/$(1)/in/rtl.sha256) -eq $(words $(RTL_FILES)) \
+	    && (cd $(EQUIV_DIR)/$(1)/in && sha256sum --check --quiet rtl.sha256) \
+	    || { echo "the RTL differs from the text that $(NETLIST) was synthesized from"; exit 1; }
 	@echo "reference of the RTL"
 	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(4)) \
 	    --findings $(EQUIV_DIR)/$(1)/in/reference.findings \
-	    -o $(EQUIV_DIR)/$(1)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/$(1)/reference.log 2>&1 \
+	    -o $(EQUIV_DIR)/$(1)/in/reference.v $(addprefix $(EQUIV_DIR)/$(1)/in/,$(RTL_FILES)) \
+	    > $(EQUIV_DIR)/$(1)/reference.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
 	$(if $(4),python3 tools/remove_output.py $(2) $(4) $(EQUIV_DIR)/$(1)/in/netlist.v,cp $(2) $(EQUIV_DIR)/$(1)/in/netlist.v)
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
@@ -75,4 +90,6 @@ $(EQUIV_DIR)/placed.sha256: $(RTL_FILES) $(NETLIST) $(PLACED_NETLIST) tools/equi
 # Scan is compared in functional mode: scan_en is held low and the chain
 # outputs, which the RTL ties low, are taken off both designs.
 $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha256
+	@grep -F " $(NETLIST)" $(FLOOR_DIR)/inputs.sha256 | sha256sum --check --quiet \
+	    || { echo "$(PLACED_NETLIST) was not laid out from $(NETLIST)"; exit 1; }
 	$(call prove,placed,$(PLACED_NETLIST),scan_en: 0,scan_out)
