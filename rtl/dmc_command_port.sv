@@ -21,7 +21,12 @@ module dmc_command_port
   input  logic               drain_valid,
   input  logic               drain_high,
   input  logic [BURST_W-1:0] drain_addr,
+  input  logic [INDEX_W-1:0] drain_index,
   output logic               drain_accept,
+
+  // Drained entry to free
+  output logic               free_valid,
+  output logic [INDEX_W-1:0] free_index,
 
   output logic               be_cmd_valid,
   input  logic               be_cmd_ready,
@@ -36,6 +41,7 @@ module dmc_command_port
   logic                 in_ready;
   logic                 push;
   logic [CMD_WIDTH-1:0] command;
+  logic [INDEX_W-1:0]   out_index;
 
   // A drain at high priority takes the slot, a low-priority one only a free slot
   assign read_allowed = in_ready && !(drain_valid && drain_high);
@@ -44,8 +50,9 @@ module dmc_command_port
   assign command      = drain_accept ? {1'b1, drain_addr, TOKEN_W'(0), CLASS_WRITE} :
                                        {1'b0, read_addr, read_token, read_class};
 
+  // The tag index travels with a write command but never reaches the pins
   dmc_skid_buffer #(
-    .WIDTH (CMD_WIDTH)
+    .WIDTH (CMD_WIDTH + INDEX_W)
   ) u_cmd_port (
     .clk         (clk),
     .rst_port_n  (rst_port_n),
@@ -53,11 +60,28 @@ module dmc_command_port
     .scan_en     (scan_en),
     .in_valid    (push),
     .in_ready    (in_ready),
-    .in_data     (command),
+    .in_data     ({command, drain_index}),
     .out_valid   (be_cmd_valid),
     .out_ready   (be_cmd_ready),
-    .out_data    ({be_cmd_write, be_cmd_addr, be_cmd_tag, be_cmd_class})
+    .out_data    ({be_cmd_write, be_cmd_addr, be_cmd_tag, be_cmd_class, out_index})
   );
+
+  // ----------------------------------------------------------------------------
+  // Free after the back end takes the write
+  // ----------------------------------------------------------------------------
+  // A drained entry stays alive until its command has left the block, so a read
+  // that waits on it holds no return token while the back end stalls commands.
+  always_ff @(posedge clk) begin
+    if (!rst_logic_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= be_cmd_valid && be_cmd_ready && be_cmd_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_index <= out_index;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_logic_n) begin

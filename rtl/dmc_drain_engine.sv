@@ -25,8 +25,6 @@ module dmc_drain_engine
   input  logic [INDEX_W-1:0]     alloc_index,
   output logic                   choose_valid,
   output logic [INDEX_W-1:0]     choose_index,
-  output logic                   free_valid,
-  output logic [INDEX_W-1:0]     free_index,
   output logic [INDEX_W-1:0]     lookup_index,
   input  logic [BURST_W-1:0]     lookup_addr,
 
@@ -41,6 +39,7 @@ module dmc_drain_engine
   // Command port
   output logic                   command_valid,
   output logic [BURST_W-1:0]     command_addr,
+  output logic [INDEX_W-1:0]     command_index,
   output logic                   command_high,
   input  logic                   command_accept,
 
@@ -86,13 +85,15 @@ module dmc_drain_engine
   assign batch_stop     = $signed({1'b0, status_occupancy}) <= low_effective;
   assign batch_paused   = watermark_batch && !forced_batch && pause_request;
 
+  // An entry leaves the count when the command port takes its write command,
+  // although its tag stays alive until the back end has taken that command.
   always_ff @(posedge clk) begin
     if (!rst_logic_n) begin
       status_occupancy <= 8'd0;
       watermark_batch  <= 1'b0;
       forced_batch     <= 1'b0;
     end else begin
-      status_occupancy <= status_occupancy + 8'(alloc_valid) - 8'(free_valid);
+      status_occupancy <= status_occupancy + 8'(alloc_valid) - 8'(command_accept);
       watermark_batch  <= watermark_batch ? !batch_stop : batch_start;
       forced_batch     <= any_bank_full || (forced_batch && at_high);
     end
@@ -241,8 +242,7 @@ module dmc_drain_engine
   assign command_valid = head_ready;
   assign command_addr  = meta_addr[meta_head];
   assign command_high  = watermark_batch || forced_batch || (|tag_urgent);
-  assign free_valid    = command_accept;
-  assign free_index    = meta_index[meta_head];
+  assign command_index = meta_index[meta_head];
 
   always_ff @(posedge clk) begin
     if (!rst_logic_n) begin

@@ -129,14 +129,16 @@ module dmc_return_path
   // ----------------------------------------------------------------------------
   // Read-return landing
   // ----------------------------------------------------------------------------
-  logic [1:0]        return_count;
+  logic [2:0]        return_count;
   logic [DATA_W-1:0] return_head;
   logic [DATA_W-1:0] return_second;
   logic [1:0]        return_pop;
 
+  // Four entries, because a WRAP read from the upper half takes both of its
+  // beats at once and three left a gap in R behind every such read.
   dmc_input_fifo #(
     .WIDTH (DATA_W),
-    .DEPTH (3),
+    .DEPTH (4),
     .GATED (1'b1)
   ) u_rd_fifo (
     .clk         (clk),
@@ -168,7 +170,7 @@ module dmc_return_path
   logic              fetch_fire;
   logic              credit;
   logic [1:0]        occupancy;
-  logic [1:0]        available;
+  logic [2:0]        available;
   logic              return_ok;
   logic              forward_row_beat;
   logic [2:0]        fetch_source;
@@ -234,7 +236,7 @@ module dmc_return_path
   // The R side holds three beats, so a fetch is allowed while at most two are
   // held or arriving. The ready pin is not looked at.
   assign credit    = (3'(occupancy) + 3'(push_valid)) <= 3'd2;
-  assign available = return_count - push_pop;
+  assign available = return_count - 3'(push_pop);
 
   always_comb begin
     unique case (fetch_kind)
@@ -249,9 +251,9 @@ module dmc_return_path
       default: begin
         fetch_last = fetch_beat[0];
         if (fetch_upper_first && !fetch_beat[0]) begin
-          return_ok = available >= 2'd2;
+          return_ok = available >= 3'd2;
         end else begin
-          return_ok = available >= 2'd1;
+          return_ok = available >= 3'd1;
         end
       end
     endcase
@@ -352,7 +354,11 @@ module dmc_return_path
   logic               hold_load;
   logic               hold_clk;
 
-  assign push_beat = {push_id, push_data, push_resp, push_last};
+  // Response bits read OKAY between beats, so RRESP and RLAST are known while
+  // R is idle, also right after reset.
+  assign push_beat = {push_id, push_data,
+                      push_valid ? push_resp : RESP_OKAY,
+                      push_valid && push_last};
   assign hold_load = push_valid && (hold_valid || !r_in_ready);
 
   always_ff @(posedge clk) begin

@@ -356,10 +356,15 @@ module dmc_write_intake
   logic [ID_W+1:0] b_push_data;
   logic            b_pop;
   logic            b_out_ready;
+  logic [ID_W+1:0] b_head;
 
   assign b_push      = seq3_valid || error_b_valid;
   assign b_push_data = seq3_valid ? {seq3_id, RESP_OKAY} : {error_b_id, RESP_SLVERR};
   assign b_pop       = (b_count != 3'd0) && b_out_ready;
+
+  // An empty queue offers OKAY, so BRESP is known after reset
+  assign b_head      = {b_entry[b_read_ptr][ID_W+1:2],
+                        (b_count != 3'd0) ? b_entry[b_read_ptr][1:0] : RESP_OKAY};
 
   always_ff @(posedge clk) begin
     if (!rst_logic_n) begin
@@ -388,7 +393,7 @@ module dmc_write_intake
     .scan_en     (scan_en),
     .in_valid    (b_count != 3'd0),
     .in_ready    (b_out_ready),
-    .in_data     (b_entry[b_read_ptr]),
+    .in_data     (b_head),
     .out_valid   (s_axi_bvalid),
     .out_ready   (s_axi_bready),
     .out_data    ({s_axi_bid, s_axi_bresp})

@@ -414,6 +414,7 @@ module secchiara_dmc #(
   logic               pause_request;
   logic               drain_command_valid;
   logic [BURST_W-1:0] drain_command_addr;
+  logic [INDEX_W-1:0] drain_command_index;
   logic               drain_command_high;
   logic               drain_command_accept;
 
@@ -435,8 +436,6 @@ module secchiara_dmc #(
     .alloc_index         (alloc_index),
     .choose_valid        (choose_valid),
     .choose_index        (choose_index),
-    .free_valid          (free_valid),
-    .free_index          (free_index),
     .lookup_index        (tag_lookup_index),
     .lookup_addr         (tag_lookup_addr),
     .bank_drain_valid    (bank_drain_valid),
@@ -447,6 +446,7 @@ module secchiara_dmc #(
     .bank_strobe_data    (bank_strobe_data),
     .command_valid       (drain_command_valid),
     .command_addr        (drain_command_addr),
+    .command_index       (drain_command_index),
     .command_high        (drain_command_high),
     .command_accept      (drain_command_accept),
     .be_wd_valid         (be_wd_valid),
@@ -722,7 +722,10 @@ module secchiara_dmc #(
     .drain_valid  (drain_command_valid),
     .drain_high   (drain_command_high),
     .drain_addr   (drain_command_addr),
+    .drain_index  (drain_command_index),
     .drain_accept (drain_command_accept),
+    .free_valid   (free_valid),
+    .free_index   (free_index),
     .be_cmd_valid (be_cmd_valid),
     .be_cmd_ready (be_cmd_ready),
     .be_cmd_write (be_cmd_write),
