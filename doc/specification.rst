@@ -336,8 +336,8 @@ free       holds nothing
 filling    allocated by a write whose beats are being written, no B sent yet
 valid      holds acknowledged data, open to merges and forwards
 merging    a merge is writing its beats, still open to forwards
-draining   chosen for drain, closed to merges, freed when the command port
-           takes its write command
+draining   chosen for drain, closed to merges, freed one cycle after the
+           back end takes its write command
 =========  ===================================================================
 
 A drain request moves an entry to draining at once and closes it to merges, so
@@ -419,7 +419,9 @@ These rules follow from one condition on the choice of an entry. An entry can
 be chosen for draining only when it holds acknowledged data, no write is in
 progress into it, it has no forwards pending, it has not been chosen already,
 and no older entry of its burst is still alive. An entry stays alive until the
-command port takes its write command.
+back end takes its write command, and a read that waits on it is woken then,
+so that its read command can never queue behind a write command that the back
+end still holds.
 
 Bank ports
 ----------
