@@ -135,8 +135,8 @@ Back-end contract
 
 The back end must keep the contract of the Secchiara-DMC Interface, section
 4.4. Two of its rules need care in the back end's scheduler. Writes to the same
-burst address must be performed in command order, and a write and a later read
-of the same burst address must be performed in command order. Everything else
+burst address must be performed in command order, and so must a write and a
+later read, or a read and a later write, of the same burst address. Everything else
 may be reordered. Read data must come back in read-command order with the
 command's tag, and write data is paired with write commands in order. Write
 data can reach ``be_wd`` before its command reaches ``be_cmd``, so the back end

@@ -234,8 +234,8 @@ No.  Rule
 1    A write is performed with its strobes. Bytes with strobe 0 keep their
      value.
 2    Read data is returned in read-command order, as described above.
-3    A write and a later read of the same burst address are performed in
-     command order.
+3    A write and a later read, and a read and a later write, of the same
+     burst address are performed in command order.
 4    Writes to the same burst address are performed in command order.
 5    Write data is paired with write commands in order, and may be taken
      before or after its command. Neither port waits for a transfer on the

@@ -975,13 +975,12 @@ off removes that rule so that the properties can be seen to fail.
 =========  =================================================  ==================================
 Model      Scope                                              Size
 =========  =================================================  ==================================
-Messages   AXI4 and back-end messages, entry states, a back   2 bursts, 2 entries, 3 writes,
-           end that performs commands in any order that its   2 reads, 2 IDs, staging of 2
-           contract allows                                    bursts, 5 commands
-Pipeline   one bank cycle by cycle, with its tags, read       1 burst, 2 entries, 2 writes,
-           queue, command port, bank read port, drain FIFO    2 reads, 2 IDs, 2 command slots,
-           and reset, macro data corrupted on a row           4 drain beats, 4 commands
-           collision
+Messages   AXI4 and back-end messages, entry states, a back   2 bursts, 2 entries, 2 writes,
+           end that performs commands in any order that its   2 reads, 2 IDs
+           contract allows
+Pipeline   one bank cycle by cycle, with its tags, read       1 burst, 3 entries, 3 writes,
+           queue, command port, bank read port, drain FIFO,   2 reads, 1 ID, 2 command slots
+           macro data corrupted on a row collision
 =========  =================================================  ==================================
 
 The rules under switches are listed in the following table.
@@ -1019,12 +1018,45 @@ The rules under switches are listed in the following table.
        a later write into it is in progress
      - pipeline
 
+The message model explores 2.5 million states in about a minute, the pipeline
+model 6.3 million in about two, so ``make model`` takes three to four minutes.
+Both pass. ``make model-variants`` turns off each switch in turn, and each of
+the sixteen weakened models fails with the error that its rule prevents. The
+shortest trace of each failure is kept in ``tests/cases/model_*.txt``.
+
+Four failures came from rules that the plan left open, and the design now
+holds the rule that each needed, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Failure in the model
+     - Rule now in the design
+   * - two same-ID forwards with a merge between them returned new, then old
+       data
+     - forward reads take a bank's read port in token order
+   * - a back end that moved a write ahead of an earlier read of the same
+       burst let same-ID reads see new, then old data
+     - the back end keeps a read and a later write of one burst in order
+       (rule 3 of the back-end contract)
+   * - a read after B missed an entry that was still filling and returned
+       old data
+     - a read whose youngest entry is filling is a partial hit, with an urgent
+       drain and a wait, as the lookup in section 5 states
+   * - a drain command taken in the cycle of a read's lookup left the read
+       waiting for ever
+     - the decision cycle checks the entry again, and a wait that ends in the
+       enqueue cycle is dropped
+
 Both models check that no burst has two open entries, that no entry is reused
 while a forward or a drain of it is pending, the data that every read and the
 back end end up with, the order of same-ID reads, and deadlock. Neither
 covers the class arbitration, the drain batches or the register file, and the
-pipeline model has one bank and one burst, so order across banks rests on the
-message model.
+pipeline model has one bank, one burst and one ID, so order across banks and
+IDs rests on the message model. Byte strobes inside a beat, R and B back
+pressure, illegal and WRAP bursts, resets, the register file and the
+forwarding latency are left out of both.
 
 Testbench
 ---------
