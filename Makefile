@@ -99,12 +99,14 @@ FORCE:
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth place equiv equiv-synth equiv-placed early early-synth check-floorplan bench signoff ci clean
+.PHONY: xprop scan-shift project-checks
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(TOP) $(LIB_FILES_SLOW) $(MACRO_LIB) $(DONT_USE_CELLS))
@@ -132,8 +134,37 @@ check-floorplan: $(PLACED_DEF)
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/bench
 
+xprop:
+	scripts/xprop_reset.sh
+
+scan-shift: $(PLACED_NETLIST)
+	$(SCAN_SHIFT)
+
+# The project's own checks of what the sign-off command does not measure
+PROJECT_CHECKS := check-floorplan clock-report scan-shift xprop
+
+project-checks:
+	@mkdir -p $(BUILD_DIR)/project
+	@passed=0; failed=0; \
+	for step in $(PROJECT_CHECKS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "$$step failed" >> $(BUILD_DIR)/project/failed.txt; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD_DIR)/project/summary.txt; \
+	test $$failed -eq 0
+
+# The whole sign-off run, then the project's checks, whatever its verdict
 signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS)
-	signoff run $(SIGNOFF)
+	@rm -f $(BUILD_DIR)/project/failed.txt
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
