@@ -8,13 +8,17 @@ patience = 3
 
 related_clocks = [["core_clk", "csr_clk"]]
 
+# A copy of the build folder can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 # ----------------------------------------------------------------------------
 # Files from the flow
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/synth/secchiara_dmc.v"
-def   = "build/route/secchiara_dmc.final.def"
-gds   = "build/route/secchiara_dmc.gds"
+synth = "$build/synth/secchiara_dmc.v"
+def   = "$build/route/secchiara_dmc.final.def"
+gds   = "$build/route/secchiara_dmc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

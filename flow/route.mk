@@ -1,0 +1,92 @@
+# ============================================================================
+# route.mk  Clock tree, routing, finishing and hand-off stages
+# ============================================================================
+
+CTS_DIR    := $(BUILD_DIR)/cts
+ROUTE_DIR  := $(BUILD_DIR)/route
+FINISH_DIR := $(BUILD_DIR)/finish
+
+ROUTE_COMMON := flow/settings.tcl flow/checks.tcl
+
+CTS_DB        := $(CTS_DIR)/$(TOP).cts.odb
+ROUTED_DB     := $(ROUTE_DIR)/$(TOP).routed.odb
+ECO_DB        := $(ROUTE_DIR)/$(TOP).eco.odb
+FINAL_DB      := $(FINISH_DIR)/$(TOP).final.odb
+FINAL_NETLIST := $(FINISH_DIR)/$(TOP).final.v
+VIEW_CORNERS  := slow typical fast
+TIMING_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(FINISH_DIR)/$(TOP)_$(corner).lib)
+FINAL_PICTURE := $(ROUTE_DIR)/$(TOP).png
+CLOCK_REPORT  := CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/clock_report.tcl
+
+# layout_stage SCRIPT,LOG,PREFIX
+define layout_stage
+	@mkdir -p $(@D)
+	$(PNR) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+	@grep -h "^FLOW\|^$(3):" $(2) || true
+endef
+
+.PHONY: cts route eco finish views gds clock-report
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha256: $(PLACED_DB) $(SDC_FUNC) FORCE
+	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB) $(DONT_USE_CELLS))
+
+$(CTS_DB) $(CTS_DIR)/$(TOP).cts.def &: flow/cts.tcl $(ROUTE_COMMON) $(CTS_DIR)/inputs.sha256
+	$(call layout_stage,flow/cts.tcl,$(CTS_DIR)/cts.log,cts)
+
+# ----------------------------------------------------------------------------
+# Routing and repair rounds
+# ----------------------------------------------------------------------------
+route: $(ROUTED_DB)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB) $(DONT_USE_CELLS))
+
+$(ROUTED_DB) $(ROUTE_DIR)/$(TOP).routed.def &: flow/route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/inputs.sha256
+	$(call layout_stage,flow/route.tcl,$(ROUTE_DIR)/route.log,route)
+
+eco: $(ECO_DB)
+
+$(ROUTE_DIR)/eco_inputs.sha256: $(ROUTED_DB) FORCE
+	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB) $(DONT_USE_CELLS))
+
+$(ECO_DB) $(ROUTE_DIR)/$(TOP).eco.def &: flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/eco_inputs.sha256
+	$(call layout_stage,flow/eco.tcl,$(ROUTE_DIR)/eco.log,eco)
+
+# ----------------------------------------------------------------------------
+# Finishing and hand-off views
+# ----------------------------------------------------------------------------
+finish: $(ROUTED_DEF) views
+
+$(FINISH_DIR)/inputs.sha256: $(ECO_DB) $(SDC_FUNC) FORCE
+	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB))
+
+$(ROUTED_DEF) $(FINAL_DB) $(FINAL_NETLIST) &: flow/finish.tcl $(ROUTE_COMMON) $(FINISH_DIR)/inputs.sha256
+	$(call layout_stage,flow/finish.tcl,$(FINISH_DIR)/finish.log,finish)
+
+# Each corner's view is written in a session that has only that corner's
+# libraries, so that no other corner's delays leak into it.
+views: $(TIMING_VIEWS)
+
+$(FINISH_DIR)/$(TOP)_%.lib: flow/finish.tcl $(ROUTE_COMMON) $(FINAL_DB) $(SDC_FUNC)
+	VIEW_CORNER=$* $(PNR) flow/finish.tcl > $(FINISH_DIR)/view_$*.log 2>&1 \
+	    || { tail -n 30 $(FINISH_DIR)/view_$*.log; exit 1; }
+
+gds: $(ROUTED_GDS)
+
+$(ROUTED_GDS) $(FINAL_PICTURE) &: flow/gds.py $(ROUTED_DEF)
+	klayout -zz -r flow/gds.py \
+	    -rd def_file=$(ROUTED_DEF) -rd gds=$(ROUTED_GDS) -rd picture=$(FINAL_PICTURE) \
+	    -rd platform=$(PLATFORM_DIR) -rd macro=$(MACRO_NAME) \
+	    > $(ROUTE_DIR)/gds.log 2>&1 || { tail -n 30 $(ROUTE_DIR)/gds.log; exit 1; }
+	@grep -h "^gds:" $(ROUTE_DIR)/gds.log || true
+
+# ----------------------------------------------------------------------------
+# Clock and cell budgets
+# ----------------------------------------------------------------------------
+clock-report: $(ROUTED_DEF)
+	$(CLOCK_REPORT)
