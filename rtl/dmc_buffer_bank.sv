@@ -117,10 +117,14 @@ module dmc_buffer_bank
   // ----------------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------------
+  // Out of reset no macro row may be read and written in one cycle, because
+  // the macro gives no defined read data then.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(merge_read_valid && strobe_write_valid && (strobe_write_slot == merge_read_slot)))
-        else $error("strobe row %0d read and written in one cycle", merge_read_slot);
+      assert (!(data_read_enable && write_valid && (data_read_row == write_row)))
+        else $error("data row %0d read and written in one cycle", write_row);
+      assert (!(strobe_read_enable && strobe_write_valid && (strobe_write_slot == strobe_read_slot)))
+        else $error("strobe row %0d read and written in one cycle", strobe_read_slot);
     end
   end
 

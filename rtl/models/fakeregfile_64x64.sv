@@ -24,8 +24,11 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The collision test samples the write port at the read clock's edge, which
-  // is exact only because rclk and wclk are one net in the design.
+  // A read and a write of one row in one cycle return the row inverted, so a
+  // collision shows as wrong data. The banks assert against it out of reset;
+  // the model cannot, because it never sees the reset. The test samples the
+  // write port at the read clock's edge, which is exact only because rclk and
+  // wclk are one net in the design.
   assign collision = ren_in && wen_in && (raddr_in == waddr_in);
 
   // Registered read
@@ -36,14 +39,6 @@ module fakeregfile_64x64 (
       end else begin
         rdata_out <= memory[raddr_in];
       end
-    end
-  end
-
-  // Read and write of one row
-  always_ff @(posedge rclk) begin
-    if (ren_in) begin
-      read_write_collision : assert (!collision)
-        else $error("%m: row %0d read and written in one cycle, read data inverted", raddr_in);
     end
   end
 
