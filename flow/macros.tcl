@@ -70,8 +70,11 @@ for {set index 0} {$index < $macro_count} {incr index} {
         set x      $west
         set orient MY
     } else {
+        # The east macro stays on the site grid, one whole site short of the
+        # next pair. Snapped down by less than a site, it stood 10 nm from its
+        # neighbour's back and broke the M1 to M3 spacing of their obstructions.
         set offset [expr {$west + $pair_width - $macro_width - [$core xMin]}]
-        set x      [expr {[$core xMin] + ($offset / $site_width) * $site_width}]
+        set x      [expr {[$core xMin] + ($offset / $site_width - 1) * $site_width}]
         set orient R0
     }
     place_macro -macro_name [$inst getName] \

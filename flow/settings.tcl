@@ -30,7 +30,7 @@ set macro_count        20
 
 # Cell area after the scan swap, in um2, from which the outline is derived.
 # An empty value measures the netlist. The figure is frozen with the RTL.
-set frozen_cell_area   ""
+set frozen_cell_area   12407.7
 
 # Utilization as the plan defines it, (cell area after scan + macro
 # footprints) / core area, must stay within this band before placement.

@@ -118,6 +118,24 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout stages"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["be_rd_tag", "be_rd_last", "s_axi_wlast"]
+reason = "the back end returns reads in command order two beats at a time and W beats are counted from AWLEN, so the tag, last and WLAST carry nothing the block needs"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are word aligned, so the byte offset of an AXI4-Lite address selects nothing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the register file answers every access OKAY, unlisted addresses included"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
