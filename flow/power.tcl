@@ -41,13 +41,18 @@ add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch $upper_cut_pitch
 # Macro grid
 # ----------------------------------------------------------------------------
 # The macros' supply pins are M4 bars across their full width. Fine M5
-# straps over each macro cross every bar and join the core's M6 straps.
+# straps over each macro cross every bar. The macros draw four times the
+# current density of the logic, so each one also gets its own M6 and M7
+# straps up to the M8 pins, in place of the core's sparser ones.
 define_pdn_grid -macro -name macro_grid -cells $macro_master -starts_with POWER \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macro_grid -layer M5 -width $macro_strap_width \
-    -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 4}]
+foreach {layer width pitch offset} $macro_straps {
+    add_pdn_stripe -grid macro_grid -layer $layer -width $width -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}
+add_pdn_connect -grid macro_grid -layers {M6 M7} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid macro_grid -layers {M7 M8} -cut_pitch $upper_cut_pitch
 
 pdngen
 

@@ -98,16 +98,23 @@ set tap_distance 25
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# M8 carries no signal, so its pins are packed twice as close as M7's straps.
 # Layer     width  pitch  offset
 set grid_straps {
     M5      0.120   5.760  1.440
     M6      0.288   7.560  1.080
     M7      0.544  21.600  5.400
-    M8      1.600  21.600  5.400
+    M8      1.600  10.800  2.700
 }
 set rail_width        0.018
-set macro_strap_width 0.120
-set macro_strap_pitch 2.880
+
+# Straps over each macro, from its M4 supply bars up to the M8 pins
+# Layer     width  pitch  offset
+set macro_straps {
+    M5      0.120   2.880  0.720
+    M6      0.288   2.880  0.720
+    M7      0.544   4.320  1.080
+}
 
 # Vias from M6 up keep 46 nm between cuts, which the drawn rules ask for.
 set upper_cut_pitch   0.078
