@@ -79,7 +79,8 @@
       "+test=backpressure",
       "+test=extremes",
       "+test=illegal",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=model"
     ]
   },
   "spec": "doc/specification.rst",

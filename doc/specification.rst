@@ -1088,6 +1088,11 @@ reset_core    core reset alone in mid-traffic with a drain and a read
               outstanding at the back end, access in the first cycle after
 reset_csr     register-file reset alone in mid-traffic with an AXI4-Lite
               access outstanding, access in the first cycle after
+model         the shortest failures of both buffer models as directed
+              sequences: held W, merge after a drain, youngest match, forward
+              reuse, older forwards, forward order, read then write at the
+              back end, filling entry, drain taken at lookup, same-ID link,
+              row collision
 ============  ================================================================
 
 Scripts

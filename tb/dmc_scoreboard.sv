@@ -135,6 +135,7 @@ module dmc_scoreboard (
   int        w_beats_total;
   int        be_reads;
   int        be_writes;
+  int        be_write_beats;
   int        illegal_reads;
   int        illegal_writes;
   int        last_read_latency;
@@ -481,6 +482,7 @@ module dmc_scoreboard (
     else
       pass();
     wd_parity ^= 1;
+    be_write_beats++;
     wd_beats.push_back(beat);
   endfunction
 
@@ -777,6 +779,7 @@ module dmc_scoreboard (
     w_beats_total    = 0;
     be_reads         = 0;
     be_writes        = 0;
+    be_write_beats   = 0;
     illegal_reads    = 0;
     illegal_writes   = 0;
     last_read_latency = 0;

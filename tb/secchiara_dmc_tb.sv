@@ -243,6 +243,14 @@ module secchiara_dmc_tb;
     return index;
   endfunction
 
+  function automatic int log_count_burst(bit write, bit [27:0] addr);
+    int count;
+    count = 0;
+    foreach (command_log[i])
+      count += (command_log[i].write == write && command_log[i].addr == addr);
+    return count;
+  endfunction
+
   function automatic int log_count(bit write);
     int count;
     count = 0;
@@ -254,6 +262,10 @@ module secchiara_dmc_tb;
   // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
+  // Drains already chosen when a batch stops: two entries in the drain data
+  // FIFO and three in the command port
+  localparam int BATCH_OVERRUN = 5;
+
   logic [511:0] last_written [bit [27:0]];
   bit [27:0]    pool         [$];
   int           next_id;
@@ -283,14 +295,13 @@ module secchiara_dmc_tb;
                            initial_line);
   endfunction
 
-  // Legal write, beats in the order that the burst type asks for
-  function automatic void send_write(bit [27:0] burst, logic [511:0] data, logic [63:0] strobe,
-                                     int id, bit wrap, bit upper);
-    axi_request_t request;
-    axi_beat_t    beat;
-    int           half;
-    request = make_request(burst, id, 0, wrap, upper && wrap);
-    u_master.push_address(request);
+  // W beats of a legal write, in the order that the burst type asks for
+  function automatic void send_beats(axi_request_t request, logic [511:0] data,
+                                     logic [63:0] strobe);
+    axi_beat_t beat;
+    int        half;
+    bit [27:0] burst;
+    burst = request.addr[33:6];
     for (int i = 0; i < 2; i++) begin
       half      = first_beat(request) ^ i;
       beat.data = data[256*half +: 256];
@@ -300,6 +311,14 @@ module secchiara_dmc_tb;
     end
     last_written[burst] = dmc_line::merge(last_written.exists(burst) ? last_written[burst] :
                                           dmc_line::initial_data(burst), data, strobe);
+  endfunction
+
+  function automatic void send_write(bit [27:0] burst, logic [511:0] data, logic [63:0] strobe,
+                                     int id, bit wrap, bit upper);
+    axi_request_t request;
+    request = make_request(burst, id, 0, wrap, upper && wrap);
+    u_master.push_address(request);
+    send_beats(request, data, strobe);
   endfunction
 
   function automatic void write_fresh(bit [27:0] burst, logic [63:0] strobe);
@@ -925,6 +944,223 @@ module secchiara_dmc_tb;
           $sformatf("%s: read of a fully written burst went to the back end", what));
   endtask
 
+  // Three entries of one burst in each bank, each closed by a read while the
+  // back end holds its commands. A full write then takes the oldest entry's
+  // slot, so over the rounds the oldest entry visits slots 0 to 28.
+  task automatic three_entry_sweep();
+    bit [27:0]   bursts [4];
+    burst_list_t one;
+    int          writes_before;
+    int          reads_before;
+    int          bad_bank;
+
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    for (int slot = 0; slot < 29; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        one = bank_bursts(1, bank, 2'd1);
+        bursts[bank] = one[0];
+      end
+      start_log();
+      u_backend.cmd_hold = 1'b1;
+      u_backend.wd_hold  = 1'b1;
+      writes_before = u_scoreboard.writes_completed;
+      reads_before  = u_scoreboard.reads_completed;
+      for (int i = 0; i < 3; i++) begin
+        for (int bank = 0; bank < 4; bank++)
+          write_fresh(bursts[bank], 64'h0000_FFFF_0000_FFFF << (8 * i));
+        wait_writes(writes_before + 4 * (i + 1), 200, "three entries of one burst");
+        for (int bank = 0; bank < 4; bank++)
+          read_plain(bursts[bank], 4 * i + bank);
+        cycles(10);
+      end
+      u_backend.cmd_hold = 1'b0;
+      u_backend.wd_hold  = 1'b0;
+      wait_reads(reads_before + 12, 600, "reads behind three drains");
+
+      bad_bank = -1;
+      for (int bank = 0; bank < 4; bank++)
+        if (log_count_burst(1'b1, bursts[bank]) != 3 ||
+            log_last(1'b0, bursts[bank]) < log_last(1'b1, bursts[bank]))
+          bad_bank = bank;
+      check(bad_bank < 0,
+            $sformatf("three entries from slot %0d: bank %0d has %0d drains", slot, bad_bank,
+                      bad_bank < 0 ? 3 : log_count_burst(1'b1, bursts[bad_bank])));
+
+      writes_before = u_scoreboard.writes_completed;
+      for (int bank = 0; bank < 4; bank++) begin
+        one = bank_bursts(1, bank, 2'd1);
+        write_fresh(one[0], '1);
+      end
+      wait_writes(writes_before + 4, 200, "slot filler");
+    end
+    flush_and_check("three entries");
+  endtask
+
+  // A merge waits for the write before it into the same entry, so the B
+  // responses of back-to-back writes to one burst are at least three cycles
+  // apart. The pairs allocate every slot of every bank.
+  task automatic merge_sweep();
+    bit [27:0] bursts [4][$];
+    longint    b_cycle [$];
+    int        writes_before;
+    int        seen;
+    int        waited;
+    int        closest;
+    int        closest_pair;
+
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    for (int bank = 0; bank < 4; bank++)
+      bursts[bank] = bank_bursts(32, bank, 2'd1);
+    writes_before = u_scoreboard.writes_completed;
+    for (int slot = 0; slot < 32; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        write_fresh(bursts[bank][slot], 64'h0000_FFFF_FFFF_0000);
+        write_fresh(bursts[bank][slot], 64'hFFFF_0000_0000_FFFF);
+      end
+    end
+    seen   = writes_before;
+    waited = 0;
+    while (seen < writes_before + 256 && waited < 4000) begin
+      cycles(1);
+      waited++;
+      while (seen < u_scoreboard.writes_completed) begin
+        b_cycle.push_back(core_cycle);
+        seen++;
+      end
+    end
+    closest      = 1000;
+    closest_pair = -1;
+    for (int pair = 0; 2 * pair + 1 < b_cycle.size(); pair++) begin
+      if (b_cycle[2 * pair + 1] - b_cycle[2 * pair] < closest) begin
+        closest      = int'(b_cycle[2 * pair + 1] - b_cycle[2 * pair]);
+        closest_pair = pair;
+      end
+    end
+    check(closest >= 3,
+          $sformatf("merge into slot %0d of bank %0d: B %0d cycles after the write before it",
+                    closest_pair / 4, closest_pair % 4, closest));
+    flush_and_check("merge pairs");
+  endtask
+
+  // Forwards of fully written entries keep a bank's read port busy in every
+  // cycle. A partial hit in that bank must still get its drain data out,
+  // because a drain read refused twice takes the next cycle.
+  task automatic drain_beside_forwards(int bank);
+    bit [27:0] bursts [$];
+    int        writes_before;
+    int        beats_before;
+    int        sent;
+    bit        missed;
+    longint    partial_cycle;
+    longint    drained_cycle;
+
+    bursts = bank_bursts(9, bank, 2'd1);
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    writes_before = u_scoreboard.writes_completed;
+    for (int i = 0; i < 8; i++)
+      write_fresh(bursts[i], '1);
+    write_fresh(bursts[8], 64'h0000_0000_FFFF_FFFF);
+    wait_writes(writes_before + 9, 200, "entries beside a forward stream");
+
+    start_log();
+    beats_before  = u_scoreboard.be_write_beats;
+    partial_cycle = 0;
+    drained_cycle = 0;
+    sent          = 0;
+    while (sent < 200) begin
+      if (u_master.ar_queue.size() < 2) begin
+        if (sent == 60) begin
+          read_plain(bursts[8], 15);
+          partial_cycle = core_cycle;
+        end else begin
+          read_plain(bursts[sent % 8], 0);
+        end
+        sent++;
+      end
+      if (drained_cycle == 0 && u_scoreboard.be_write_beats >= beats_before + 2)
+        drained_cycle = core_cycle;
+      cycles(1);
+    end
+    while (drained_cycle == 0 && core_cycle < partial_cycle + 1000) begin
+      if (u_scoreboard.be_write_beats >= beats_before + 2)
+        drained_cycle = core_cycle;
+      cycles(1);
+    end
+    check(drained_cycle != 0 && drained_cycle < partial_cycle + 80,
+          $sformatf("bank %0d: drain data of a partial hit %0d cycles after its read",
+                    bank, drained_cycle - partial_cycle));
+    wait_quiet(1000, "forward stream");
+    missed = 1'b0;
+    for (int i = 0; i < 8; i++)
+      missed |= log_position(1'b0, bursts[i]) >= 0;
+    check(!missed, $sformatf("bank %0d: a read of the forward stream went to the back end", bank));
+  endtask
+
+  // Forwards that wait for a return token hold their entries, so a batch must
+  // drain every other entry of the bank and leave these alone. R is held so
+  // that the misses ahead of them use up every token. Each round covers half
+  // of the bank's slots.
+  task automatic pending_round(int bank, int first_slot);
+    bit [27:0] bursts [$];
+    int        writes_before;
+    int        reads_before;
+    int        be_before;
+    int        count;
+    bit        drained;
+    bit        missed;
+
+    bursts = bank_bursts(32, bank, 2'd1);
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    reg_write(REG_URGENT, 32'hFFFF_00FF);
+    u_master.r_hold = 1'b1;
+    for (int i = 0; i < 70; i++)
+      read_plain(random_burst(), 8);
+    be_before = -1;
+    while (be_before != u_scoreboard.be_reads) begin
+      be_before = u_scoreboard.be_reads;
+      cycles(50);
+    end
+
+    // Slots 0 to 30, then forwards of the round's half
+    writes_before = u_scoreboard.writes_completed;
+    for (int slot = 0; slot < 31; slot++)
+      write_fresh(bursts[slot], '1);
+    wait_writes(writes_before + 31, 400, "entries for pending forwards");
+    start_log();
+    reads_before = u_scoreboard.reads_accepted;
+    for (int slot = first_slot; slot < first_slot + 16 && slot < 31; slot++)
+      read_plain(bursts[slot], slot % 2 ? 15 : 0);
+    wait (u_scoreboard.reads_accepted >= reads_before + (first_slot == 0 ? 16 : 15));
+    cycles(10);
+
+    // Slot 31 fills the bank, and its forward comes before the forced batch
+    // reaches the youngest entry.
+    write_fresh(bursts[31], '1);
+    wait_writes(writes_before + 32, 100, "last slot of the bank");
+    if (first_slot != 0)
+      read_plain(bursts[31], 0);
+    reg_write(REG_WATERMARK, watermark(1, 0));
+    cycles(150);
+    occupancy(count);
+    check(count == 16, $sformatf("bank %0d slots %0d+: occupancy %0d with 16 forwards pending",
+                                 bank, first_slot, count));
+    drained = 1'b0;
+    for (int slot = first_slot; slot < first_slot + 16; slot++)
+      drained |= log_position(1'b1, bursts[slot]) >= 0;
+    check(!drained, $sformatf("bank %0d slots %0d+: entry drained with a forward pending", bank,
+                              first_slot));
+
+    u_master.r_hold = 1'b0;
+    wait_quiet(2000, "pending forwards");
+    missed = 1'b0;
+    for (int slot = first_slot; slot < first_slot + 16; slot++)
+      missed |= log_position(1'b0, bursts[slot]) >= 0;
+    check(!missed, $sformatf("bank %0d slots %0d+: read of a full entry went to the back end",
+                             bank, first_slot));
+    flush_and_check("pending forwards");
+    reg_write(REG_URGENT, DEFAULT_URGENT);
+  endtask
+
   task automatic run_forward();
     bit [27:0]   burst;
     bit [27:0]   other;
@@ -934,7 +1170,7 @@ module secchiara_dmc_tb;
     int          be_writes_before;
     int          be_reads_before;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 30000;
     ideal_back_end();
     quiet_master();
 
@@ -1120,7 +1356,19 @@ module secchiara_dmc_tb;
       wait_quiet(300, "WRAP read of a partial entry");
     end
 
+    // Back-to-back merges and three entries of one burst, in every slot
+    flush_and_check("before the slot sweeps");
+    merge_sweep();
+    three_entry_sweep();
+
+    // Drains beside a stream of forwards
+    for (int bank = 0; bank < 4; bank++)
+      drain_beside_forwards(bank);
     flush_and_check("forward");
+
+    // Forwards pending in every entry
+    for (int round = 0; round < 8; round++)
+      pending_round(round / 2, 16 * (round % 2));
 
     // The same bursts from DRAM
     foreach (last_written[b]) begin
@@ -1232,28 +1480,79 @@ module secchiara_dmc_tb;
   // ==========================================================================
   // Run: urgent pause
   // ==========================================================================
-  task automatic batch_with_display_reads(int reads, output bit paused_seen);
-    logic [31:0] value;
-    int          writes_before;
-    int          drains_before;
-
+  // The back end holds its commands until the running batch has filled the
+  // command port, so display reads sent afterwards cannot issue and wait in
+  // their queue.
+  task automatic hold_batch_start(string what);
+    int writes_before;
+    int waited;
     writes_before = u_scoreboard.writes_completed;
-    drains_before = u_scoreboard.be_writes;
-    u_backend.cmd_ready_percent = 25;
+    u_backend.cmd_hold = 1'b1;
     start_log();
     for (int i = 0; i < 32; i++)
       write_fresh(random_burst(), '1);
-    wait_writes(writes_before + 32, 400, "batch writes");
-    wait_drains(drains_before + 1, 100, "batch start");
+    wait_writes(writes_before + 32, 400, {what, ": batch writes"});
+    waited = 0;
+    while (!(be_cmd_valid && be_cmd_write) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    check(be_cmd_valid && be_cmd_write, {what, ": no drain offered with the batch running"});
+    cycles(20);
+    expect_register(REG_STATUS, 32'h100, 32'h700, {what, ": batch before the display reads"});
+  endtask
+
+  task automatic display_reads(int reads, int wait_cycles);
+    int reads_before;
+    reads_before = u_scoreboard.reads_accepted;
     for (int i = 0; i < reads; i++)
       read_plain(random_burst(), 15);
-    paused_seen = 1'b0;
-    for (int poll = 0; poll < 12; poll++) begin
+    wait (u_scoreboard.reads_accepted >= reads_before + reads);
+    cycles(wait_cycles);
+  endtask
+
+  // Position of the first read command in the log, -1 without one
+  function automatic int first_read_command();
+    foreach (command_log[i])
+      if (!command_log[i].write)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic batch_with_display_reads(int reads, output bit paused_seen);
+    logic [31:0] value;
+    int          drains_before;
+    drains_before = u_scoreboard.be_writes;
+    hold_batch_start("display reads");
+    display_reads(reads, 30);
+    reg_read(REG_STATUS, value);
+    paused_seen = value[10];
+
+    // Back end takes a quarter of the commands
+    u_backend.cmd_ready_percent = 25;
+    u_backend.cmd_hold          = 1'b0;
+    for (int poll = 0; poll < 4; poll++) begin
       reg_read(REG_STATUS, value);
       paused_seen |= value[10];
     end
     wait_quiet(3000, "batch with display reads");
+    wait_drains(drains_before + 32, 3000, "batch with display reads");
     u_backend.cmd_ready_percent = 100;
+  endtask
+
+  task automatic pause_by_age(int age);
+    int read_position;
+    hold_batch_start("pause by age");
+    display_reads(1, age + 24);
+    expect_register(REG_STATUS, 32'h500, 32'h700, "pause by age: batch paused");
+    u_backend.cmd_hold = 1'b0;
+    wait_quiet(3000, "pause by age");
+
+    // Only drains chosen before the pause may go ahead of the read
+    read_position = first_read_command();
+    check(read_position >= 0 && read_position <= BATCH_OVERRUN,
+          $sformatf("pause by age: display read is command %0d after the release", read_position));
+    expect_register(REG_EVENTS, URGENT_PAUSE, URGENT_PAUSE, "urgent pause event by age");
   endtask
 
   task automatic run_urgent();
@@ -1262,7 +1561,6 @@ module secchiara_dmc_tb;
     int          last_drain;
     int          reads_before;
     bit [27:0]   bursts [$];
-    logic [31:0] value;
 
     watchdog_cycles = 16000;
     ideal_back_end();
@@ -1301,8 +1599,7 @@ module secchiara_dmc_tb;
     reg_write(REG_URGENT, 32'h0008_00FF);
     reg_write(REG_WATERMARK, watermark(32, 0));
     reg_write(REG_EVENTS, 32'hF);
-    batch_with_display_reads(1, paused_seen);
-    expect_register(REG_EVENTS, URGENT_PAUSE, URGENT_PAUSE, "urgent pause event by age");
+    pause_by_age(8);
     flush_and_check("pause by age");
 
     // Tiny age with display reads waiting on draining entries
@@ -1486,10 +1783,6 @@ module secchiara_dmc_tb;
     reg_read(REG_EVENTS, value);
   endtask
 
-  // Drains already chosen when a batch stops: two entries in the drain data
-  // FIFO and three in the command port
-  localparam int BATCH_OVERRUN = 5;
-
   task automatic run_extremes();
     logic [31:0] value;
     int          count;
@@ -1520,6 +1813,12 @@ module secchiara_dmc_tb;
     expect_register(REG_URGENT, 32'h55FF_0088, '1, "byte strobes");
     reg_write(REG_QOS, 32'h0000_0A0B, 4'b0010);
     expect_register(REG_QOS, 32'h0000_0A0F, '1, "byte strobe");
+    reg_write(REG_WATERMARK, 32'h5566_7788, 4'b0001);
+    expect_register(REG_WATERMARK, 32'h0022_0088, '1, "byte strobe");
+    reg_write(REG_URGENT, 32'h1234_5678, 4'b0100);
+    expect_register(REG_URGENT, 32'h5534_0088, '1, "byte strobe");
+    reg_write(REG_QOS, 32'h0000_0C0D, 4'b0001);
+    expect_register(REG_QOS, 32'h0000_0A0D, '1, "byte strobe");
     reg_write(REG_STARVE, 32'h0000_1234, 4'b0000);
     expect_register(REG_STARVE, 32'h0000_FFFF, '1, "no strobe");
     reg_write(12'h01C, 32'hDEAD_BEEF);
@@ -1746,6 +2045,271 @@ module secchiara_dmc_tb;
   endtask
 
   // ==========================================================================
+  // Run: sequences from the buffer models
+  // ==========================================================================
+  localparam logic [63:0] UPPER_ONLY = 64'hFFFF_FFFF_0000_0000;
+  localparam logic [63:0] LOWER_ONLY = 64'h0000_0000_FFFF_FFFF;
+
+  bit [27:0] model_next_burst;
+
+  // Each sequence starts on a burst that nothing has touched
+  function automatic bit [27:0] model_burst();
+    bit [27:0] burst;
+    burst            = model_next_burst;
+    model_next_burst = model_next_burst + 28'h10;
+    return burst;
+  endfunction
+
+  function automatic void write_id(bit [27:0] burst, logic [63:0] strobe, int id);
+    send_write(burst, fresh_data(burst), strobe, id, 1'b0, 1'b0);
+  endfunction
+
+  function automatic void read_id(bit [27:0] burst, int id);
+    send_read(burst, id, 0, 1'b0, 1'b0);
+  endfunction
+
+  task automatic write_and_wait(bit [27:0] burst, logic [63:0] strobe, int id, string what);
+    int writes_before;
+    writes_before = u_scoreboard.writes_completed;
+    write_id(burst, strobe, id);
+    wait_writes(writes_before + 1, 300, what);
+  endtask
+
+  task automatic read_and_wait(bit [27:0] burst, int id, string what);
+    int reads_before;
+    reads_before = u_scoreboard.reads_completed;
+    read_id(burst, id);
+    wait_reads(reads_before + 1, 300, what);
+  endtask
+
+  // W held back until a read of the burst returns
+  task automatic model_held_w();
+    bit [27:0]    burst;
+    axi_request_t request;
+    int           writes_before;
+
+    burst = model_burst();
+    write_and_wait(burst, UPPER_ONLY, 1, "held W: first write");
+    start_log();
+    request = make_request(burst, 2, 0, 1'b0, 1'b0);
+    u_master.push_address(request);
+    cycles(4);
+    read_and_wait(burst, 3, "held W: read while a W is held");
+    check(log_count_burst(1'b1, burst) == 1 && log_last(1'b0, burst) > log_last(1'b1, burst),
+          "held W: read command not behind the drain of the partial entry");
+    writes_before = u_scoreboard.writes_completed;
+    send_beats(request, fresh_data(burst), UPPER_ONLY);
+    wait_writes(writes_before + 1, 300, "held W: held write");
+    read_and_wait(burst, 3, "held W: read after the held write");
+  endtask
+
+  // A write that starts k cycles after a read has closed the entry
+  task automatic model_merge_after_drain(int k);
+    bit [27:0] burst;
+    int        reads_before;
+
+    burst = model_burst();
+    write_and_wait(burst, UPPER_ONLY, 1, "merge after drain: first write");
+    u_backend.cmd_hold = 1'b1;
+    reads_before = u_scoreboard.reads_accepted;
+    read_id(burst, 2);
+    wait (u_scoreboard.reads_accepted > reads_before);
+    cycles(k);
+    write_and_wait(burst, UPPER_ONLY, 1, "merge after drain: second write");
+    u_backend.cmd_hold = 1'b0;
+    wait_quiet(300, "merge after drain");
+    read_and_wait(burst, 2, "merge after drain: last read");
+  endtask
+
+  // A read decided by the youngest of two entries, drains oldest first
+  task automatic model_youngest_match();
+    bit [27:0] burst;
+    int        reads_before;
+
+    burst = model_burst();
+    start_log();
+    u_backend.cmd_hold = 1'b1;
+    reads_before = u_scoreboard.reads_completed;
+    write_and_wait(burst, UPPER_ONLY, 1, "youngest match: first write");
+    read_id(burst, 4);
+    cycles(10);
+    write_and_wait(burst, UPPER_ONLY, 1, "youngest match: second write");
+    read_id(burst, 5);
+    cycles(10);
+    u_backend.cmd_hold = 1'b0;
+    wait_reads(reads_before + 2, 300, "youngest match");
+    check(log_count_burst(1'b1, burst) == 2 && log_last(1'b0, burst) > log_last(1'b1, burst),
+          $sformatf("youngest match: %0d drains, last read command at %0d, last drain at %0d",
+                    log_count_burst(1'b1, burst), log_last(1'b0, burst), log_last(1'b1, burst)));
+    read_and_wait(burst, 6, "youngest match: later read");
+  endtask
+
+  // A forward waits behind misses of its ID while the bank's entries cycle
+  task automatic model_forward_reuse();
+    bit [27:0]   burst;
+    burst_list_t others;
+
+    reg_write(REG_HASH, 32'h0);
+    burst = model_burst();
+    write_and_wait(burst, '1, 1, "forward reuse: write");
+    u_backend.cmd_hold = 1'b1;
+    for (int i = 0; i < 3; i++)
+      read_id(random_burst(), 6);
+    read_id(burst, 6);
+    cycles(20);
+    reg_write(REG_WATERMARK, watermark(0, 0));
+    u_backend.cmd_hold = 1'b0;
+    others = bank_bursts(40, bank_of(burst, 2'd0), 2'd0);
+    foreach (others[i])
+      write_fresh(others[i], '1);
+    wait_quiet(2000, "forward reuse");
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    reg_write(REG_HASH, DEFAULT_HASH);
+  endtask
+
+  // A forward from a younger entry waits behind a read of the older one
+  task automatic model_older_forwards();
+    bit [27:0] burst;
+
+    burst = model_burst();
+    reg_write(REG_WATERMARK, watermark(0, 0));
+    u_backend.cmd_hold = 1'b1;
+    write_and_wait(burst, UPPER_ONLY, 1, "older forwards: first write");
+    read_id(burst, 7);
+    cycles(10);
+    write_and_wait(burst, '1, 1, "older forwards: second write");
+    read_id(burst, 7);
+    cycles(10);
+    write_and_wait(burst, LOWER_ONLY, 1, "older forwards: third write");
+    u_backend.cmd_hold = 1'b0;
+    wait_quiet(500, "older forwards");
+    reg_write(REG_WATERMARK, watermark(200, 0));
+  endtask
+
+  // Two forwards of one ID with a merge k cycles after the first
+  task automatic model_forward_order(int k);
+    bit [27:0] burst;
+
+    burst = model_burst();
+    write_and_wait(burst, '1, 1, "forward order: write");
+    read_id(burst, 8);
+    read_id(burst, 8);
+    cycles(k);
+    write_id(burst, UPPER_ONLY, 1);
+    wait_quiet(300, "forward order");
+  endtask
+
+  // Two misses of one ID and a later write while the back end holds returns
+  task automatic model_read_write_order();
+    bit [27:0] burst;
+
+    burst = model_burst();
+    reg_write(REG_WATERMARK, watermark(0, 0));
+    u_backend.read_hold = 1'b1;
+    read_id(burst, 9);
+    read_id(burst, 9);
+    write_id(burst, '1, 1);
+    cycles(20);
+    u_backend.read_hold = 1'b0;
+    wait_quiet(300, "read and later write");
+    reg_write(REG_WATERMARK, watermark(200, 0));
+  endtask
+
+  // A read right after the B of the first of two back-to-back writes
+  task automatic model_filling_commit();
+    bit [27:0] burst;
+    int        writes_before;
+    int        waited;
+
+    burst = model_burst();
+    writes_before = u_scoreboard.writes_completed;
+    write_id(burst, LOWER_ONLY, 1);
+    write_id(burst, UPPER_ONLY, 2);
+    waited = 0;
+    while (u_scoreboard.writes_completed == writes_before && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    read_id(burst, 10);
+    wait_quiet(300, "filling entry");
+  endtask
+
+  // The held drain command is taken j cycles after the AR of a second read
+  task automatic model_lost_wakeup(int j);
+    bit [27:0] burst;
+    int        reads_before;
+
+    burst = model_burst();
+    u_backend.cmd_hold = 1'b1;
+    write_and_wait(burst, UPPER_ONLY, 1, "drain taken at lookup: write");
+    read_id(burst, 11);
+    cycles(10);
+    reads_before = u_scoreboard.reads_accepted;
+    read_id(burst, 12);
+    if (j >= 0) begin
+      wait (u_scoreboard.reads_accepted > reads_before);
+      cycles(j);
+    end
+    u_backend.cmd_hold = 1'b0;
+    wait_quiet(300, "drain taken at lookup");
+  endtask
+
+  // A read waiting on a drain keeps a later forward of its ID behind it
+  task automatic model_same_id_link();
+    bit [27:0] burst;
+    bit [27:0] other;
+
+    burst = model_burst();
+    other = model_burst();
+    u_backend.cmd_hold = 1'b1;
+    write_and_wait(burst, UPPER_ONLY, 1, "same-ID link: partial write");
+    read_id(burst, 13);
+    cycles(10);
+    write_and_wait(other, '1, 1, "same-ID link: full write");
+    read_id(other, 13);
+    cycles(20);
+    u_backend.cmd_hold = 1'b0;
+    wait_quiet(300, "same-ID link");
+  endtask
+
+  // A forward and a merge into the same rows, the AR k cycles after the AW
+  task automatic model_row_collision(int k);
+    bit [27:0] burst;
+
+    burst = model_burst();
+    write_and_wait(burst, '1, 1, "row collision: write");
+    write_id(burst, LOWER_ONLY, 1);
+    cycles(k);
+    read_id(burst, 14);
+    wait_quiet(300, "row collision");
+  endtask
+
+  task automatic run_model();
+    watchdog_cycles = 12000;
+    ideal_back_end();
+    quiet_master();
+    model_next_burst = 28'h40;
+    reg_write(REG_WATERMARK, watermark(200, 0));
+
+    model_held_w();
+    for (int k = 0; k <= 8; k++)
+      model_merge_after_drain(k);
+    model_youngest_match();
+    model_forward_reuse();
+    model_older_forwards();
+    for (int k = 0; k <= 6; k++)
+      model_forward_order(k);
+    model_read_write_order();
+    model_filling_commit();
+    for (int j = -1; j <= 4; j++)
+      model_lost_wakeup(j);
+    model_same_id_link();
+    for (int k = 0; k <= 6; k++)
+      model_row_collision(k);
+    flush_and_check("model");
+  endtask
+
+  // ==========================================================================
   // Run: constrained random
   // ==========================================================================
   task automatic run_random();
@@ -1832,7 +2396,8 @@ module secchiara_dmc_tb;
     RUN_BACKPRESSURE,
     RUN_EXTREMES,
     RUN_ILLEGAL,
-    RUN_RANDOM
+    RUN_RANDOM,
+    RUN_MODEL
   } run_t;
 
   run_t selected;
@@ -1878,6 +2443,7 @@ module secchiara_dmc_tb;
       "extremes":     selected = RUN_EXTREMES;
       "illegal":      selected = RUN_ILLEGAL;
       "random":       selected = RUN_RANDOM;
+      "model":        selected = RUN_MODEL;
       default: begin
         check(1'b0, $sformatf("unknown test %s", test));
         finish_run();
@@ -1950,6 +2516,12 @@ module secchiara_dmc_tb;
   initial begin
     wait (selected == RUN_RANDOM);
     run_random();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_MODEL);
+    run_model();
     end_run();
   end
 
