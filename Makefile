@@ -106,7 +106,7 @@ include tools/tools.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth place equiv equiv-synth equiv-placed early early-synth check-floorplan bench signoff ci clean
-.PHONY: xprop scan-shift project-checks
+.PHONY: xprop scan-shift project-checks verify
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(TOP) $(LIB_FILES_SLOW) $(MACRO_LIB) $(DONT_USE_CELLS))
@@ -133,6 +133,9 @@ check-floorplan: $(PLACED_DEF)
 
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/bench
+
+verify:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/verify
 
 xprop:
 	scripts/xprop_reset.sh
@@ -171,7 +174,7 @@ signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS)
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. The closing line
 # is also kept in build/ci for the CI script to repeat last.
-CI_STEPS := bench synth place equiv-placed early check-floorplan
+CI_STEPS := verify synth place equiv-placed early check-floorplan
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci

@@ -15,8 +15,8 @@ O1 to O5 concern ordinary operation, L1 to L5 limits, errors and mode changes,
 B1 to B3 budgets, and S1 to S5 come from the second pass.
 
 Bench runs are named by their ``+test`` value. ``make model`` runs the two
-Murphi models. Every status stays open until the run that covers the case has
-passed on the current design.
+Murphi models. A status names the run of the runs table in which the
+covering test passed.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ passed on the current design.
      - A drain that a read waits on becomes urgent. Urgent drains ignore the
        pause, and a pause stops only the choice of new batch entries.
      - ``urgent``, ``make model``
-     - open
+     - passed in v01 and ``make model``
    * - O2
      - A read matches an older draining entry and a newer acknowledged one,
        waits only for the older drain and misses the newer bytes. Or the newer
@@ -46,7 +46,7 @@ passed on the current design.
      - The youngest entry decides a multiple hit. Drains of one burst leave
        oldest first, and an urgent drain pulls the older ones ahead.
      - ``make model``, ``forward``
-     - open
+     - passed in v01 and ``make model``
    * - O3
      - An urgent drain of a merging entry leaves before the merge's W beats
        arrive. The entry is freed and reused, the late beats corrupt the new
@@ -55,7 +55,7 @@ passed on the current design.
      - A drain request closes the entry to merges at once, and its command
        leaves only after every W beat of the entry is written.
      - ``make model``, ``forward`` (W ten cycles behind AW)
-     - open
+     - passed in v01 and ``make model``
    * - O4
      - With forwarded reads, forwards and drains collide on one bank about one
        cycle in four, and each lost cycle is lost for good at full rate.
@@ -64,7 +64,7 @@ passed on the current design.
        of R.
      - ``workload`` (a quarter of reads forwarded, 25.6 GB/s each way),
        sign-off goals check
-     - open
+     - passed in v01 (25.6 GB/s each way)
    * - O5
      - A best-effort read and a later display read share an ID, so the display
        read waits on best-effort priority and its age pauses drains for
@@ -74,7 +74,7 @@ passed on the current design.
        queue blocking the intake takes the class waiting there, and only
        eligible urgent reads count toward the pause.
      - ``same_id`` (mixed QoS on one ID under load)
-     - open
+     - passed in v01
    * - L1
      - A core reset alone leaves the neighbours half done. The back end pairs
        later data with the wrong commands after a drain command lost its data
@@ -84,7 +84,7 @@ passed on the current design.
        back end's state are reset with it, as the integration notes require.
      - ``reset_core`` (a drain and a read outstanding at assertion, bench
        bridge and back end reset together)
-     - open
+     - passed in v01
    * - L2
      - The reset falls just before an edge, so some synchronous-reset flops
        reset and others load their next state. A neighbour can accept a
@@ -96,7 +96,7 @@ passed on the current design.
        three.
      - ``reset_core`` and ``reset_csr`` (reset edge swept across the clock
        phase), four-state reset simulation, sign-off crossings check
-     - open
+     - passed in v01 and the four-state check
    * - L3
      - A registered ``be_cmd_ready`` cannot stop the output register in the
        cycle the command is refused, which halves the command rate.
@@ -105,7 +105,7 @@ passed on the current design.
        register through buffers only, with 590 ps (AXI4) or 765 ps (back end)
        for that fanout.
      - ``backpressure`` at full rate, sign-off slack check on the routed design
-     - open
+     - passed in v01, slack passed in r03
    * - L4
      - With both watermarks at 64, start and stop hold together, and an update
        written as two registers passes through such a state.
@@ -113,7 +113,7 @@ passed on the current design.
      - Both watermarks sit in one register, and the low watermark in effect is
        ``min(low, high - 1)``. The outcomes at 0 and above 128 are specified.
      - ``extremes``
-     - open
+     - passed in v01
    * - L5
      - A read-to-clear of a sticky bit wipes a core event that set it after the
        value was read.
@@ -122,7 +122,7 @@ passed on the current design.
        register file and are cleared by writing 1, and an event wins over a
        clear in the same cycle.
      - ``illegal`` (an event in the cycle of a status read and of a clear)
-     - open
+     - passed in v01
    * - B1
      - The outline was not derived from 52% utilization, and the macro area
        was taken from Liberty instead of the 234.08 um2 footprint.
@@ -131,7 +131,7 @@ passed on the current design.
        pin and trunk budgets following the width.
      - utilization script on the placed design, sign-off placement check, die
        area at RTL freeze
-     - open
+     - met in r05 (52.0%)
    * - B2
      - A 280 ps median plus a 120 ps late offset gives 400 ps against the
        350 ps insertion cap.
@@ -140,7 +140,7 @@ passed on the current design.
        early, the target is 260 ps, and clock buffers count in the SLVT share.
      - insertion, skew and schedule scripts and SLVT share on the routed
        design, sign-off clocks check
-     - open
+     - met in r03 (273 ps median)
    * - B3
      - The 2,840 macro inputs are each about 25 ps short of hold at FF. At
        five buffers each, plus scan-shift hold, the hold buffers reach 12 to
@@ -150,7 +150,7 @@ passed on the current design.
        clock pins on the register tree and no late offset on macro clock pins.
      - hold-buffer share by source on the routed design, sign-off slack check
        at FF
-     - open
+     - met in r03 (3.5%)
    * - S1
      - The back end reorders two drained writes to one burst, and the older
        data stays in DRAM for good.
@@ -159,7 +159,7 @@ passed on the current design.
        performed in command order.
      - ``random`` and ``workload`` with the bench's back end reordering all
        else, ``make model``
-     - open
+     - passed in v01 (random)
    * - S2
      - A bank reads and writes one macro row in the same cycle, as a strobe
        read for the full flags against a later merge's strobe write or a
@@ -170,7 +170,7 @@ passed on the current design.
        on such a collision.
      - every bench run, ``forward`` (merge and forward on one entry back to
        back), ``make model``
-     - open
+     - passed in v01 and ``make model``
    * - S3
      - AW and AR to one burst, with W sent only after R. A partial-hit read
        waits for an urgent drain that waits for the W beats, which wait for
@@ -180,7 +180,7 @@ passed on the current design.
        only when both its beats are staged, so no entry waits on the master's
        W data.
      - ``backpressure`` (W held back until the read returns), ``make model``
-     - open
+     - passed in v01 and ``make model``
    * - S4
      - Two same-ID reads of one burst return new data and then older data.
        R1 misses, R2 hits E1 and waits behind R1, E1 drains, W2 takes E2 and
@@ -190,7 +190,7 @@ passed on the current design.
        burst has forwards pending. The reference model checks successive
        same-ID reads of one burst together.
      - ``same_id``, ``make model``
-     - open
+     - passed in v01 and ``make model``
    * - S5
      - A register-file reset alone leaves the AXI4-Lite master waiting for a B
        or R that never comes.
@@ -198,5 +198,5 @@ passed on the current design.
      - The specification and the integration notes require the AXI4-Lite
        master's transaction state to be reset with ``csr_rst_n``.
      - ``reset_csr`` (an access outstanding at the reset)
-     - open
+     - passed in v01 (reset_csr)
 

@@ -1,0 +1,60 @@
+.. ============================================================================
+.. r05_grid_and_spacing.rst  macro spacing and macro power straps
+.. ============================================================================
+
+=====================================
+r05: Macro spacing and macro straps
+=====================================
+
+Two layout faults of r03 were fixed and the layout rebuilt from the
+floorplan with ``make gds views``. Commit ``6e26883`` keeps one more site
+between back-to-back macros and freezes the outline, and commit ``37a093c``
+gives every macro its own M6 and M7 straps and packs the M8 pins twice as
+close. A layout with the first fix alone (r04, flow only) already routed
+with no marker. The layout of ``37a093c`` was copied into a clean checkout
+and judged by partial sign-off runs.
+
+The following table compares the runs.
+
+=============================  ================  ================
+Figure                         r03               r05
+=============================  ================  ================
+Router markers                 27                0
+Setup WNS at SS (flow)         +75.2 ps          +61.0 ps
+Hold WNS at FF (flow)          +6.3 ps           +5.2 ps
+Static drop, VDD               4.73%             1.25% (estimate)
+Static drop, VSS               7.47%             1.23% (estimate)
+Cells after routing            88,780            88,502
+=============================  ================  ================
+
+The drop figures rest on 2 mW for each macro and on the macro's own power
+tables (129 mW of the 156 mW in all), so they are estimates. The drop run
+printed the following lines.
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=156.11
+
+The layout checks of the same copy printed the following lines.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+
+The project's floorplan check passed 9 of 9 items on the placed design,
+with the utilization at 52.0% (12,408 um2 of cells, 4,682 um2 of macros,
+32,896 um2 of core), 1,293 north pins on M5 and M7 in interface order, and
+16 scan chains (155 csr_clk flops in chain 0, 1,263 or 1,264 in the others).
+
+Not checked
+===========
+
+Slack, clocks, electrical, sdc, constrained, exceptions and the rest of the
+whole run were not repeated on this layout. The timing figures above are the
+flow's own, not sign-off's.
