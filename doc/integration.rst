@@ -184,22 +184,29 @@ other port against ``scan_clk``.
 Hand-off views
 ==============
 
-The views of the following table are to be built by the Makefile from the
-routed database and handed over together.
+The views of the following table are built by ``make gds views`` from the
+routed database, in build/finish and build/route, and are handed over
+together. The pin order and the chain table are written by the layout
+stages (build/floor and build/place).
 
 =============  ==============================================================
 View           Content
 =============  ==============================================================
-GDS            the merged layout of the block
+GDS            the merged layout of the block (secchiara_dmc.gds); the
+               register-file macro cell is empty, because the PDK has no
+               layout for it
 LEF            abstract with pins, M1 to M7 obstructions and M8 supply pins
-Liberty        timing model at the slow and fast corners, macros derated
+Liberty        timing model at the slow, typical and fast corners, each
+               written in a session with that corner alone, macros derated
 Netlist        final Verilog netlist with scan
 SPEF           parasitics of the final layout
 SDC            constraints of the func and shift modes
 Pin order      position and layer of every pin
 Skew schedule  the deliberate clock offsets with their reasons and errors
+               (flow/skew_schedule.tsv, with no offset at present)
 Chain table    chain, position, instance, clock and polarity of every scan flop
 =============  ==============================================================
 
-None of these views exists yet. The design has not been routed, and every
-figure in this document is an estimate until it has.
+The block is not signed off yet. The open items and their figures are in
+the sign-off pending list, and the figures of this document that rest on the
+macro's typical-only views are estimates.
