@@ -46,11 +46,20 @@ The layout checks of the same copy printed the following lines.
    PASS  grid         7 of 7 items passed
    PASS  macros       7 of 7 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...'
+                at (236.44, 84.11), (31.40, 100.58)
 
 The project's floorplan check passed 9 of 9 items on the placed design,
 with the utilization at 52.0% (12,408 um2 of cells, 4,682 um2 of macros,
 32,896 um2 of core), 1,293 north pins on M5 and M7 in interface order, and
 16 scan chains (155 csr_clk flops in chain 0, 1,263 or 1,264 in the others).
+
+The gate-level runs, which had failed on the macro model's assertion in
+r03, all pass. The DRC deck, which runs on a sample of the die's windows,
+found two markers of one rule where the router's vias land on M1, against
+one in r03 at another place. They stay open in the pending list.
 
 Not checked
 ===========

@@ -24,9 +24,9 @@ macro's typical-only timing and power views are estimates.
 | Setup, functional mode, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.25 ns | +95.6 ps (estimate) | r03 |
 | Hold, both modes, FF | slack >= 0 | +6.1 ps (estimate) | r03 |
 | Setup, scan shift at 10 ns, SS | slack >= 0 | +5,025 ps | r03 |
-| Read and write throughput | 25.6 GB/s each way | 25.6 and 25.6 GB/s | r03 |
-| Forwarded read, AR to first R beat | at most 5 cycles | 5 cycles | r03 |
-| Cells | about 50,000 planned, at most 100,000 | 71,386 synthesized, 88,502 routed | r05 |
+| Read and write throughput | 25.6 GB/s each way | 25.6 and 25.6 GB/s | v01 |
+| Forwarded read, AR to first R beat | at most 5 cycles | met, asserted on every forwarded read | v01 |
+| Cells | about 50,000 planned, at most 100,000 | 72,002 synthesized, 88,502 routed | r05 |
 | Starting utilization | 52% | 52.0% | r05 |
 | Clock insertion delay, SS | at most 350 ps | 273 ps median, 312 ps latest | r03 |
 | Skew of unscheduled flops, SS | within 80 ps | 23.8 ps | r03 |
@@ -35,7 +35,8 @@ macro's typical-only timing and power views are estimates.
 | Hold buffers, share of cell area | under 10% | 3.5% | r03 |
 | Static IR drop per rail | under 3% | 1.25% (estimate) | r05 |
 | Signal layers | M1 to M7 | M1 to M7, no router marker | r05 |
-| DRC, LVS | no class of error beyond a stock block's | see status | r05 |
+| LVS | clean | clean | r05 |
+| DRC | no class of error beyond a stock block's | 2 markers of V0.M1.AUX.3 (open) | r05 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | v01 |
 | Line and branch coverage | 90% each | 100% and 99.7% | v01 |
 
