@@ -61,6 +61,20 @@ r03, all pass. The DRC deck, which runs on a sample of the die's windows,
 found two markers of one rule where the router's vias land on M1, against
 one in r03 at another place. They stay open in the pending list.
 
+The project's own checks (``make project-checks``) passed 4 of 4 on the
+same layout. The clock report gave the following lines.
+
+.. code-block:: text
+
+   PASS  insertion slow             median 273.1 ps, latest 307.9 ps, limit 350 ps
+   PASS  skew slow                  21.6 ps (262.4 to 284.1), limit 80 ps
+   PASS  insertion fast             median 172.9 ps, latest 195.9 ps, limit 350 ps
+   PASS  skew fast                  18.0 ps (165.0 to 183.0), limit 80 ps
+   PASS  slvt-share                 2.2 % (1974 of 88502 cells), limit 28 %
+   PASS  hold-share                 3.33 % of 13739 um2 (macro inputs 0.07 %, scan shift 2.84 %, ports 0.34 %, other 0.07 %), limit 10 %
+   SCAN PASS 16 chains, 3792 cycles of 10 ns, longest chain 1264
+   XPROP PASS 420 samples known in 20 cycles
+
 Not checked
 ===========
 

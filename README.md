@@ -28,14 +28,15 @@ macro's typical-only timing and power views are estimates.
 | Forwarded read, AR to first R beat | at most 5 cycles | met, asserted on every forwarded read | v01 |
 | Cells | about 50,000 planned, at most 100,000 | 72,002 synthesized, 88,502 routed | r05 |
 | Starting utilization | 52% | 52.0% | r05 |
-| Clock insertion delay, SS | at most 350 ps | 273 ps median, 312 ps latest | r03 |
-| Skew of unscheduled flops, SS | within 80 ps | 23.8 ps | r03 |
-| Scheduled offsets | within 15 ps of schedule | none scheduled | r03 |
-| SLVT share of cells | at most 28% | 5.2% | r03 |
-| Hold buffers, share of cell area | under 10% | 3.5% | r03 |
+| Clock insertion delay, SS | at most 350 ps | 273.1 ps median, 307.9 ps latest | r05 |
+| Skew of unscheduled flops, SS and FF | within 80 ps | 21.6 ps and 18.0 ps | r05 |
+| Scheduled offsets | within 15 ps of schedule | none scheduled | r05 |
+| SLVT share of cells | at most 28% | 2.2% | r05 |
+| Hold buffers, share of cell area | under 10% | 3.33% | r05 |
 | Static IR drop per rail | under 3% | 1.25% (estimate) | r05 |
 | Signal layers | M1 to M7 | M1 to M7, no router marker | r05 |
 | LVS | clean | clean | r05 |
+| Scan shift through 16 chains, four-state reset check | pass | pass | r05 |
 | DRC | no class of error beyond a stock block's | 2 markers of V0.M1.AUX.3 (open) | r05 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | v01 |
 | Line and branch coverage | 90% each | 100% and 99.7% | v01 |
