@@ -687,7 +687,10 @@ of 3:1 with the north edge long, as follows.
 * Width = sqrt(3 x 33,430) = 317 um, height = 317 / 3 = 106 um.
 
 The project's utilization script measures the placed design the same way, and
-the outline is fixed from its figure at RTL freeze. Above the 28 um macro row,
+the outline is fixed from its figure at RTL freeze. At freeze the netlist
+measured 12,407.7 um2 of cells after scan, which gives a core of 314.010 x
+104.760 um (32,896 um2) and a die of 318.330 x 109.080 um with a 2.16 um
+margin. Above the 28 um macro row,
 317 x 78 = 24,730 um2 remains for cells, a density of 51%.
 
 Macro channels

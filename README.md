@@ -87,7 +87,8 @@ link to a folder outside the checkout.
 The tools that run each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst). The installed `signoff` command is the
 project's sign-off and is needed for `make bench`, `make early` and
-`make signoff`. The test command is `make ci`.
+`make signoff`. The test command is `make ci`; from an empty build folder it
+took 20 min 43 s at commit `7606344` on a machine busy with other runs.
 
 ## Documents
 
