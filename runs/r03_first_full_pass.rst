@@ -99,10 +99,23 @@ macros now stand one site further apart (commit ``6e26883``), and the next
 layout routed with no marker. The one DRC marker lay in a window of the logic
 area and was not examined further in this run.
 
-Not checked
-===========
+Timing audits
+=============
 
-The timing audits of the clocks, sdc, constrained and exceptions checks had
-not finished when this record was written (they ran for more than an hour on
-one thread each). Their results are in the run's report and in the pending
-list once the run ends.
+The audits of the constraints ran for more than two hours on one thread
+each, and passed.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 7631 s
+   PASS  constrained  19 of 19 items passed, 7633 s
+   PASS  clocks       13 of 13 items passed, 7633 s
+   PASS  sdc          22 of 22 items passed, 7654 s
+   PASS  goals        2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for secchiara_dmc
+   SIGNOFF FAIL secchiara_dmc (not signed off): 24 passed; failed: gatesim, structure, ir, drc, record
+
+The run was not made with ``--record``, so the record check had no figures
+to compare with. It stays open until a whole run on the current layout is
+recorded.

@@ -44,9 +44,10 @@ macro's typical-only timing and power views are estimates.
 ## Status
 
 The block is not signed off. One whole sign-off run (r03) judged the
-first routed layout in both modes at SS, TT and FF; every failure that it
-found has a fix in the design, and the partial runs of r05 judged those
-fixes on the current layout. What is still open stands in
+first routed layout in both modes at SS, TT and FF. It passed 24 checks and
+failed structure, gatesim, ir, drc and record. Structure, gatesim and ir have
+fixes in the design, which the partial runs of r05 passed on the current
+layout; the DRC markers and the record remain. What is still open stands in
 [signoff/pending](signoff/pending), each row with its figure and cause.
 
 RTL freeze is declared at commit `e1bf69a`. The outline is fixed from
@@ -67,7 +68,8 @@ Known weaknesses, found by the runs and not yet answered:
 - The forwarded read meets its five-cycle bound exactly, with no cycle to
   spare, and the read throughput reaches 25.6 GB/s with no beat to spare.
 - The timing audits of the whole sign-off run (clocks, sdc, constrained,
-  exceptions) each took more than an hour on one thread.
+  exceptions) each took more than two hours on one thread, so a whole run
+  takes about two and a half hours on this design.
 
 ## Building
 
