@@ -116,7 +116,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $route_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $route_dir/eco_drc.rpt -verbose 1 \
+        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
 
     extract
     lappend rows [list $round {*}[slacks] [dict size $touched]]

@@ -128,9 +128,12 @@ save_stage $route_dir global_route
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# Signal wires stay on M2 to M7; M1 carries only the cells' own pins, which
+# the router reaches with V1. Router wires on M1 ran beside a cell's M1 pin
+# and widened it around its V0, against V0.M1.AUX.3 (V0 as wide as its M1).
 detailed_route \
     -output_drc           $route_dir/drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer $min_signal_layer \
     -top_routing_layer    $max_signal_layer \
     -verbose              1
 
