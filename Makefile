@@ -161,11 +161,14 @@ project-checks:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD_DIR)/project/summary.txt; \
 	test $$failed -eq 0
 
-# The whole sign-off run, then the project's checks, whatever its verdict
+# The whole sign-off run, then the project's checks, whatever its verdict.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
+
 signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS)
 	@rm -f $(BUILD_DIR)/project/failed.txt
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
