@@ -55,9 +55,11 @@ AXI4-Lite slave on M4 and M6, 145 pins in all.
 Layers
 ------
 
-The block routes its signals and clocks on M1 to M7 and has its supply straps
-on M8. Wires of the channel can cross the block only on M9, which they share
-with the channel's own connections to the M8 straps.
+The block routes its signals and clocks within M1 to M7 and has its supply
+straps on M8. Its wires run on M2 to M7; M1 holds only the cells' own pins
+and rails, since router wires on M1 beside a cell pin break the kit's
+V0.M1.AUX.3 rule. Wires of the channel can cross the block only on M9,
+which they share with the channel's own connections to the M8 straps.
 
 =================
 Port budgets
