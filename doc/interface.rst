@@ -93,6 +93,11 @@ order. There is no order between reads and writes beyond the data rule below.
 A read waits at the head of the AR intake while the queue of its class is
 full, and ``s_axi_arready`` drops once the two-entry AR intake is full.
 
+``rdata`` is defined only while ``rvalid`` is high. After a read served from
+the buffer, ``rdata`` between beats changes only when the buffer is read again
+for a forward or a drain, because the data macros are read for nothing else.
+Writes alone never move it.
+
 Read data
 ---------
 

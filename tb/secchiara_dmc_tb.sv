@@ -1161,6 +1161,45 @@ module secchiara_dmc_tb;
     reg_write(REG_URGENT, DEFAULT_URGENT);
   endtask
 
+  // R data is undefined between beats, but the design leaves the bank's last
+  // read on the pins. Writes that merge into and allocate in the bank must not
+  // move it, because a data macro read outside the bank's grants shows there.
+  task automatic idle_r_beside_writes(int bank);
+    bit [27:0]    bursts [$];
+    logic [255:0] last_beat;
+    int           writes_before;
+    int           waited;
+    int           moved;
+    longint       first_move;
+
+    bursts = bank_bursts(2, bank, 2'd1);
+    reg_write(REG_WATERMARK, watermark(200, 0));
+    writes_before = u_scoreboard.writes_completed;
+    write_fresh(bursts[0], '1);
+    wait_writes(writes_before + 1, 100, "entry before an idle R");
+    forwarded_read(bursts[0], 0, 1'b0, 1'b0, "forward before an idle R");
+    last_beat = last_written[bursts[0]][511:256];
+
+    // Merge, then allocation, with R idle
+    write_fresh(bursts[0], '1);
+    write_fresh(bursts[1], '1);
+    waited     = 0;
+    moved      = 0;
+    first_move = 0;
+    while (u_scoreboard.writes_completed < writes_before + 3 && waited < 200) begin
+      cycles(1);
+      waited++;
+      if (!s_axi_rvalid && s_axi_rdata != last_beat) begin
+        if (moved == 0)
+          first_move = core_cycle;
+        moved++;
+      end
+    end
+    check(moved == 0, $sformatf("bank %0d: idle R data moved in %0d cycles from cycle %0d",
+                                bank, moved, first_move));
+    wait_writes(writes_before + 3, 10, "writes beside an idle R");
+  endtask
+
   task automatic run_forward();
     bit [27:0]   burst;
     bit [27:0]   other;
@@ -1376,6 +1415,10 @@ module secchiara_dmc_tb;
       next_id = (next_id + 1) % 1024;
     end
     wait_quiet(2000, "reads from DRAM");
+
+    // Idle R beside writes in the same bank
+    for (int bank = 0; bank < 4; bank++)
+      idle_r_beside_writes(bank);
   endtask
 
   // ==========================================================================
