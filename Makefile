@@ -140,7 +140,7 @@ verify:
 xprop:
 	scripts/xprop_reset.sh
 
-scan-shift: $(PLACED_NETLIST)
+scan-shift: $(FINAL_NETLIST)
 	$(SCAN_SHIFT)
 
 # The project's own checks of what the sign-off command does not measure

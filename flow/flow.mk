@@ -13,8 +13,6 @@ PLACED_NETLIST  := $(PLACE_DIR)/$(TOP).placed.v
 PLACED_PICTURE  := $(PLACE_DIR)/$(TOP).placed.png
 SCAN_CHAINS     := $(PLACE_DIR)/scan_chains.tsv
 FLOORPLAN_CHECK := CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
-SCAN_SHIFT      := PLACED_NETLIST=$(PLACED_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
-                   SCAN_BUILD_DIR=$(BUILD_DIR)/scan scripts/scan_shift.sh
 
 export SDC_FUNC
 

@@ -17,6 +17,8 @@ VIEW_CORNERS  := slow typical fast
 TIMING_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(FINISH_DIR)/$(TOP)_$(corner).lib)
 FINAL_PICTURE := $(ROUTE_DIR)/$(TOP).png
 CLOCK_REPORT  := CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/clock_report.tcl
+SCAN_SHIFT    := SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+                 SCAN_BUILD_DIR=$(BUILD_DIR)/scan scripts/scan_shift.sh
 
 # layout_stage SCRIPT,LOG,PREFIX
 define layout_stage

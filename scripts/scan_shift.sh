@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${PLACED_NETLIST:-build/place/secchiara_dmc.placed.v}
+netlist=${SCAN_NETLIST:-build/finish/secchiara_dmc.final.v}
 chain_table=${SCAN_CHAINS:-build/place/scan_chains.tsv}
 build_dir=${SCAN_BUILD_DIR:-build/scan}
 simulate=${SIM_SCAN:-tools/sim_scan.sh}
