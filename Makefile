@@ -165,7 +165,7 @@ project-checks:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS)
+signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 	@rm -f $(BUILD_DIR)/project/failed.txt
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
