@@ -105,7 +105,7 @@ covering test passed.
        register through buffers only, with 590 ps (AXI4) or 765 ps (back end)
        for that fanout.
      - ``backpressure`` at full rate, sign-off slack check on the routed design
-     - passed in v01, slack passed in r03
+     - passed in v01, slack passed in r03 and r07
    * - L4
      - With both watermarks at 64, start and stop hold together, and an update
        written as two registers passes through such a state.
@@ -131,7 +131,7 @@ covering test passed.
        pin and trunk budgets following the width.
      - utilization script on the placed design, sign-off placement check, die
        area at RTL freeze
-     - met in r05 (52.0%)
+     - met in r05 and r07 (52.0%)
    * - B2
      - A 280 ps median plus a 120 ps late offset gives 400 ps against the
        350 ps insertion cap.
@@ -140,7 +140,7 @@ covering test passed.
        early, the target is 260 ps, and clock buffers count in the SLVT share.
      - insertion, skew and schedule scripts and SLVT share on the routed
        design, sign-off clocks check
-     - met in r03 (273 ps median)
+     - met in r03 and r07 (273 ps median, 22.6 ps skew)
    * - B3
      - The 2,840 macro inputs are each about 25 ps short of hold at FF. At
        five buffers each, plus scan-shift hold, the hold buffers reach 12 to
@@ -150,7 +150,7 @@ covering test passed.
        clock pins on the register tree and no late offset on macro clock pins.
      - hold-buffer share by source on the routed design, sign-off slack check
        at FF
-     - met in r03 (3.5%)
+     - met in r03 (3.5%) and r07 (3.33%)
    * - S1
      - The back end reorders two drained writes to one burst, and the older
        data stays in DRAM for good.

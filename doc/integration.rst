@@ -209,6 +209,6 @@ Skew schedule  the deliberate clock offsets with their reasons and errors
 Chain table    chain, position, instance, clock and polarity of every scan flop
 =============  ==============================================================
 
-The block is not signed off yet. The open items and their figures are in
-the sign-off pending list, and the figures of this document that rest on the
-macro's typical-only views are estimates.
+The block is signed off by the whole sign-off run r07, with no open item.
+The figures of this document that rest on the macro's typical-only views
+are estimates.
