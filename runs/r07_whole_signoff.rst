@@ -12,6 +12,12 @@ built the layout to GDS, ran the whole sign-off command in both modes at
 SS, TT and FF, and then the project's own checks. The run printed
 ``SIGNOFF PASS`` and the project's checks passed 4 of 4.
 
+The layout picture of the run, drawn by the GDS step, shows the routing of
+M3 to M7 over the macro row along the south edge.
+
+.. image:: ../doc/layout.png
+   :alt: Routed layout of secchiara_dmc in run r07
+
 Run time
 ========
 
