@@ -209,6 +209,6 @@ Skew schedule  the deliberate clock offsets with their reasons and errors
 Chain table    chain, position, instance, clock and polarity of every scan flop
 =============  ==============================================================
 
-The block is signed off by the whole sign-off run r07, with no open item.
-The figures of this document that rest on the macro's typical-only views
-are estimates.
+The block is signed off by the whole sign-off runs r07 and r08, with no
+open item. The figures of this document that rest on the macro's
+typical-only views are estimates.

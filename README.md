@@ -41,20 +41,24 @@ macro's typical-only timing and power views are estimates.
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, no router marker | r07 |
 | LVS | clean | clean (metal traced to the cells' pins) | r07 |
 | DRC | no class of error beyond a stock block's | none on the 71 windows judged | r07 |
-| Scan shift through 16 chains, four-state reset check | pass | pass | r07 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | v02 |
-| Line and branch coverage | 90% each | 100% and 99.7% | v02 |
+| Scan shift through 16 chains of the routed netlist, four-state reset check | pass | pass | r08 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | r08 |
+| Line and branch coverage | 90% each | 100% and 99.7% | r08 |
 
 ## Status
 
-The block is signed off. The whole sign-off run r07 judged the layout of
-commit `535b516` in both modes at SS, TT and FF and printed `SIGNOFF PASS`,
-with 28 checks passed and none open, and the project's own checks passed 4
-of 4. The pending list in [signoff/pending](signoff/pending) is empty. The
-sign-off command is the installed `signoff`, and only its `SIGNOFF PASS`
-counts as signed off. The power and drop figures rest on the register-file
-macro's typical-only views, and the DRC deck judged 71 of the die's 352
-windows; see [runs/r07_whole_signoff.rst](runs/r07_whole_signoff.rst).
+The block is signed off. The whole sign-off run r08 judged the layout of
+commit `ae9c26d`, rebuilt by `make signoff` from a clean checkout, in both
+modes at SS, TT and FF. It printed `SIGNOFF PASS` with 29 checks passed and
+none open, the record check among them, and the project's own checks passed
+4 of 4. Run r07 at `535b516` had passed on the same layout and wrote
+[runs/signoff.csv](runs/signoff.csv). The pending list in
+[signoff/pending](signoff/pending) is empty. The sign-off command is the
+installed `signoff`, and only its `SIGNOFF PASS` counts as signed off. The
+power and drop figures rest on the register-file macro's typical-only views,
+and the DRC deck judged 71 of the die's 352 windows. See
+[runs/r08_clean_signoff.rst](runs/r08_clean_signoff.rst) and
+[runs/r07_whole_signoff.rst](runs/r07_whole_signoff.rst).
 
 RTL freeze is declared at commit `e1bf69a`. The outline is fixed from
 12,407.7 um2 of cells after scan at 52% starting utilization and 3:1: the
@@ -78,8 +82,8 @@ Known weaknesses, found by the runs and not yet answered:
 - The forwarded read meets its five-cycle bound exactly, with no cycle to
   spare, and the read throughput reaches 25.6 GB/s with no beat to spare.
 - The timing audits of the whole sign-off run (clocks, sdc, constrained,
-  exceptions) run on one thread and took 81 minutes in r07, nearly the whole
-  of the sign-off command.
+  exceptions) run on one thread and took 81 minutes in r07 and 93 in r08,
+  nearly the whole of the sign-off command.
 
 ## Building
 
@@ -102,9 +106,10 @@ project's sign-off and is needed for `make bench`, `make early` and
 `make signoff`. The test command is `make ci`; from an empty build folder it
 took 20 min 43 s at commit `7606344` on a machine busy with other runs.
 
-`make signoff` from an empty build folder took 94 min 26 s at commit
-`535b516` (run r07): 6 minutes from the RTL to the GDS, 81 for the sign-off
-command and 8 for the project's checks. `make signoff SIGNOFF_FLAGS=--record`
+`make signoff` from an empty build folder took 111 min 58 s at commit
+`ae9c26d` (run r08): 7 minutes from the RTL to the GDS and timing views, 93
+for the sign-off command and 12 for the project's checks. At `535b516`
+(run r07) it took 94 min 26 s. `make signoff SIGNOFF_FLAGS=--record`
 also writes the run's main figures to [runs/signoff.csv](runs/signoff.csv),
 which later whole runs compare against.
 
