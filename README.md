@@ -103,8 +103,9 @@ link to a folder outside the checkout.
 The tools that run each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst). The installed `signoff` command is the
 project's sign-off and is needed for `make bench`, `make early` and
-`make signoff`. The test command is `make ci`; from an empty build folder it
-took 20 min 43 s at commit `7606344` on a machine busy with other runs.
+`make signoff`. The test command is `make ci`, which `.ci/run` starts. From
+an empty build folder and an empty home folder, `.ci/run` passed 6 of 6
+steps in 14 min 32 s at commit `6492c80`.
 
 `make signoff` from an empty build folder took 111 min 58 s at commit
 `ae9c26d` (run r08): 7 minutes from the RTL to the GDS and timing views, 93
