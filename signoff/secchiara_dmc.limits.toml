@@ -62,3 +62,9 @@ min    = 25.6
 [[goal]]
 figure = "bench_write_gbps"
 min    = 25.6
+
+# Outline fixed at RTL freeze: 52% starting utilization, 3:1, north edge long
+# (core 314.010 x 104.760 um, die 318.330 x 109.080 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 34724
