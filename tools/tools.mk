@@ -93,3 +93,8 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha256
 	@grep -F " $(NETLIST)" $(FLOOR_DIR)/inputs.sha256 | sha256sum --check --quiet \
 	    || { echo "$(PLACED_NETLIST) was not laid out from $(NETLIST)"; exit 1; }
 	$(call prove,placed,$(PLACED_NETLIST),scan_en: 0,scan_out)
+
+# ----------------------------------------------------------------------------
+# Further tool rules
+# ----------------------------------------------------------------------------
+-include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
