@@ -101,6 +101,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include model/model.mk
+-include flow/handoff.mk
+-include trial/trial.mk
 
 # ----------------------------------------------------------------------------
 # Targets
