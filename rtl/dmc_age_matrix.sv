@@ -66,12 +66,35 @@ module dmc_age_matrix #(
 
   assign any_eligible = |eligible;
 
+`ifndef SYNTHESIS
+  // Check enable
+  // A random start leaves the reset synchronizer random, so rst_n may be high
+  // before any reset has acted. Checks start once rst_n has been low on three
+  // edges in a row, when every stage of the synchronizer has held 0. The
+  // enable is cleared by an initial block, which runs after the random start,
+  // so it is set in a plain always block.
+  logic [1:0] reset_low_before;
+  logic       checks_on;
+
+  initial begin
+    reset_low_before = 2'b00;
+    checks_on        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low_before <= {reset_low_before[0], !rst_n};
+    if (!rst_n && (reset_low_before == 2'b11)) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Allocation is one-hot
   always_ff @(posedge clk) begin
-    if (rst_n && alloc_valid) begin
+    if (rst_n && checks_on && alloc_valid) begin
       alloc_onehot_check : assert ((alloc_onehot != '0) && ((alloc_onehot & (alloc_onehot - 1'b1)) == '0))
         else $error("%m: alloc_onehot %b is not one-hot", alloc_onehot);
     end
   end
+`endif
 
 endmodule

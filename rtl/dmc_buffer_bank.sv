@@ -117,15 +117,38 @@ module dmc_buffer_bank
   // ----------------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Check enable
+  // A random start leaves the reset synchronizer random, so rst_n may be high
+  // before any reset has acted. Checks start once rst_n has been low on three
+  // edges in a row, when every stage of the synchronizer has held 0. The
+  // enable is cleared by an initial block, which runs after the random start,
+  // so it is set in a plain always block.
+  logic [1:0] reset_low_before;
+  logic       checks_on;
+
+  initial begin
+    reset_low_before = 2'b00;
+    checks_on        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low_before <= {reset_low_before[0], !rst_n};
+    if (!rst_n && (reset_low_before == 2'b11)) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Out of reset no macro row may be read and written in one cycle, because
   // the macro gives no defined read data then.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(data_read_enable && write_valid && (data_read_row == write_row)))
         else $error("data row %0d read and written in one cycle", write_row);
       assert (!(strobe_read_enable && strobe_write_valid && (strobe_write_slot == strobe_read_slot)))
         else $error("strobe row %0d read and written in one cycle", strobe_read_slot);
     end
   end
+`endif
 
 endmodule

@@ -405,11 +405,34 @@ module dmc_return_path
   // ----------------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Check enable
+  // A random start leaves the reset synchronizer random, so rst_logic_n may
+  // be high before any reset has acted. Checks start once rst_logic_n has
+  // been low on three edges in a row, when every stage of the synchronizer
+  // has held 0. The enable is cleared by an initial block, which runs after
+  // the random start, so it is set in a plain always block.
+  logic [1:0] reset_low_before;
+  logic       checks_on;
+
+  initial begin
+    reset_low_before = 2'b00;
+    checks_on        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low_before <= {reset_low_before[0], !rst_logic_n};
+    if (!rst_logic_n && (reset_low_before == 2'b11)) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_logic_n) begin
+    if (rst_logic_n && checks_on) begin
       assert (!(push_valid && hold_valid && !r_in_ready))
         else $error("R buffer overflow");
     end
   end
+`endif
 
 endmodule

@@ -223,8 +223,30 @@ module dmc_tag_array
   // ----------------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Check enable
+  // A random start leaves the reset synchronizer random, so rst_n may be high
+  // before any reset has acted. Checks start once rst_n has been low on three
+  // edges in a row, when every stage of the synchronizer has held 0. The
+  // enable is cleared by an initial block, which runs after the random start,
+  // so it is set in a plain always block.
+  logic [1:0] reset_low_before;
+  logic       checks_on;
+
+  initial begin
+    reset_low_before = 2'b00;
+    checks_on        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_low_before <= {reset_low_before[0], !rst_n};
+    if (!rst_n && (reset_low_before == 2'b11)) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!alloc_valid || !alive[alloc_index])
         else $error("allocation of a live tag entry %0d", alloc_index);
       assert (!merge_valid || (alive[merge_index] && !busy[merge_index] && !closed[merge_index]))
@@ -235,5 +257,6 @@ module dmc_tag_array
         else $error("pending-forward underflow on entry %0d", decrement_index);
     end
   end
+`endif
 
 endmodule
