@@ -11,6 +11,14 @@ create_clock -name csr_clk  -period 2500 -waveform {0 1250} [get_ports csr_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The csr_clk pin may sit up to 20 ps either side of core_clk, since the SoC
+# divider stands between the two pins. Crossings therefore carry 20 ps more
+# than the clock uncertainty in both directions, for setup and hold.
+set_clock_uncertainty -setup 55 -from [get_clocks core_clk] -to [get_clocks csr_clk]
+set_clock_uncertainty -setup 55 -from [get_clocks csr_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks core_clk] -to [get_clocks csr_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks csr_clk]  -to [get_clocks core_clk]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
