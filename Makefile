@@ -108,7 +108,7 @@ include tools/tools.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth place equiv equiv-synth equiv-placed early early-synth check-floorplan bench signoff ci clean
-.PHONY: xprop scan-shift project-checks verify
+.PHONY: xprop scan-shift crossing-report project-checks verify
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(TOP) $(LIB_FILES_SLOW) $(MACRO_LIB) $(DONT_USE_CELLS))
@@ -145,8 +145,15 @@ xprop:
 scan-shift: $(FINAL_NETLIST)
 	$(SCAN_SHIFT)
 
+# Crossings are timed on sign-off's extraction where a whole run left one.
+# An empty CROSSING_SPEF_DIR extracts the layout in the report itself.
+CROSSING_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
+
+crossing-report: $(ROUTED_DEF)
+	CHECK_DEF=$(ROUTED_DEF) CROSSING_SPEF_DIR=$(CROSSING_SPEF_DIR) $(PNR) scripts/crossing_report.tcl
+
 # The project's own checks of what the sign-off command does not measure
-PROJECT_CHECKS := check-floorplan clock-report scan-shift xprop
+PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop
 
 project-checks:
 	@mkdir -p $(BUILD_DIR)/project
