@@ -100,8 +100,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The register-file macro's view has no power tables, so each instance is
-# counted at the specification's 2 mW at full load.
+# The specification's 2 mW at full load is added to each macro instance on
+# top of the internal power tables of its typical-only view, so macro power
+# and the drop that follows from it are estimates on the high side.
 [power]
 workload = "test=workload"
 from_ns  = "window_start_ns"
