@@ -108,7 +108,7 @@ include tools/tools.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth place equiv equiv-synth equiv-placed early early-synth check-floorplan bench signoff ci clean
-.PHONY: xprop scan-shift crossing-report project-checks verify
+.PHONY: xprop random-start scan-shift crossing-report project-checks verify
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(TOP) $(LIB_FILES_SLOW) $(MACRO_LIB) $(DONT_USE_CELLS))
@@ -142,6 +142,9 @@ verify:
 xprop:
 	scripts/xprop_reset.sh
 
+random-start:
+	scripts/random_start.sh
+
 scan-shift: $(FINAL_NETLIST)
 	$(SCAN_SHIFT)
 
@@ -153,7 +156,7 @@ crossing-report: $(ROUTED_DEF)
 	CHECK_DEF=$(ROUTED_DEF) CROSSING_SPEF_DIR=$(CROSSING_SPEF_DIR) $(PNR) scripts/crossing_report.tcl
 
 # The project's own checks of what the sign-off command does not measure
-PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop
+PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop random-start
 
 project-checks:
 	@mkdir -p $(BUILD_DIR)/project
