@@ -16,6 +16,7 @@ FINAL_NETLIST := $(FINISH_DIR)/$(TOP).final.v
 VIEW_CORNERS  := slow typical fast
 TIMING_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(FINISH_DIR)/$(TOP)_$(corner).lib)
 FINAL_PICTURE := $(ROUTE_DIR)/$(TOP).png
+FLOOR_PICTURE := $(ROUTE_DIR)/$(TOP).floorplan.png
 CLOCK_REPORT  := CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/clock_report.tcl
 SCAN_SHIFT    := SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
                  SCAN_BUILD_DIR=$(BUILD_DIR)/scan scripts/scan_shift.sh
@@ -27,7 +28,7 @@ define layout_stage
 	@grep -h "^FLOW\|^$(3):" $(2) || true
 endef
 
-.PHONY: cts route eco finish views gds clock-report
+.PHONY: cts route eco finish views gds picture clock-report
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -86,6 +87,18 @@ $(ROUTED_GDS) $(FINAL_PICTURE) &: flow/gds.py $(ROUTED_DEF)
 	    -rd platform=$(PLATFORM_DIR) -rd macro=$(MACRO_NAME) \
 	    > $(ROUTE_DIR)/gds.log 2>&1 || { tail -n 30 $(ROUTE_DIR)/gds.log; exit 1; }
 	@grep -h "^gds:" $(ROUTE_DIR)/gds.log || true
+
+# KLayout draws text only with its Qt application loaded, so the floorplan
+# runs under -z on the offscreen platform. Under -zz the first label crashes.
+picture: $(FLOOR_PICTURE)
+
+$(FLOOR_PICTURE): flow/floorplan_picture.py $(ROUTED_DEF)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/floorplan_picture.py \
+	    -rd def_file=$(ROUTED_DEF) -rd picture=$@ -rd lefs="$(CELL_LEFS) $(MACRO_LEF)" \
+	    -rd macro=$(MACRO_NAME) \
+	    > $(ROUTE_DIR)/floorplan_picture.log 2>&1 || { tail -n 30 $(ROUTE_DIR)/floorplan_picture.log; exit 1; }
+	@grep -h "^picture:" $(ROUTE_DIR)/floorplan_picture.log || true
 
 # ----------------------------------------------------------------------------
 # Clock and cell budgets
