@@ -135,4 +135,28 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Pin order table
+# ----------------------------------------------------------------------------
+# Interfaces are counted west to east on the north edge and south to north
+# on the west edge, and each pin by its place in its interface.
+set table [open $floor_dir/pin_order.tsv w]
+puts $table [join {pin edge layer x_um y_um interface interface_order bit_order} \t]
+foreach {edge groups} [list north $north_interfaces west $west_groups] {
+    set order 0
+    foreach {interface ports} $groups {
+        incr order
+        set bit 0
+        foreach pin [ordered_bits $ports] {
+            set shape [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
+            set x [microns [expr {([$shape xMin] + [$shape xMax]) / 2.0}]]
+            set y [microns [expr {([$shape yMin] + [$shape yMax]) / 2.0}]]
+            puts $table [join [list $pin $edge [[$shape getTechLayer] getName] \
+                [format %.3f $x] [format %.3f $y] $interface $order $bit] \t]
+            incr bit
+        }
+    }
+}
+close $table
+
 save_stage $floor_dir pins
