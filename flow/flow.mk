@@ -12,7 +12,7 @@ PLACED_DEF      := $(PLACE_DIR)/$(TOP).placed.def
 PLACED_NETLIST  := $(PLACE_DIR)/$(TOP).placed.v
 PLACED_PICTURE  := $(PLACE_DIR)/$(TOP).placed.png
 SCAN_CHAINS     := $(PLACE_DIR)/scan_chains.tsv
-FLOORPLAN_CHECK := CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+FLOORPLAN_CHECK := CHECK_DEF=$(PLACED_DEF) $(PNR) scripts/check_floorplan.tcl
 
 export SDC_FUNC
 

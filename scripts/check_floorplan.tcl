@@ -217,6 +217,109 @@ if {$placed_signals != $north_count + $west_count} {
 }
 result west-pins $faults "$west_count pins on [join $west_layers { and }], in group order"
 
+# Pin order table
+set pin_table [file join $flow_dir .. doc pin_order.tsv]
+if {[info exists ::env(CHECK_PIN_ORDER)]} {
+    set pin_table $::env(CHECK_PIN_ORDER)
+}
+set table_columns {pin edge layer x_um y_um interface interface_order bit_order}
+
+# Die edge that a pin shape touches
+proc edge_of {shape} {
+    global die
+    if {[$shape yMax] == [$die yMax]} {
+        return north
+    } elseif {[$shape xMin] == [$die xMin]} {
+        return west
+    } elseif {[$shape yMin] == [$die yMin]} {
+        return south
+    } elseif {[$shape xMax] == [$die xMax]} {
+        return east
+    }
+    return inside
+}
+
+set faults {}
+set listed [dict create]
+if {![file readable $pin_table]} {
+    lappend faults "pin table $pin_table is missing"
+} else {
+    set file   [open $pin_table]
+    set header 1
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        if {[string match "#*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {$header} {
+            if {$fields ne $table_columns} {
+                lappend faults "line $number of the pin table is not the header: $line"
+            }
+            set header 0
+            continue
+        }
+        lassign $fields name edge layer x y
+        if {[llength $fields] != [llength $table_columns]
+            || ![string is double -strict $x] || ![string is double -strict $y]} {
+            lappend faults "line $number of the pin table is unparsed: $line"
+        } elseif {[dict exists $listed $name]} {
+            lappend faults "$name is listed twice in the pin table"
+        } else {
+            dict set listed $name [list $edge $layer $x $y]
+        }
+    }
+    close $file
+    if {$header} {
+        lappend faults "the pin table has no header"
+    } elseif {[dict size $listed] == 0} {
+        lappend faults "the pin table lists no pins"
+    }
+}
+
+# Positions are compared to within half a database unit.
+set matched 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![file readable $pin_table]} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $listed $name]} {
+        lappend faults "$name is not in the pin table"
+        continue
+    }
+    lassign [dict get $listed $name] edge layer x y
+    dict unset listed $name
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1} {
+        lappend faults "$name has [llength $bpins] pins"
+        continue
+    }
+    set shape    [lindex [[lindex $bpins 0] getBoxes] 0]
+    set placed_x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+    set placed_y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
+    set differences {}
+    if {[edge_of $shape] ne $edge} {
+        lappend differences "edge [edge_of $shape], not $edge"
+    }
+    if {[[$shape getTechLayer] getName] ne $layer} {
+        lappend differences "layer [[$shape getTechLayer] getName], not $layer"
+    }
+    if {abs($placed_x - $x) > 0.5 / $dbu || abs($placed_y - $y) > 0.5 / $dbu} {
+        lappend differences [format "centre (%.3f, %.3f), not (%s, %s)" $placed_x $placed_y $x $y]
+    }
+    if {[llength $differences] > 0} {
+        lappend faults "$name: [join $differences {, }]"
+    } else {
+        incr matched
+    }
+}
+foreach name [dict keys $listed] {
+    lappend faults "$name of the pin table is not in the design"
+}
+result pin-order $faults "$matched pins on the edge, layer and centre of [file tail $pin_table]"
+
 # ----------------------------------------------------------------------------
 # Macro rows
 # ----------------------------------------------------------------------------
