@@ -17,7 +17,10 @@ VIEW_CORNERS  := slow typical fast
 TIMING_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(FINISH_DIR)/$(TOP)_$(corner).lib)
 FINAL_PICTURE := $(ROUTE_DIR)/$(TOP).png
 FLOOR_PICTURE := $(ROUTE_DIR)/$(TOP).floorplan.png
-CLOCK_REPORT  := CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/clock_report.tcl
+# The clock report reads sign-off's extraction where a whole run left one.
+# An empty CLOCK_SPEF_DIR extracts the layout in the report itself.
+CLOCK_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
+CLOCK_REPORT  := CHECK_DEF=$(ROUTED_DEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) scripts/clock_report.tcl
 SCAN_SHIFT    := SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
                  SCAN_BUILD_DIR=$(BUILD_DIR)/scan scripts/scan_shift.sh
 

@@ -49,16 +49,36 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
             break
         }
     }
-    # The timer takes an extraction only through a SPEF file.
-    if {$routed} {
+    # Sign-off's extraction of the same layout is read where it is given,
+    # because the layout tool's own extraction gives other parasitics than
+    # sign-off's. Otherwise a routed layout is extracted here.
+    set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$spef_dir ne ""} {
+        set spef_file [file join $spef_dir [dict get {slow SS fast FF} $corner].spef]
+        if {![file readable $spef_file]} {
+            puts "NOSPEF $spef_file"
+            exit 1
+        }
+        read_spef $spef_file
+        puts "PARASITICS $spef_file"
+    } elseif {$routed} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         close [file tempfile spef_file clock_report.spef]
         write_spef $spef_file
         read_spef $spef_file
         file delete $spef_file
+        puts "PARASITICS extracted"
     } else {
         estimate_parasitics -placement
+        puts "PARASITICS estimated from placement"
     }
 
     # Arrivals are found on demand, so a full update comes first.
@@ -178,19 +198,27 @@ foreach inst [$block getInsts] {
 
 foreach corner $corners {
     set session_ok [expr {![catch {
-        exec env CLOCK_REPORT_CORNER=$corner {*}$::env(OPENROAD) [info script] 2>@1
+        exec env CLOCK_REPORT_CORNER=$corner {*}$::env(PNR) [info script] 2>@1
     } output]}]
     set unscheduled {}
     set latest 0.0
     set groups {}
     set unclocked {}
     set clocked   {}
+    set macro_arrivals {}
     foreach line [split $output \n] {
+        if {[regexp {^PARASITICS (.*)} $line -> source]} {
+            puts "$corner parasitics: $source"
+        }
         if {[regexp {^NOARRIVAL (\S+) (\S+)} $line -> clock pin]} {
             lappend unclocked $pin
         } elseif {[regexp {^ARRIVAL (\S+) (\S+) (\S+) (\S+)} $line -> clock pin early late]} {
-            dict set clocked [file dirname [string map {\\ {}} $pin]] 1
+            set instance [file dirname [string map {\\ {}} $pin]]
+            dict set clocked $instance 1
             set middle [expr {($early + $late) / 2}]
+            if {$instance in $macros} {
+                lappend macro_arrivals $middle
+            }
             set latest [expr {max($latest, $late)}]
             set group  [group_of $pin]
             if {$group eq ""} {
@@ -201,7 +229,11 @@ foreach corner $corners {
         }
     }
     if {!$session_ok || [llength $unscheduled] == 0} {
-        result "arrivals $corner" 0 "the $corner session gave no arrivals: [lindex [split [string trim $output] \n] end]"
+        set reason [lindex [split [string trim $output] \n] end]
+        if {[regexp -line {^NOSPEF (.*)$} $output -> missing]} {
+            set reason "$missing cannot be read"
+        }
+        result "arrivals $corner" 0 "the $corner session gave no arrivals: $reason"
         continue
     }
     foreach macro $macros {
@@ -221,6 +253,18 @@ foreach corner $corners {
         [format "median %.1f ps, latest %.1f ps, limit %.0f ps" $median_arrival $latest $max_insertion]
     result "skew $corner" [expr {$highest - $lowest <= $max_skew}] \
         [format "%.1f ps (%.1f to %.1f), limit %.0f ps" [expr {$highest - $lowest}] $lowest $highest $max_skew]
+
+    # The macro clock pins hang on the register tree with no offset, so
+    # their spread against the registers' median is part of the skew.
+    if {[llength $macro_arrivals] == 0} {
+        result "macro-pins $corner" 0 "no macro clock pin has an arrival"
+    } else {
+        set macro_low  [expr {[tcl::mathfunc::min {*}$macro_arrivals] - $median_arrival}]
+        set macro_high [expr {[tcl::mathfunc::max {*}$macro_arrivals] - $median_arrival}]
+        result "macro-pins $corner" [expr {max(abs($macro_low), abs($macro_high)) <= $max_skew}] \
+            [format "%d pins at %+.1f to %+.1f ps from the register median, limit %.0f ps" \
+                 [llength $macro_arrivals] $macro_low $macro_high $max_skew]
+    }
 
     foreach entry $schedule {
         lassign $entry group offset reason
