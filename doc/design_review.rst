@@ -1,3 +1,7 @@
+.. ============================================================================
+.. design_review.rst  Failing cases, their fixes and coverage
+.. ============================================================================
+
 ############################
 Secchiara-DMC Design Review
 ############################
@@ -12,7 +16,8 @@ The architecture was worked through concrete cases before any design work, in
 two passes. Each case that failed is listed in the following table with its
 severity, the fix now in the design and the test or run that covers it. Cases
 O1 to O5 concern ordinary operation, L1 to L5 limits, errors and mode changes,
-B1 to B3 budgets, and S1 to S5 come from the second pass.
+B1 to B4 budgets, and S1 to S5 come from the second pass. Case B4 was added
+later, from the crossing slacks of the layout of run r08.
 
 Bench runs are named by their ``+test`` value. ``make model`` runs the two
 Murphi models. A status names the run of the runs table in which the
@@ -151,6 +156,17 @@ covering test passed.
      - hold-buffer share by source on the routed design, sign-off slack check
        at FF
      - met in r03 (3.5%) and r07 (3.33%)
+   * - B4
+     - The SoC divider's output arrives at ``csr_clk`` 20 ps after
+       ``core_clk`` reaches its pin. The hold slack from ``core_clk`` to
+       ``csr_clk`` was +16.7 ps at FF in r08, so the crossing fails.
+     - high
+     - Every crossing between the two clocks carries 20 ps more uncertainty
+       than the clocks in both directions (55 ps setup, 28 ps hold), and the
+       layout was closed with it.
+     - crossing report (project check of ``make signoff``), with the
+       tolerance required in each direction
+     - met in r09 (32.7 ps late, 45.7 ps early, flow extraction)
    * - S1
      - The back end reorders two drained writes to one burst, and the older
        data stays in DRAM for good.
