@@ -1,3 +1,7 @@
+.. ============================================================================
+.. specification.rst  Design and limits of secchiara_dmc
+.. ============================================================================
+
 ###########################
 Secchiara-DMC Specification
 ###########################
@@ -40,7 +44,8 @@ later reads the entry out and sends it to the back end as a write command with
 two beats of data and byte strobes.
 
 The design is implemented flat in ASAP7 as one level, ``secchiara_dmc``, with
-about 75,000 standard cells and 20 register-file macros (``fakeregfile_64x64``).
+20 register-file macros (``fakeregfile_64x64``). The layout of run r08 holds
+88,502 standard cells after routing.
 
 ==========
 Interfaces
@@ -173,7 +178,8 @@ Clocks
 ------
 
 The block has the three clocks of the following table. Uncertainty is 35 ps
-for setup and 8 ps for hold on every clock.
+for setup and 8 ps for hold on every clock, and 20 ps more on the crossings
+between ``core_clk`` and ``csr_clk`` (below).
 
 =========  ===================================  ========  ===================================
 Clock      Source                               Period    Domain
@@ -190,6 +196,27 @@ directly. Every core event that the register file records is held for two core
 cycles, so at least one ``csr_clk`` edge samples it, and the sticky event bits
 live in the register file. Status fields are sampled from core flops over the
 same timed crossing.
+
+The SoC divider stands between the two pins, so the ``csr_clk`` pin may arrive
+up to 20 ps before or after the ``core_clk`` pin. The block must tolerate that
+skew in both directions. Every crossing therefore carries 55 ps of setup and
+28 ps of hold uncertainty in both directions, 20 ps more than the clocks. A
+late ``csr_clk`` pin takes slack from the hold check of ``core_clk`` to
+``csr_clk`` and from the setup check of ``csr_clk`` to ``core_clk``, and an
+early pin from the other two. The crossing report measures the skew that the
+layout tolerates with the clocks' own uncertainty on the crossings, as the
+following table gives.
+
+=========================  =========  =========  =====================
+Direction of the skew      Tolerated  Required   Run
+=========================  =========  =========  =====================
+csr_clk pin late           32.7 ps    20 ps      r09, flow extraction
+csr_clk pin early          45.7 ps    20 ps      r09, flow extraction
+=========================  =========  =========  =====================
+
+The layout of run r08, closed without the added uncertainty, tolerated a late
+pin of 16.7 ps only. The crossing slacks themselves are given in the
+Secchiara-DMC Integration Notes, section 3.2.
 
 Resets
 ------
@@ -628,9 +655,10 @@ comes while the register file is in reset is lost.
 Sizes
 =====
 
-All figures in this section are estimates, taken from the register widths of
-the RTL and the cell areas of the kit. The outline is fixed from the measured
-cell area at RTL freeze.
+The sizes of this section were estimated from the register widths of the RTL
+and the cell areas of the kit, and the outline was then fixed from the cell
+area measured at RTL freeze. Where the layout measured a figure, it follows
+the estimate with its run.
 
 Flops
 -----
@@ -660,12 +688,24 @@ Intake, lookup and the rest   decision stages, write sequencer, B queue,        
 Total                                                                           19,751
 ============================  ================================================  ======
 
-The block is about 75,000 cells, of which about 19,750 are flops and 257 are
-clock gates on the wide data registers. The kit's flops have only an inverted
-output, so keeping each register's polarity costs about one inverter per flop
-(19,000 cells). The two lookups compare 28 bits against 128 tags each (about
-10,000 cells). Load enables without a clock gate, the datapath muxes, the tag
-update and the queue logic make up the remaining 26,000 or so.
+The block was estimated at about 75,000 cells, of which about 19,750 are
+flops and 257 are clock gates on the wide data registers. The kit's flops have
+only an inverted output, so keeping each register's polarity costs about one
+inverter per flop (19,000 cells). The two lookups compare 28 bits against 128
+tags each (about 10,000 cells). Load enables without a clock gate, the datapath
+muxes, the tag update and the queue logic make up the remaining 26,000 or so.
+
+The measured counts are given in the following table.
+
+==============================  ===========  =====
+Figure                          Measured     Run
+==============================  ===========  =====
+Cells after synthesis           72,002       r07
+Cells after routing             88,502       r08
+Flops                           19,111       r08
+Scan flops                      19,105       r08
+Clock gates                     246          r08
+==============================  ===========  =====
 
 Cell area
 ---------
@@ -687,20 +727,23 @@ of 3:1 with the north edge long, as follows.
 * Width = sqrt(3 x 33,430) = 317 um, height = 317 / 3 = 106 um.
 
 The project's utilization script measures the placed design the same way, and
-the outline is fixed from its figure at RTL freeze. At freeze the netlist
-measured 12,407.7 um2 of cells after scan, which gives a core of 314.010 x
-104.760 um (32,896 um2) and a die of 318.330 x 109.080 um with a 2.16 um
-margin. Above the 28 um macro row,
-317 x 78 = 24,730 um2 remains for cells, a density of 51%.
+the outline was fixed from its figure at RTL freeze. At freeze the netlist
+measured 12,407.7 um2 of cells after scan (run r05), which gives a core of
+314.010 x 104.760 um (32,896 um2) and a die of 318.330 x 109.080 um with a
+2.16 um margin. Above the 28 um macro row, 314.01 x 76.76 = 24,103 um2 remains
+for cells, a density of 51%.
 
 Macro channels
 --------------
 
 The 20 macros stand in ten mirrored pairs along the south edge, at a pair pitch
-of one tenth of the core width (31.7 um). Neighbouring pairs stand back to
-back, because a gap between them would be narrower than two macro halos. A
-pair takes 16.72 um of macros, which leaves 15.0 um for the channel between
-its two pin edges. Each macro has a halo of 1.08 um.
+of one tenth of the core width (31.7 um in the estimate, 31.374 um on the
+frozen core). Neighbouring pairs stand back to back, because a gap between
+them would be narrower than two macro halos. A pair takes 16.72 um of macros,
+which left 15.0 um for the channel between its two pin edges in the estimate.
+On the frozen core the east macro of each pair stands one site short of the
+next pair, and the channel is 14.590 um wide. Each macro has a halo of
+1.08 um.
 
 A macro has 208 signal pins on M4 along its west edge at a pitch of 0.096 um,
 so a channel serves 416 pins. The macros block only M1 to M4. The wires leave a
@@ -712,15 +755,16 @@ straps take their share.
 Pins
 ----
 
-The 1,293 north pins share a 317 um edge, an average pitch of 0.245 um. M5 and
-M7 offer tracks at 0.048 and 0.064 um. The pins are placed at 0.384 um on each
-layer (every eighth M5 track and every sixth M7 track), staggered between the
-layers, for an effective pitch of 0.192 um. The pins then take 248 um, and the
-69 um left over goes into equal gaps between the groups. Each group of pins
-sits above the unit that uses it, and the north band of port registers is
-about 5 um deep.
+The 1,293 north pins share the 314.01 um edge of the frozen core, an average
+pitch of 0.243 um. M5 and M7 offer tracks at 0.048 and 0.064 um. The pins are
+placed at 0.384 um on each layer (every eighth M5 track and every sixth M7
+track), staggered between the layers, for an effective pitch of 0.192 um. The
+pins then take 248 um, and the 66 um left over goes into seven equal gaps
+between the groups, each rounded down to 9.216 um so that every pin stays on
+the 0.384 um grid. Each group of pins sits above the unit that uses it, and
+the north band of port registers is about 5 um deep.
 
-The 145 west pins on M4 and M6 take 28 um of the 106 um edge at the same
+The 145 west pins on M4 and M6 take 28 um of the 104.76 um edge at the same
 pitch. They rise from the middle of the edge, so that the clock pins sit where
 the clock trunk starts.
 
@@ -822,7 +866,16 @@ The macro clock pins hang on the register tree, not on a separate macro tree.
 
 Insertion delay is at most 350 ps, with a target of 260 ps at SS.
 Unscheduled flops stay within 80 ps of each other, and port registers carry no
-offset.
+offset. The clock report measured the figures of the following table on the
+routed layout.
+
+======================================  ========  ========  =====
+Figure                                  SS        FF        Run
+======================================  ========  ========  =====
+Insertion, median of unscheduled flops  273.4 ps  173.1 ps  r07
+Insertion, latest flop                  308.0 ps  196.1 ps  r07
+Skew of unscheduled flops               22.6 ps   18.0 ps   r07
+======================================  ========  ========  =====
 
 Deliberate offsets are allowed only on macro clock pins, the flops beside the
 macros and the age-matrix flops. Each is at most 120 ps from the unscheduled
@@ -845,30 +898,53 @@ crossings between the two domains are timed.
 Power grid
 ==========
 
-The grid has M1 and M2 rails along the rows, a mesh of M5 and M6 straps that
-reaches the macros' M4 supply pins, and M7 and M8 straps over the whole core.
-The M8 straps are the block's supply pins. The layers are listed in the
-following table. Static drop stays under 3% on each rail, 21 mV at the 0.7 V
-of the power corner.
+The grid has M1 and M2 rails along the rows, a mesh of M5, M6 and M7 straps
+over the cells, denser straps on the same layers over each macro that land on
+its M4 supply bars, and M8 straps over the whole core. The M8 straps are the
+block's supply pins. The layers are listed in the following table, with the
+pitch between two straps of one net. Static drop stays under 3% on each rail,
+21 mV at the 0.7 V of the power corner.
 
-=================  ========  ========  ===================================
+=================  ========  ========  =======================================
 Layer              Width     Pitch     Use
-=================  ========  ========  ===================================
+=================  ========  ========  =======================================
 M1, M2             0.018 um  0.27 um   rails on every row
 M5                 0.120 um  5.76 um   mesh over the cells
-M5 over macros     0.120 um  2.88 um   straps landing on the M4 supply pins
-M6                 0.288 um  7.56 um   mesh
-M7                 0.544 um  21.6 um   straps
-M8                 1.600 um  21.6 um   straps, block supply pins
-=================  ========  ========  ===================================
+M6                 0.288 um  7.56 um   mesh over the cells
+M7                 0.544 um  21.6 um   straps over the cells
+M5 over macros     0.120 um  2.88 um   straps crossing the M4 supply bars
+M6 over macros     0.288 um  2.88 um   straps
+M7 over macros     0.544 um  4.32 um   straps
+M8                 1.600 um  10.8 um   block supply pins, VDD and VSS 5.4 um
+                                       apart
+=================  ========  ========  =======================================
 
-The load is estimated at about 100 mW at full traffic. The macros take 40 mW
-(2 mW each), the clock network of 19,750 flops about 25 mW, and the logic and
-datapath about 35 mW. This is about 140 mA on each rail. The macro row draws
-8.5 uW/um2 against about 2 uW/um2 for the logic, which is why the M5 straps
-over the macros are twice as dense as over the cells. These figures
-are estimates, and the macro figure rests on its stated power, not on a
-measurement.
+The grid was sized for a load of about 100 mW at full traffic, of which 40 mW
+are the macros at their stated 2 mW each, about 25 mW the clock network of
+19,750 flops and about 35 mW the logic and datapath. That is
+about 140 mA on each rail. At 2 mW a macro draws 8.5 uW/um2 against about
+2 uW/um2 for the logic, which is why the straps over the macros are denser
+than over the cells.
+
+The sign-off power and drop checks measured the figures of the following
+table at TT, with the activity of the bench's workload run.
+
+===============================  =====================  =====
+Figure                           Measured               Run
+===============================  =====================  =====
+Total power                      156.2 mW               r07
+Standard cells                   26.7 mW                r07
+Macros                           129.5 mW               r07
+Static drop, VDD                 1.26% (8.79 mV)        r07
+Static drop, VSS                 1.25% (8.74 mV)        r07
+===============================  =====================  =====
+
+The macro figure holds 89.5 mW from the internal power tables of the macro's
+typical-only view and the 2 mW per macro above, which the sign-off
+configuration adds to every instance on top of the tables. The drop check
+counts each macro at about 6.5 mW, more than three times the stated 2 mW, so
+both the power and the drop are estimates on the high side. The breakdown is
+given in the Secchiara-DMC Integration Notes, section 6.
 
 ============
 Hold budget
@@ -898,18 +974,30 @@ whole budget, and every 10 ps of late offset on macro clock pins about
 150 um2, which is why the macro pins are fixed at shared stems and get no late
 offset. The macro figures rest on the typical-only view and are estimates.
 
+The routed layout measured the shares of the following table.
+
+=============  ============================  =====
+Source         Measured                      Run
+=============  ============================  =====
+Macro inputs   0.07%                         r07
+Scan shift     2.84%                         r07
+Ports          0.34%                         r07
+Other          0.07%                         r07
+All            3.33% of 13,739 um2           r07
+=============  ============================  =====
+
 ====
 Scan
 ====
 
 Scan uses 16 chains. Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds every
 scan flop of the ``csr_clk`` tree, the register file's 155 (70 register and
-event bits and 85 of the AXI4-Lite slave). Chains 1 to 15
-hold the core flops in lengths equal to within one flop, about 1,300 each. The
-chains are stitched by location after the first global placement, in a
-serpentine over the placement, stay within one clock tree and never end on a
-synchronizer's first stage, so they need no lockup latches. The reset
-synchronizer flops are not scanned.
+event bits and 85 of the AXI4-Lite slave). Chains 1 to 15 hold the core flops
+in lengths equal to within one flop, 1,263 or 1,264 each in the layout of run
+r08, for 19,105 scan flops in all. The chains are stitched by location after
+the first global placement, in a serpentine over the placement, stay within
+one clock tree and never end on a synchronizer's first stage, so they need no
+lockup latches. The reset synchronizer flops are not scanned.
 
 The scan flops have only an inverted output, so every link of a chain inverts.
 The chain table that the layout writes gives the chain, position, instance,
@@ -918,7 +1006,8 @@ clock and polarity of every scan flop.
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both trees run on
 ``scan_clk`` at 100 MHz, and both reset pins must be held at 1. Clock gates are
 the kit's ICG cells behind the wrapper, with the test enable driven by
-``scan_en``. ``scan_out`` is driven low until the chains are stitched.
+``scan_en``. The RTL ties ``scan_out`` low, and the stitching stage replaces
+each tie with a buffer driven by the last flop of its chain.
 
 ======
 Limits
@@ -931,7 +1020,11 @@ checked by the sign-off command or by one of the project's scripts.
 Limit                         Value
 ============================  ================================================
 Clock periods                 core_clk 1.25 ns, csr_clk 2.5 ns, scan_clk 10 ns
-Clock uncertainty             35 ps setup, 8 ps hold
+Clock uncertainty             35 ps setup, 8 ps hold, and 55 ps setup and
+                              28 ps hold on the crossings between core_clk
+                              and csr_clk
+Pin-to-pin skew               csr_clk pin up to 20 ps early or late against
+                              core_clk
 Timing corners                setup and hold at SS (0.63 V, 100 C), hold also
                               at FF (0.77 V, 0 C), 5% OCV, 10% on the
                               typical-only macros
@@ -1102,6 +1195,8 @@ Scripts
 -------
 
 The project's own scripts add a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, and
-the measurements of utilization, insertion delay, skew, schedule error, SLVT
-share and hold-buffer share by source.
+four-state simulation in which no control output is unknown after reset, the
+measurements of utilization, insertion delay, skew, schedule error, SLVT
+share and hold-buffer share by source, and the crossing report, which times
+the crossings between the two clocks and the pin-to-pin skew that they
+tolerate.
