@@ -1,3 +1,7 @@
+.. ============================================================================
+.. integration.rst  Placement, timing and hand-off of the block
+.. ============================================================================
+
 ###############################
 Secchiara-DMC Integration Notes
 ###############################
@@ -10,80 +14,127 @@ Block
 
 Secchiara-DMC is the write-drain-aware QoS front end of one x16 LPDDR5X
 channel. It is delivered as one flat ASAP7 block, ``secchiara_dmc``, that sits
-between the interconnect bridge and the channel back end, both of which abut
-its north edge. Its behaviour at the ports is given in the Secchiara-DMC
-Interface document, and its design in the Secchiara-DMC Specification.
+between the interconnect bridge and the channel back end. Its behaviour at the
+ports is given in the Secchiara-DMC Interface document, and its design in the
+Secchiara-DMC Specification.
 
-The outline is estimated at 317 x 106 um (3:1, north edge long) and is fixed at
-RTL freeze from the measured cell area. It holds about 75,000 standard cells
-and 20 register-file macros. These figures are estimates, because the design
-has not yet been placed.
+The die is 318.330 x 109.080 um and the core 314.010 x 104.760 um, with a
+margin of 2.16 um on every side. The outline was fixed at RTL freeze (commit
+``e1bf69a``) from the cell area measured in run r05, and it is the same in
+every later run.
 
-==============
-Pins and edges
-==============
+The contents of the block are given in the following table with the run that
+measured them. The runs and their commits are listed in the project's Runs
+document.
 
-North edge
-----------
+============================  ===================================  =====
+Figure                        Value                                Run
+============================  ===================================  =====
+Standard cells after routing  88,502                               r08
+Flops                         19,111, of which 19,105 scan flops   r08
+Standard-cell area            13,739 um2 without taps              r08
+Starting utilization          52.0%                                r08
+Register-file macros          20 ``fakeregfile_64x64``, 8.36 x     \-
+                              28 um each, in a row along the
+                              south edge
+============================  ===================================  =====
 
-The wide interfaces use the north edge on M5 and M7. They are placed from west
-to east in the order of the following table, with each bus LSB to the west and
-the signals of a group in the order of the module header.
+=========
+Placement
+=========
+
+Orientation and neighbours
+--------------------------
+
+The block is placed unchanged (R0), with its long edge to the north. Its pins
+use only the north and west edges. The neighbours of each edge are given in the
+following table.
+
+=====  ===========================  =========================  ====================
+Edge   Pins                         Span                       Neighbour
+=====  ===========================  =========================  ====================
+North  ``s_axi_*``, 698 pins        x = 2.268 to 172.944 um    bridge, 150 um north
+North  ``be_*``, 595 pins           x = 182.364 to 314.844 um  back end, abutted
+West   clocks, resets, test and     y = 54.540 to 82.188 um    clock and reset
+       ``s_axil_*``, 145 pins                                  sources, test
+                                                               controller,
+                                                               AXI4-Lite master
+South  none                         \-                         \-
+East   none                         \-                         \-
+=====  ===========================  =========================  ====================
+
+The back end abuts the north edge over the ``be_`` pins. The bridge sits 150 um
+north of the ``s_axi_`` pins, and its wires to them are part of the AXI4 port
+budget of section 4.
+
+Pin order
+---------
+
+The north pins are placed every 0.192 um and alternate between M5 and M7, so
+each layer carries a pin every 0.384 um. The interfaces run from west to east
+in the order of the following table, each bus LSB first and the signals of a
+group in the order of the module header.
 
 =====  ======================  ===========  =====  ========================
 Order  Interface               Prefix       Pins   Neighbour
 =====  ======================  ===========  =====  ========================
-1      AXI4 read address       s_axi_ar       63   bridge, 150 um away
+1      AXI4 read address       s_axi_ar       63   bridge
 2      AXI4 write address      s_axi_aw       59   bridge
 3      AXI4 write data         s_axi_w       291   bridge
 4      AXI4 read data          s_axi_r       271   bridge
 5      AXI4 write response     s_axi_b        14   bridge
-6      Back-end command        be_cmd\_       39   back end, abutted
-7      Back-end write data     be_wd\_       291   back end, abutted
-8      Back-end read return    be_rd\_       265   back end, abutted
+6      Back-end command        be_cmd\_       39   back end
+7      Back-end write data     be_wd\_       291   back end
+8      Back-end read return    be_rd\_       265   back end
 =====  ======================  ===========  =====  ========================
 
-The pins are placed every 0.384 um on each layer, staggered between M5 and M7.
-The exact positions are in the pin-order file of the hand-off.
+The west pins alternate between M4 and M6 at the same pitch. They rise from
+the middle of the west edge in the order clocks, resets, test pins and
+AXI4-Lite slave.
 
-West edge
----------
+The position, layer and order of every signal pin are given in the pin order
+table (doc/pin_order.tsv), which the pin stage generates. The hand-off holds
+the same table.
 
-The west edge carries the clocks, the two resets, the test pins and the
-AXI4-Lite slave on M4 and M6, 145 pins in all.
+Layers and obstructions
+-----------------------
 
-Layers
-------
+The block uses M1 to M7 for its signals and clocks, and M8 for its supply
+straps and pins. Its router wires lie on M2 to M7 (run r07), and M1 holds only
+the cells' own pins and rails.
 
-The block routes its signals and clocks within M1 to M7 and has its supply
-straps on M8. Its wires run on M2 to M7; M1 holds only the cells' own pins
-and rails, since router wires on M1 beside a cell pin break the kit's
-V0.M1.AUX.3 rule. Wires of the channel can cross the block only on M9,
-which they share with the channel's own connections to the M8 straps.
+The abstract obstructs M1 to M8 and the threshold-voltage implant layers over
+the whole outline. A parent may route over the block on M9 only, and never on
+M8, where the block's supply pins lie. The signal pins sit on the north and
+west edges on M4 to M7 and are reached from outside the outline.
+
+Supply pins
+-----------
+
+The supply pins are horizontal M8 straps, 1.6 um wide, that run the width of
+the core from x = 2.16 um to x = 316.17 um. VDD and VSS alternate every 5.4 um,
+as the following table gives.
+
+=====  ======  ======================  ================
+Net    Shapes  First centre line       Pitch of one net
+=====  ======  ======================  ================
+VDD    10      y = 4.86 um             10.8 um
+VSS    9       y = 10.26 um            10.8 um
+=====  ======  ======================  ================
+
+The parent's grid must join all 19 shapes, with M9 straps that cross them
+along the width of the block. The block's drop (section 6) was computed with
+every shape held at the supply over its whole length, so a shape that is left
+unjoined or fed from one end only raises the drop. The drop of the parent's
+grid up to these pins adds to the block's own and must be budgeted at the
+channel level.
 
 =================
-Port budgets
+Clocks and resets
 =================
 
-The block was timed with the outside delays and loads of the following table,
-counted from the mean clock arrival at its port registers, and with a
-BUFx4_ASAP7_75t_R cell driving every input. The neighbours must meet them.
-Minimum delays are 0.
-
-==========  ========  ========  ========  =====
-Ports       Clock     Input     Output    Load
-==========  ========  ========  ========  =====
-s_axi\_*    core_clk  625 ps    560 ps    25 fF
-be\_*       core_clk  450 ps    450 ps    5 fF
-s_axil\_*   csr_clk   1,250 ps  1,250 ps  10 fF
-==========  ========  ========  ========  =====
-
-Every north output is driven from a register beside its pin, and every north
-input lands in a register beside its pin.
-
-======
 Clocks
-======
+------
 
 The block takes the three clocks of the following table.
 
@@ -96,18 +147,65 @@ scan_clk   test controller                        10 ns     shift
 =========  =====================================  ========  ===============
 
 ``csr_clk`` must be ``core_clk`` divided by two, with rising edges aligned at
-the block's pins. The crossings between the two domains are timed paths with no
-synchronizer, so any skew between the two pins adds directly to them. The
-block's insertion delay is at most 350 ps, with a target of 260 ps at SS, to
-match the back end. The ``csr_clk`` tree is balanced to the same insertion. The
-clock latencies of the finished block will be given in its Liberty view.
+the block's pins. The crossings between the two domains are timed paths with
+no synchronizer. ``scan_clk`` is muxed onto both trees inside the block when
+``scan_mode`` is 1, and it may be idle in functional mode.
 
-``scan_clk`` is muxed onto both trees inside the block when ``scan_mode`` is
-1. It may be idle in functional mode.
+Pin-to-pin skew
+---------------
 
-======
+The ``csr_clk`` pin may arrive up to 20 ps before or after the ``core_clk``
+pin, and the channel's clock tree must keep the two pins within that window at
+every corner. The constraints give every crossing 20 ps more uncertainty than
+the clocks in both directions (55 ps for setup and 28 ps for hold), and the
+layout was closed with it.
+
+A late ``csr_clk`` pin takes slack from the hold check of ``core_clk`` to
+``csr_clk`` and from the setup check of ``csr_clk`` to ``core_clk``. An early
+pin takes it from the other two checks. The crossing report, a project check
+of ``make signoff``, times the worst crossing of each direction and fails if
+either tolerance is below 20 ps. Its figures are given in the following table.
+The tolerances are the smaller slack of each pair with the crossings timed at
+the clocks' own uncertainty (35 ps setup, 8 ps hold).
+
+============================  ======  =========  =====
+Check                         Corner  Figure     Run
+============================  ======  =========  =====
+Setup, core_clk to csr_clk    SS      +662.1 ps  r09
+Hold, core_clk to csr_clk     FF      +12.7 ps   r09
+Setup, csr_clk to core_clk    SS      +30.7 ps   r09
+Hold, csr_clk to core_clk     FF      +25.7 ps   r09
+Tolerance, csr_clk pin late   \-      32.7 ps    r09
+Tolerance, csr_clk pin early  \-      45.7 ps    r09
+============================  ======  =========  =====
+
+The slacks of run r09 were timed on the flow's extraction of its layout, not on
+sign-off's. The layout of run r08 was closed without the added uncertainty and
+tolerated a late ``csr_clk`` pin of 16.7 ps only, and the crossing report fails
+on it.
+
+Insertion delay
+---------------
+
+The parent's tree must balance its own sinks against the block's clock
+insertion from the clock pins to the flops, which is given in the following
+table. The Liberty views of the hand-off carry the insertion of each clock pin
+as clock tree path arcs.
+
+======================================  ==================  ==================  =====
+Figure                                  SS                  FF                  Run
+======================================  ==================  ==================  =====
+Insertion, median of unscheduled flops  273.4 ps            173.1 ps            r07
+Insertion, latest flop                  308.0 ps            196.1 ps            r07
+Skew of unscheduled flops               22.6 ps             18.0 ps             r07
+Clock arrival, core_clk and csr_clk     273.6 and 284.3 ps  173.6 and 171.1 ps  r07
+======================================  ==================  ==================  =====
+
+The specification limits the insertion to 350 ps at SS. No deliberate offset
+is scheduled.
+
 Resets
-======
+------
 
 Both resets are active low and may be asserted and released at any time. Each
 is synchronized inside the block by its own clock and must be held low for at
@@ -124,91 +222,216 @@ csr_rst_n       the AXI4-Lite master's transaction state
 
 ``core_rst_n`` is the channel reset. It discards the block's queues, tokens and
 buffered writes, including writes already acknowledged. A command or return in
-flight across the reset would otherwise have no partner afterwards, and the back
-end would pair later data with the wrong commands.
+flight across the reset would otherwise have no partner afterwards, and the
+back end would pair later data with the wrong commands.
 
-``csr_rst_n`` returns the registers to their reset values while traffic
-continues. An AXI4-Lite transaction in progress at that reset is dropped, and
-its B or R never comes, so the master must forget it at the same reset.
+``csr_rst_n`` resets the register file alone and returns the registers to their
+reset values while traffic continues. An AXI4-Lite transaction in progress at
+that reset is dropped, and its B or R never comes, so the master must forget it
+at the same reset.
 
-==================
+============
+Port budgets
+============
+
+The block was timed with the outside delays and loads of the following table,
+counted from the mean clock arrival at its port registers, and with a
+BUFx4_ASAP7_75t_R cell driving every input. The neighbours must meet them.
+Minimum delays are 0.
+
+==========  ========  ========  ========  =====  =====================
+Ports       Clock     Input     Output    Load   Neighbour
+==========  ========  ========  ========  =====  =====================
+s_axi\_*    core_clk  625 ps    560 ps    25 fF  bridge, 150 um away
+be\_*       core_clk  450 ps    450 ps    5 fF   back end, abutted
+s_axil\_*   csr_clk   1,250 ps  1,250 ps  10 fF  AXI4-Lite master
+==========  ========  ========  ========  =====  =====================
+
+Every north output is driven from a register beside its pin, and every north
+input lands in a register beside its pin. In shift mode every port but the
+clocks, ``scan_mode`` and ``scan_en`` has 4,000 ps outside against
+``scan_clk``.
+
+The placement trial of the hand-off views (run t01) places the block in a
+stand-in parent with the bridge 150 um away. It times these ports through the
+Liberty models and compares them with the flat layout.
+
+=================
 Back-end contract
-==================
+=================
 
 The back end must keep the contract of the Secchiara-DMC Interface, section
-4.4. Two of its rules need care in the back end's scheduler. Writes to the same
-burst address must be performed in command order, and so must a write and a
-later read, or a read and a later write, of the same burst address. Everything else
-may be reordered. Read data must come back in read-command order with the
-command's tag, and write data is paired with write commands in order. Write
-data can reach ``be_wd`` before its command reaches ``be_cmd``, so the back end
-must either take it into its write data buffer or hold ``be_wd_ready`` low
-until the command arrives.
+4.4. Its rules are summarized in the following table.
 
-=====
-Power
-=====
+=========================  =====================================================
+Subject                    Rule
+=========================  =====================================================
+Commands                   at most one command per cycle on ``be_cmd``, class 3
+                           and tag 0 for a write
+Write data                 two beats per write, paired with write commands in
+                           order, and taken before or after its command
+Read return                two consecutive beats per read, in read-command
+                           order, with ``be_rd_tag`` equal to the command's tag
+Same burst address         writes performed in command order, and a write and
+                           a later read, or a read and a later write, also in
+                           command order
+Reset                      command, write-data and return state reset with
+                           ``core_rst_n``
+=========================  =====================================================
 
-The supply pins are M8 straps over the whole core. The block holds its own
-static drop under 3% on each rail, measured from those straps. The drop of the
-channel's grid up to the straps adds to it and must be budgeted at the channel
-level.
+Everything else may be reordered. Write data can reach ``be_wd`` before its
+command reaches ``be_cmd``, so the back end must either take it into its write
+data buffer or hold ``be_wd_ready`` low until the command arrives. Illegal
+bursts never reach the back end, because the block answers them itself with
+SLVERR.
 
-The load is estimated at about 100 mW at full traffic, of which 40 mW are the 20
-macros at 2 mW each. No power has been measured yet.
+=================
+Power and IR drop
+=================
+
+The sign-off power check measured the block at TT (0.7 V) with the activity of
+the bench's workload run between its window figures, 3,750 ns of full-rate
+reads and writes. The sign-off drop check then took the same instance powers
+into a static analysis with ideal supplies on the block's M8 pin shapes (VDD on
+its 10 shapes, VSS on its 9). Their figures are given in the following table.
+
+============================================  ========================  =====
+Figure                                        Value                     Run
+============================================  ========================  =====
+Standard cells, clock network                 5.7 mW                    r07
+Standard cells, sequential                    11.2 mW                   r07
+Standard cells, combinational                 9.8 mW                    r07
+Standard cells in all                         26.7 mW                   r07
+Macros, internal power tables                 89.5 mW, 4.47 mW each     r07
+Macros, added by the sign-off configuration   40.0 mW, 2 mW each        r07
+Macros in all                                 129.5 mW                  r07
+Total power                                   156.2 mW                  r07
+Leakage of cells and macros, in the above     2.7 mW                    r07
+Static drop, VDD                              1.26% (8.79 mV)           r07
+Static drop, VSS                              1.25% (8.74 mV)           r07
+============================================  ========================  =====
+
+The macro part holds two terms. The internal power tables of the register
+file's typical-only view give 89.5 mW at the workload's activity. The sign-off
+configuration then adds the specification's 2 mW at full load to every
+instance on top of those tables. The drop check counts each macro at about
+6.5 mW, more than three times the specification's 2 mW. Both the power and the
+drop are therefore estimates on the high side. The limit on the drop is 3% on
+each rail (21 mV).
 
 ====
 Scan
 ====
 
-The block has 16 scan chains, with the inputs and outputs of the following
-table. They are stitched by location in the layout. ``scan_out`` is driven low
-in the RTL until then. Shift is on the rising edge of ``scan_clk``. A chain of
-L flops returns ``scan_in`` on ``scan_out`` after exactly L edges, inverted when
-L is odd, because every link inverts. The chain table of the hand-off gives the
-length of each chain and the position and polarity of every scan flop.
+The block has 16 scan chains, stitched by location in the layout. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds the register file
+and chains 1 to 15 the core, with the lengths of the following table.
 
-==========================  ========  ======================================
-Chain                       Clock     Flops
-==========================  ========  ======================================
-scan_in[0] to scan_out[0]   csr_clk   register file, 155
-scan_in[n] to scan_out[n]   core_clk  core, about 1,300 each for n = 1 to 15
-                                      (estimate)
-==========================  ========  ======================================
+======================================  ========  ===============  =====
+Chains                                  Clock     Flops per chain  Run
+======================================  ========  ===============  =====
+0                                       csr_clk   155              r08
+3, 6, 9, 12 and 15                      core_clk  1,264            r08
+1, 2, 4, 5, 7, 8, 10, 11, 13 and 14     core_clk  1,263            r08
+======================================  ========  ===============  =====
+
+Each ``scan_out`` pin is driven through a buffer by the last flop of its chain.
+Shift is on the rising edge of ``scan_clk``. The scan flops have only an
+inverted output, so every link inverts, and a chain of L flops returns
+``scan_in`` on ``scan_out`` after exactly L edges, inverted when L is odd. The
+chain table of the hand-off gives the chain, position, instance, clock and
+polarity of every scan flop. The six reset synchronizer flops are not scanned.
 
 In shift, ``scan_mode`` and ``scan_en`` are both 1, both trees run on
 ``scan_clk`` and both resets must be held at 1. In functional operation both
 are 0. ``scan_mode`` may change only while both functional clocks are stopped
-low. Shift is the only test mode that is timed, with 4,000 ps outside on every
-other port against ``scan_clk``.
+low. Shift is the only test mode that is timed, by the shift mode constraints
+of the hand-off.
 
 ==============
 Hand-off views
 ==============
 
-The views of the following table are built by ``make gds views`` from the
-routed database, in build/finish and build/route, and are handed over
-together. The pin order and the chain table are written by the layout
-stages (build/floor and build/place).
+``make handoff`` copies or writes the views of the routed layout into the
+hand-off folder (build/handoff). The files are listed in the following table
+with what each holds and what it leaves out.
 
-=============  ==============================================================
-View           Content
-=============  ==============================================================
-GDS            the merged layout of the block (secchiara_dmc.gds); the
-               register-file macro cell is empty, because the PDK has no
-               layout for it
-LEF            abstract with pins, M1 to M7 obstructions and M8 supply pins
-Liberty        timing model at the slow, typical and fast corners, each
-               written in a session with that corner alone, macros derated
-Netlist        final Verilog netlist with scan
-SPEF           parasitics of the final layout
-SDC            constraints of the func and shift modes
-Pin order      position and layer of every pin
-Skew schedule  the deliberate clock offsets with their reasons and errors
-               (flow/skew_schedule.tsv, with no offset at present)
-Chain table    chain, position, instance, clock and polarity of every scan flop
-=============  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
 
-The block is signed off by the whole sign-off runs r07 and r08, with no
-open item. The figures of this document that rest on the macro's
-typical-only views are estimates.
+   * - File
+     - Content
+     - Left out
+   * - secchiara_dmc.gds
+     - merged layout of the block
+     - the layout of the macro cells, which are empty because the kit has no
+       layout for the register file
+   * - secchiara_dmc.lef
+     - abstract with the outline, the signal pins on M4 to M7, the supply pins
+       on M8 and obstructions on M1 to M8 over the whole outline
+     - antenna figures, and the clock mark on the clock pins, which are
+       written as signal pins
+   * - secchiara_dmc_ss.lib, secchiara_dmc_tt.lib, secchiara_dmc_ff.lib
+     - timing models of the functional mode at SS, TT and FF, each written in
+       a session with that corner's libraries alone, with the port arcs and
+       the insertion of each clock pin. The macro's arcs rest on its
+       typical-only view, so they are estimates
+     - the shift mode, and the input driver of the constraints, so that the
+       parent's own drivers apply
+   * - secchiara_dmc.v
+     - final netlist with scan, clock tree and buffers
+     - taps, fillers and supply connections
+   * - secchiara_dmc.spef
+     - parasitics of the final layout from the flow's extraction with the
+       kit's rules
+     - corner variation, since one extraction serves every corner
+   * - secchiara_dmc_func.sdc, secchiara_dmc_shift.sdc
+     - constraints of each mode with the port budgets resolved, read back and
+       checked to give the same worst slacks as the project's constraints
+     - the helper file that the project's constraints source, so each file
+       stands alone
+   * - pin_order.tsv
+     - position, layer and order of every signal pin, the same table as
+       doc/pin_order.tsv
+     - the supply pins
+   * - skew_schedule.tsv
+     - deliberate clock offsets with their reasons (none is scheduled), and
+       the insertion and skew measured by the clock report at each corner
+     - \-
+   * - scan_chains.tsv
+     - chain, position, instance, clock and polarity of every scan flop
+     - the six reset synchronizer flops, which are not scanned
+   * - MANIFEST.tsv
+     - size and sha256 of every other file, with the commit and the run that
+       built them
+     - \-
+
+=================
+Known weaknesses
+=================
+
+The following weaknesses are known from the runs and are not answered.
+
+* The power and drop figures and the Liberty arcs through the macros rest on
+  the register file's typical-only views, so they are estimates.
+* The DRC deck judged 71 of the die's 352 windows in runs r07 and r08. The
+  macros were taken as their LEF pins for DRC and LVS, and LVS traced metal to
+  the cells' pins without extracting devices, because the kit has no LVS deck.
+* The crossing figures of run r09 rest on the flow's extraction. Sign-off's
+  extraction of that layout was not used for them.
+* Two mutants survive (run r08). One holds a register that exists only in the
+  cycle after a pop, and the other boosts class 0, whose level is always 0.
+  Neither changes the ports in any test that the bench could write.
+* One bench check reads ``s_axi_rdata`` while ``s_axi_rvalid`` is low, which
+  AXI leaves undefined. It is the only check that sees a data-macro read
+  outside the bank's grants (run v02), and the Interface document states the
+  behaviour that it relies on.
+* The forwarded read meets its bound of five cycles exactly, and the read
+  throughput reaches 25.6 GB/s with no beat to spare.
+* The RTL's assertions are judged only once the core reset has acted (commit
+  ``9805fc6``), because they fired at the first edges of a simulation from a
+  random or all-ones start. The synthesized netlist is the same as before. No
+  run record covers the simulations from such a start.
+* The timing audits of the whole sign-off run use one thread and took 81
+  minutes in r07 and 93 in r08, nearly the whole of the sign-off command.
