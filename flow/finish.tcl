@@ -15,6 +15,60 @@ file mkdir $finish_dir
 # ----------------------------------------------------------------------------
 # Timing view of one corner
 # ----------------------------------------------------------------------------
+# The timing model puts the constraints' derates into its setup and hold
+# arcs, but leaves them out of its clock-to-output and clock tree arcs.
+# Those are scaled here, the late arcs by the late derate and the early
+# ones, which carry an sdf_cond, by the early derate. Transitions stay.
+proc derate_output_arcs {file late early} {
+    set input [open $file]
+    set lines [split [read $input] \n]
+    close $input
+
+    set output {}
+    set group  {}
+    set indent ""
+    foreach line $lines {
+        if {$indent eq "" && [regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+            set group [list $line]
+            continue
+        }
+        if {$indent eq ""} {
+            lappend output $line
+            continue
+        }
+        lappend group $line
+        if {$line ne "$indent\}"} {
+            continue
+        }
+
+        set text [join $group \n]
+        set factor 1.0
+        if {[regexp {timing_type : (rising_edge|max_clock_tree_path|min_clock_tree_path);} $text -> type]} {
+            if {$type eq "min_clock_tree_path" || ($type eq "rising_edge" && [string match *sdf_cond* $text])} {
+                set factor $early
+            } else {
+                set factor $late
+            }
+        }
+        set in_delay 0
+        foreach group_line $group {
+            if {[regexp {^\s*cell_(rise|fall)\(} $group_line]} {
+                set in_delay 1
+            } elseif {$in_delay && [regexp {^\s*\}$} $group_line]} {
+                set in_delay 0
+            } elseif {$in_delay && $factor != 1.0} {
+                regsub -all {[0-9]+\.?[0-9]*} $group_line {[format %.2f [expr {\0 * $factor}]]} scaled
+                set group_line [subst -nobackslashes -novariables $scaled]
+            }
+            lappend output $group_line
+        }
+        set indent ""
+    }
+
+    set file_out [open $file w]
+    puts -nonewline $file_out [join $output \n]
+    close $file_out
+}
 # A view is written in a session of its own, with that corner's libraries
 # alone. The constraints lose their set_driving_cell lines first, because
 # the view would otherwise count the slow library's port driver into every
@@ -40,11 +94,15 @@ if {[info exists ::env(VIEW_CORNER)]} {
     close $original
     close $view_sdc
 
+    # The view's wires are those of the open extractor with sign-off's
+    # settings, because the layout tool's own extraction holds 8% more
+    # capacitance than sign-off's.
     set ::clock_tree_built 1
     read_constraints $finish_dir/view_$corner.sdc
-    read_spef $finish_dir/$design.spef
+    read_spef $finish_dir/$design.extracted.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design \
         $finish_dir/${design}_$corner.lib
+    derate_output_arcs $finish_dir/${design}_$corner.lib $view_late_derate $view_early_derate
     exit 0
 }
 
@@ -201,4 +259,20 @@ write_db          $finish_dir/$design.final.odb
 write_def         $final_def
 write_verilog     -remove_cells $physical $finish_dir/$design.final.v
 write_abstract_lef -bloat_occupied_layers $finish_dir/$design.lef
+
+# The block's M1 is only its cells and rails, all inside the core, since
+# signals start on M2. The abstract therefore obstructs M1 over the core
+# alone, so that a neighbour's rows may abut the die edge with their rails.
+set core [$block getCoreArea]
+set core_rect [format "RECT  %.3f %.3f %.3f %.3f ;" \
+    [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set lef_file [open $finish_dir/$design.lef]
+set lef_text [read $lef_file]
+close $lef_file
+if {![regsub {(\n\s*LAYER M1 ;\n\s*)RECT[^;]*;} $lef_text "\\1$core_rect" lef_text]} {
+    fail "the abstract has no M1 obstruction to bring to the core"
+}
+set lef_file [open $finish_dir/$design.lef w]
+puts -nonewline $lef_file $lef_text
+close $lef_file
 write_sdc         $finish_dir/$design.sdc

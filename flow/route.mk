@@ -74,11 +74,20 @@ $(FINISH_DIR)/inputs.sha256: $(ECO_DB) $(SDC_FUNC) FORCE
 $(ROUTED_DEF) $(FINAL_DB) $(FINAL_NETLIST) &: flow/finish.tcl $(ROUTE_COMMON) $(FINISH_DIR)/inputs.sha256
 	$(call layout_stage,flow/finish.tcl,$(FINISH_DIR)/finish.log,finish)
 
+# The views read the open extractor's parasitics, with the kit's via
+# resistances as sign-off sets them (tools/README.rst, section 6).
+EXTRACTED_SPEF := $(FINISH_DIR)/$(TOP).extracted.spef
+
+$(EXTRACTED_SPEF): flow/extract.tcl flow/settings.tcl $(ROUTED_DEF)
+	$(OPENROAD) flow/extract.tcl > $(FINISH_DIR)/extract.log 2>&1 \
+	    || { tail -n 30 $(FINISH_DIR)/extract.log; exit 1; }
+	@grep -h "^extract:" $(FINISH_DIR)/extract.log || true
+
 # Each corner's view is written in a session that has only that corner's
 # libraries, so that no other corner's delays leak into it.
 views: $(TIMING_VIEWS)
 
-$(FINISH_DIR)/$(TOP)_%.lib: flow/finish.tcl $(ROUTE_COMMON) $(FINAL_DB) $(SDC_FUNC)
+$(FINISH_DIR)/$(TOP)_%.lib: flow/finish.tcl $(ROUTE_COMMON) $(FINAL_DB) $(SDC_FUNC) $(EXTRACTED_SPEF)
 	VIEW_CORNER=$* $(PNR) flow/finish.tcl > $(FINISH_DIR)/view_$*.log 2>&1 \
 	    || { tail -n 30 $(FINISH_DIR)/view_$*.log; exit 1; }
 

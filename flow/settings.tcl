@@ -144,6 +144,14 @@ set max_signal_layer   M7
 set report_path_count  10
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The constraints' derates, which the timing model leaves out of its
+# clock-to-output and clock tree arcs
+set view_late_derate  1.05
+set view_early_derate 0.95
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 set picture_width       1200
