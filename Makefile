@@ -148,12 +148,12 @@ random-start:
 scan-shift: $(FINAL_NETLIST)
 	$(SCAN_SHIFT)
 
-# Crossings are timed on sign-off's extraction where a whole run left one.
-# An empty CROSSING_SPEF_DIR extracts the layout in the report itself.
-CROSSING_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
+# Crossings are timed on the views' extraction, which is sign-off's. An
+# empty CROSSING_SPEF extracts the layout in the report itself.
+CROSSING_SPEF ?= $(EXTRACTED_SPEF)
 
-crossing-report: $(ROUTED_DEF)
-	CHECK_DEF=$(ROUTED_DEF) CROSSING_SPEF_DIR=$(CROSSING_SPEF_DIR) $(PNR) scripts/crossing_report.tcl
+crossing-report: $(ROUTED_DEF) $(CROSSING_SPEF)
+	CHECK_DEF=$(ROUTED_DEF) CROSSING_SPEF=$(CROSSING_SPEF) $(PNR) scripts/crossing_report.tcl
 
 # The project's own checks of what the sign-off command does not measure
 PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop random-start

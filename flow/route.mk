@@ -17,10 +17,10 @@ VIEW_CORNERS  := slow typical fast
 TIMING_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(FINISH_DIR)/$(TOP)_$(corner).lib)
 FINAL_PICTURE := $(ROUTE_DIR)/$(TOP).png
 FLOOR_PICTURE := $(ROUTE_DIR)/$(TOP).floorplan.png
-# The clock report reads sign-off's extraction where a whole run left one.
-# An empty CLOCK_SPEF_DIR extracts the layout in the report itself.
-CLOCK_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
-CLOCK_REPORT  := CHECK_DEF=$(ROUTED_DEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) scripts/clock_report.tcl
+# The clock report reads the views' extraction, which is sign-off's. An
+# empty CLOCK_SPEF extracts the layout in the report itself.
+CLOCK_SPEF    ?= $(FINISH_DIR)/$(TOP).extracted.spef
+CLOCK_REPORT  := CHECK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(PNR) scripts/clock_report.tcl
 SCAN_SHIFT    := SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
                  SCAN_BUILD_DIR=$(BUILD_DIR)/scan scripts/scan_shift.sh
 
@@ -115,5 +115,5 @@ $(FLOOR_PICTURE): flow/floorplan_picture.py $(ROUTED_DEF)
 # ----------------------------------------------------------------------------
 # Clock and cell budgets
 # ----------------------------------------------------------------------------
-clock-report: $(ROUTED_DEF)
+clock-report: $(ROUTED_DEF) $(CLOCK_SPEF)
 	$(CLOCK_REPORT)

@@ -49,10 +49,11 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
             break
         }
     }
-    # Sign-off's extraction of the same layout is read where it is given,
-    # because the layout tool's own extraction gives other parasitics than
-    # sign-off's. Otherwise a routed layout is extracted here.
-    set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+    # The layout is read with the extraction that sign-off makes of it,
+    # which the flow writes for its views. The layout tool's own extraction
+    # gives other parasitics. Without that file a routed layout is
+    # extracted here.
+    set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -60,8 +61,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
             break
         }
     }
-    if {$spef_dir ne ""} {
-        set spef_file [file join $spef_dir [dict get {slow SS fast FF} $corner].spef]
+    if {$spef_file ne ""} {
         if {![file readable $spef_file]} {
             puts "NOSPEF $spef_file"
             exit 1

@@ -6,7 +6,7 @@ set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings.tcl
 
 set report_def $::env(CHECK_DEF)
-set spef_dir   [expr {[info exists ::env(CROSSING_SPEF_DIR)] ? $::env(CROSSING_SPEF_DIR) : ""}]
+set spef_file  [expr {[info exists ::env(CROSSING_SPEF)] ? $::env(CROSSING_SPEF) : ""}]
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -44,10 +44,10 @@ if {[info exists ::env(CROSSING_CORNER)]} {
     read_sdc $::env(SDC_FUNC)
     source $platform_dir/setRC.tcl
 
-    # Sign-off's extraction of the same layout is read where it is given.
-    # Otherwise the layout is extracted here with the kit's rules.
-    set spef_file [file join $spef_dir [dict get $corners $corner].spef]
-    if {$spef_dir ne ""} {
+    # The layout is read with the extraction that sign-off makes of it,
+    # which the flow writes for its views. Without that file the layout is
+    # extracted here with the kit's rules.
+    if {$spef_file ne ""} {
         if {![file readable $spef_file]} {
             puts "NOSPEF $spef_file"
             exit 1
