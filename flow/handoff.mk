@@ -7,7 +7,9 @@ HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 PIN_TABLE    := $(FLOOR_DIR)/pin_order.tsv
 PIN_ORDER    := doc/pin_order.tsv
 FINAL_LEF    := $(FINISH_DIR)/$(TOP).lef
-FINAL_SPEF   := $(FINISH_DIR)/$(TOP).spef
+
+# The hand-off's parasitics are those of the Liberty views.
+HANDOFF_SPEF := $(EXTRACTED_SPEF)
 
 # Name of the run that the hand-off and the pin order table come from
 RUN ?= unrecorded
@@ -27,7 +29,7 @@ $(PIN_TABLE): $(FLOOR_DIR)/$(TOP).pins.odb
 	@test -s $@ || { echo "the pin stage wrote no $@"; exit 1; }
 	@touch $@
 
-$(FINAL_LEF) $(FINAL_SPEF): $(FINAL_DB)
+$(FINAL_LEF): $(FINAL_DB)
 	@test -s $@ || { echo "the finishing stage wrote no $@"; exit 1; }
 	@touch $@
 
@@ -77,7 +79,7 @@ $(eval $(call copy_view,$(TOP)_ss.lib,$(FINISH_DIR)/$(TOP)_slow.lib))
 $(eval $(call copy_view,$(TOP)_tt.lib,$(FINISH_DIR)/$(TOP)_typical.lib))
 $(eval $(call copy_view,$(TOP)_ff.lib,$(FINISH_DIR)/$(TOP)_fast.lib))
 $(eval $(call copy_view,$(TOP).v,$(FINAL_NETLIST)))
-$(eval $(call copy_view,$(TOP).spef,$(FINAL_SPEF)))
+$(eval $(call copy_view,$(TOP).spef,$(HANDOFF_SPEF)))
 $(eval $(call copy_view,scan_chains.tsv,$(SCAN_CHAINS)))
 
 # ----------------------------------------------------------------------------
@@ -90,14 +92,14 @@ $(eval $(call copy_view,scan_chains.tsv,$(SCAN_CHAINS)))
 MODE_SDC_func  := $(SDC_FUNC)
 MODE_SDC_shift := $(SDC_SHIFT)
 
-$(HANDOFF_WORK)/sdc_inputs.sha256: $(FINAL_DB) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) \
+$(HANDOFF_WORK)/sdc_inputs.sha256: $(FINAL_DB) $(HANDOFF_SPEF) $(SDC_FUNC) $(SDC_SHIFT) \
         $(SDC_HELPER_DIR)/sdc.tcl flow/settings.tcl flow/checks.tcl flow/handoff.mk tools/tools.mk FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(MACRO_LIB))
 
 # mode_session SDC,SCRIPT,LAST
 mode_session = printf '%s\n' 'source flow/settings.tcl' 'source flow/checks.tcl' \
     $(foreach lib,$(LIB_FILES_SLOW) $(MACRO_LIB),'read_liberty $(lib)') \
-    'read_db $(FINAL_DB)' 'read_spef $(FINAL_SPEF)' 'set ::clock_tree_built 1' \
+    'read_db $(FINAL_DB)' 'read_spef $(HANDOFF_SPEF)' 'set ::clock_tree_built 1' \
     'read_constraints $(1)' \
     'puts [format "slack setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]' \
     '$(3)' > $(2)
@@ -130,22 +132,29 @@ endef
 # ----------------------------------------------------------------------------
 # Skew schedule and measured clock figures
 # ----------------------------------------------------------------------------
-$(HANDOFF_WORK)/clock_inputs.sha256: $(ROUTED_DEF) $(SDC_FUNC) $(SDC_HELPER_DIR)/sdc.tcl \
-        scripts/clock_report.tcl flow/skew_schedule.tsv flow/settings.tcl tools/tools.mk FORCE
+# The clock is timed on the hand-off's own parasitics, and the schedule
+# names them beside its figures.
+$(HANDOFF_WORK)/clock_inputs.sha256: $(ROUTED_DEF) $(HANDOFF_SPEF) $(SDC_FUNC) \
+        $(SDC_HELPER_DIR)/sdc.tcl scripts/clock_report.tcl flow/skew_schedule.tsv \
+        flow/settings.tcl flow/route.mk tools/tools.mk FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB))
 
 $(HANDOFF_WORK)/clock_report.log: $(HANDOFF_WORK)/clock_inputs.sha256
-	$(CLOCK_REPORT) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(HANDOFF_SPEF) > $@.new 2>&1 \
+	    || { tail -n 20 $@.new; exit 1; }
 	@mv -f $@.new $@
 
 $(HANDOFF_DIR)/skew_schedule.tsv: flow/skew_schedule.tsv $(HANDOFF_WORK)/clock_report.log
 	@mkdir -p $(@D)
-	@grep -E "^PASS  (insertion|skew|offset) " $(HANDOFF_WORK)/clock_report.log \
-	    > $(HANDOFF_WORK)/clock_figures.txt || { echo "the clock report gave no clock figures"; exit 1; }
+	@grep -E "^(slow|fast) parasitics: |^PASS  (insertion|skew|macro-pins|offset) " \
+	    $(HANDOFF_WORK)/clock_report.log > $(HANDOFF_WORK)/clock_figures.txt || true
+	@grep -q "^PASS  insertion " $(HANDOFF_WORK)/clock_figures.txt \
+	    || { echo "the clock report gave no clock figures"; exit 1; }
 	@{ cat flow/skew_schedule.tsv; \
 	   printf '%s\n' '#' '# Measured on the routed layout of this hand-off by the clock report' \
 	       '# (scripts/clock_report.tcl) at each corner'; \
-	   sed 's/^/# /' $(HANDOFF_WORK)/clock_figures.txt; } > $@
+	   sed -e 's|parasitics: .*/|parasitics: |' -e 's|parasitics: extracted$$|parasitics: extracted in the report|' \
+	       -e 's/^/# /' $(HANDOFF_WORK)/clock_figures.txt; } > $@
 
 # ----------------------------------------------------------------------------
 # Manifest
