@@ -86,20 +86,27 @@ Hand-off constraints
 ====================
 
 ``make handoff`` writes the SDC of each mode from a session of the layout
-tool on the final design, and checks that the written file sources no file
-and gives the same worst setup and hold slack at SS when read back. A clean
-checkout of ``1907c16`` ran ``make handoff`` from an empty build folder in
-26 min 46 s, with other runs loading the machine. The two SDC files took
-under half a minute of it, and the clock report that gives the measured
-clock figures of the skew schedule took 12 minutes. It printed:
+tool on the final design and the hand-off's parasitics, and checks that the
+written file sources no file and gives the same worst setup and hold slack
+at SS when read back. A clean checkout of ``43230f9`` ran ``make handoff``
+from an empty build folder in 10 min 17 s and printed:
 
 .. code-block:: text
 
-   func mode: slack setup 30.708 hold 12.417 ps, as written and as read back
-   shift mode: slack setup 4813.833 hold 12.417 ps, as written and as read back
+   func mode: slack setup 43.035 hold 13.029 ps, as written and as read back
+   shift mode: slack setup 4844.414 hold 13.029 ps, as written and as read back
 
-The floorplan check passed 10 of 10 on that build, and its pin stage wrote
-the same table as the committed one.
+The two SDC files took under half a minute, and the clock report that gives
+the measured figures of the skew schedule took 21 s. The floorplan check
+passed 10 of 10 on that build, and its pin stage wrote the same table as the
+committed one. An earlier clean run of ``1907c16``, with the layout tool's
+own extraction and the clock report under OpenROAD, had taken 26 min 46 s on
+a loaded machine, 12 minutes of it in the clock report.
+
+Of the twelve files, the GDS and the SPEF carry the date of their writing,
+so their sha256 sums in the manifest change with every build of the same
+layout. Between two builds of the same layout, the other files were equal
+but for the run name in the pin order table.
 
 The check of the make code was given two altered copies of the func file
 written on the build of ``cd39047``. With a ``source`` line added, it failed
