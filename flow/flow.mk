@@ -33,8 +33,17 @@ floorplan: $(FLOOR_DIR)/$(TOP).scan_swap.odb
 $(FLOOR_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF))
 
-$(FLOOR_DIR)/$(TOP).%.odb: flow/%.tcl $(FLOW_COMMON)
-	$(call run_stage,$<,$(FLOOR_DIR)/$*.log)
+# Each stage's script joins a content stamp of its own, so that a fresh
+# checkout, whose files are newer than the build folder, reruns no stage
+# whose script is unchanged.
+FLOOR_STAGES        := floorplan pins macros tapcell power scan_swap
+FLOOR_SCRIPT_STAMPS := $(patsubst %,$(FLOOR_DIR)/%.script.sha256,$(FLOOR_STAGES))
+
+$(FLOOR_SCRIPT_STAMPS): $(FLOOR_DIR)/%.script.sha256: flow/%.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,)
+
+$(FLOOR_DIR)/$(TOP).%.odb: $(FLOOR_DIR)/%.script.sha256
+	$(call run_stage,flow/$*.tcl,$(FLOOR_DIR)/$*.log)
 
 $(FLOOR_DIR)/$(TOP).floorplan.odb: $(FLOOR_DIR)/inputs.sha256
 $(FLOOR_DIR)/$(TOP).pins.odb:      $(FLOOR_DIR)/$(TOP).floorplan.odb
@@ -48,10 +57,16 @@ $(FLOOR_DIR)/$(TOP).scan_swap.odb: $(FLOOR_DIR)/$(TOP).power.odb
 # ----------------------------------------------------------------------------
 place: $(PLACED_PICTURE)
 
-$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: flow/place.tcl \
-        flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOOR_DIR)/$(TOP).scan_swap.odb $(SDC_FUNC)
+$(PLACE_DIR)/script.sha256: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call content_stamp,)
+
+$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(PLACE_DIR)/script.sha256 \
+        $(FLOOR_DIR)/$(TOP).scan_swap.odb
 	$(call run_stage,flow/place.tcl,$(PLACE_DIR)/place.log)
 
-$(PLACED_PICTURE): flow/picture.tcl $(PLACED_DEF)
+$(PLACE_DIR)/picture.sha256: flow/picture.tcl FORCE
+	$(call content_stamp,)
+
+$(PLACED_PICTURE): $(PLACE_DIR)/picture.sha256 $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }

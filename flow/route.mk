@@ -38,10 +38,10 @@ endef
 # ----------------------------------------------------------------------------
 cts: $(CTS_DB)
 
-$(CTS_DIR)/inputs.sha256: $(PLACED_DB) $(SDC_FUNC) FORCE
+$(CTS_DIR)/inputs.sha256: flow/cts.tcl $(ROUTE_COMMON) $(PLACED_DB) $(SDC_FUNC) FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB) $(DONT_USE_CELLS))
 
-$(CTS_DB) $(CTS_DIR)/$(TOP).cts.def &: flow/cts.tcl $(ROUTE_COMMON) $(CTS_DIR)/inputs.sha256
+$(CTS_DB) $(CTS_DIR)/$(TOP).cts.def &: $(CTS_DIR)/inputs.sha256
 	$(call layout_stage,flow/cts.tcl,$(CTS_DIR)/cts.log,cts)
 
 # ----------------------------------------------------------------------------
@@ -49,18 +49,18 @@ $(CTS_DB) $(CTS_DIR)/$(TOP).cts.def &: flow/cts.tcl $(ROUTE_COMMON) $(CTS_DIR)/i
 # ----------------------------------------------------------------------------
 route: $(ROUTED_DB)
 
-$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+$(ROUTE_DIR)/inputs.sha256: flow/route.tcl $(ROUTE_COMMON) $(CTS_DB) FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB) $(DONT_USE_CELLS))
 
-$(ROUTED_DB) $(ROUTE_DIR)/$(TOP).routed.def &: flow/route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/inputs.sha256
+$(ROUTED_DB) $(ROUTE_DIR)/$(TOP).routed.def &: $(ROUTE_DIR)/inputs.sha256
 	$(call layout_stage,flow/route.tcl,$(ROUTE_DIR)/route.log,route)
 
 eco: $(ECO_DB)
 
-$(ROUTE_DIR)/eco_inputs.sha256: $(ROUTED_DB) FORCE
+$(ROUTE_DIR)/eco_inputs.sha256: flow/eco.tcl $(ROUTE_COMMON) $(ROUTED_DB) FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB) $(DONT_USE_CELLS))
 
-$(ECO_DB) $(ROUTE_DIR)/$(TOP).eco.def &: flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/eco_inputs.sha256
+$(ECO_DB) $(ROUTE_DIR)/$(TOP).eco.def &: $(ROUTE_DIR)/eco_inputs.sha256
 	$(call layout_stage,flow/eco.tcl,$(ROUTE_DIR)/eco.log,eco)
 
 # ----------------------------------------------------------------------------
@@ -68,17 +68,20 @@ $(ECO_DB) $(ROUTE_DIR)/$(TOP).eco.def &: flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DI
 # ----------------------------------------------------------------------------
 finish: $(ROUTED_DEF) views
 
-$(FINISH_DIR)/inputs.sha256: $(ECO_DB) $(SDC_FUNC) FORCE
+$(FINISH_DIR)/inputs.sha256: flow/finish.tcl $(ROUTE_COMMON) $(ECO_DB) $(SDC_FUNC) FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB))
 
-$(ROUTED_DEF) $(FINAL_DB) $(FINAL_NETLIST) &: flow/finish.tcl $(ROUTE_COMMON) $(FINISH_DIR)/inputs.sha256
+$(ROUTED_DEF) $(FINAL_DB) $(FINAL_NETLIST) &: $(FINISH_DIR)/inputs.sha256
 	$(call layout_stage,flow/finish.tcl,$(FINISH_DIR)/finish.log,finish)
 
 # The views read the open extractor's parasitics, with the kit's via
 # resistances as sign-off sets them (tools/README.rst, section 6).
 EXTRACTED_SPEF := $(FINISH_DIR)/$(TOP).extracted.spef
 
-$(EXTRACTED_SPEF): flow/extract.tcl flow/settings.tcl $(ROUTED_DEF)
+$(FINISH_DIR)/extract.sha256: flow/extract.tcl flow/settings.tcl FORCE
+	$(call content_stamp,)
+
+$(EXTRACTED_SPEF): $(FINISH_DIR)/extract.sha256 $(ROUTED_DEF)
 	$(OPENROAD) flow/extract.tcl > $(FINISH_DIR)/extract.log 2>&1 \
 	    || { tail -n 30 $(FINISH_DIR)/extract.log; exit 1; }
 	@grep -h "^extract:" $(FINISH_DIR)/extract.log || true
@@ -87,13 +90,19 @@ $(EXTRACTED_SPEF): flow/extract.tcl flow/settings.tcl $(ROUTED_DEF)
 # libraries, so that no other corner's delays leak into it.
 views: $(TIMING_VIEWS)
 
-$(FINISH_DIR)/$(TOP)_%.lib: flow/finish.tcl $(ROUTE_COMMON) $(FINAL_DB) $(SDC_FUNC) $(EXTRACTED_SPEF)
+$(FINISH_DIR)/views.sha256: flow/finish.tcl $(ROUTE_COMMON) $(SDC_FUNC) FORCE
+	$(call content_stamp,)
+
+$(FINISH_DIR)/$(TOP)_%.lib: $(FINISH_DIR)/views.sha256 $(FINAL_DB) $(EXTRACTED_SPEF)
 	VIEW_CORNER=$* $(PNR) flow/finish.tcl > $(FINISH_DIR)/view_$*.log 2>&1 \
 	    || { tail -n 30 $(FINISH_DIR)/view_$*.log; exit 1; }
 
 gds: $(ROUTED_GDS)
 
-$(ROUTED_GDS) $(FINAL_PICTURE) &: flow/gds.py $(ROUTED_DEF)
+$(ROUTE_DIR)/gds.sha256: flow/gds.py FORCE
+	$(call content_stamp,$(PLATFORM_DIR) $(MACRO_NAME))
+
+$(ROUTED_GDS) $(FINAL_PICTURE) &: $(ROUTE_DIR)/gds.sha256 $(ROUTED_DEF)
 	klayout -zz -r flow/gds.py \
 	    -rd def_file=$(ROUTED_DEF) -rd gds=$(ROUTED_GDS) -rd picture=$(FINAL_PICTURE) \
 	    -rd platform=$(PLATFORM_DIR) -rd macro=$(MACRO_NAME) \
@@ -104,7 +113,10 @@ $(ROUTED_GDS) $(FINAL_PICTURE) &: flow/gds.py $(ROUTED_DEF)
 # runs under -z on the offscreen platform. Under -zz the first label crashes.
 picture: $(FLOOR_PICTURE)
 
-$(FLOOR_PICTURE): flow/floorplan_picture.py $(ROUTED_DEF)
+$(ROUTE_DIR)/floorplan_picture.sha256: flow/floorplan_picture.py FORCE
+	$(call content_stamp,)
+
+$(FLOOR_PICTURE): $(ROUTE_DIR)/floorplan_picture.sha256 $(ROUTED_DEF)
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/floorplan_picture.py \
 	    -rd def_file=$(ROUTED_DEF) -rd picture=$@ -rd lefs="$(CELL_LEFS) $(MACRO_LEF)" \
