@@ -30,10 +30,10 @@ document.
 ============================  ===================================  =====
 Figure                        Value                                Run
 ============================  ===================================  =====
-Standard cells after routing  88,502                               r08
-Flops                         19,111, of which 19,105 scan flops   r08
-Standard-cell area            13,739 um2 without taps              r08
-Starting utilization          52.0%                                r08
+Standard cells after routing  88,810                               r12
+Flops                         19,111, of which 19,105 scan flops   r12
+Standard-cell area            13,761 um2 without taps              r12
+Starting utilization          52.0%                                r12
 Register-file macros          20 ``fakeregfile_64x64``, 8.36 x     \-
                               28 um each, in a row along the
                               south edge
@@ -66,6 +66,12 @@ East   none                         \-                         \-
 The back end abuts the north edge over the ``be_`` pins. The bridge sits 150 um
 north of the ``s_axi_`` pins, and its wires to them are part of the AXI4 port
 budget of section 4.
+
+The block's origin must lie on a multiple of 0.192 um in x, where the tracks
+of M4 to M7 repeat. With its origin at x = 10.8 um the router of the
+placement trial found no access to the north pins on M7. The trial placed it
+at (12.096, 17.280) um, which is also on the 0.27 um row grid in y (runs t01
+and t02).
 
 Pin order
 ---------
@@ -100,13 +106,16 @@ Layers and obstructions
 -----------------------
 
 The block uses M1 to M7 for its signals and clocks, and M8 for its supply
-straps and pins. Its router wires lie on M2 to M7 (run r07), and M1 holds only
-the cells' own pins and rails.
+straps and pins. Its router wires lie on M2 to M7 (run r12), and M1 holds only
+the cells' own pins and rails, all inside the core.
 
-The abstract obstructs M1 to M8 and the threshold-voltage implant layers over
-the whole outline. A parent may route over the block on M9 only, and never on
-M8, where the block's supply pins lie. The signal pins sit on the north and
-west edges on M4 to M7 and are reached from outside the outline.
+The abstract obstructs M2 to M8 and the threshold-voltage implant layers over
+the whole outline, and M1 over the core alone. The rows of a neighbour may
+therefore abut the die edge with their M1 rails, as the back end's rows do in
+the placement trial (run t02), while a parent M2 rail must stop at the edge. A
+parent may route over the block on M9 only, and never on M8, where the block's
+supply pins lie. The signal pins sit on the north and west edges on M4 to M7
+and are reached from outside the outline.
 
 Supply pins
 -----------
@@ -171,18 +180,18 @@ the clocks' own uncertainty (35 ps setup, 8 ps hold).
 ============================  ======  =========  =====
 Check                         Corner  Figure     Run
 ============================  ======  =========  =====
-Setup, core_clk to csr_clk    SS      +662.1 ps  r09
-Hold, core_clk to csr_clk     FF      +12.7 ps   r09
-Setup, csr_clk to core_clk    SS      +30.7 ps   r09
-Hold, csr_clk to core_clk     FF      +25.7 ps   r09
-Tolerance, csr_clk pin late   \-      32.7 ps    r09
-Tolerance, csr_clk pin early  \-      45.7 ps    r09
+Setup, core_clk to csr_clk    SS      +671.0 ps  r12
+Hold, core_clk to csr_clk     FF      +14.7 ps   r12
+Setup, csr_clk to core_clk    SS      +43.0 ps   r12
+Hold, csr_clk to core_clk     FF      +22.3 ps   r12
+Tolerance, csr_clk pin late   \-      34.7 ps    r12
+Tolerance, csr_clk pin early  \-      42.3 ps    r12
 ============================  ======  =========  =====
 
-The slacks of run r09 were timed on the flow's extraction of its layout, not on
-sign-off's. The layout of run r08 was closed without the added uncertainty and
-tolerated a late ``csr_clk`` pin of 16.7 ps only, and the crossing report fails
-on it.
+The slacks were timed on sign-off's extraction of the layout. The layout of
+run r08 was closed without the added uncertainty and tolerated a late
+``csr_clk`` pin of 16.7 ps only, and the crossing report fails on it (run
+r09).
 
 Insertion delay
 ---------------
@@ -195,14 +204,16 @@ as clock tree path arcs.
 ======================================  ==================  ==================  =====
 Figure                                  SS                  FF                  Run
 ======================================  ==================  ==================  =====
-Insertion, median of unscheduled flops  273.4 ps            173.1 ps            r07
-Insertion, latest flop                  308.0 ps            196.1 ps            r07
-Skew of unscheduled flops               22.6 ps             18.0 ps             r07
-Clock arrival, core_clk and csr_clk     273.6 and 284.3 ps  173.6 and 171.1 ps  r07
+Insertion, median of unscheduled flops  278.4 ps            176.7 ps            r12
+Insertion, latest flop                  317.6 ps            203.9 ps            r12
+Skew of unscheduled flops               22.8 ps             24.8 ps             r12
+Macro clock pins from the median        -2.0 to +11.7 ps    +1.4 to +13.1 ps    r12
 ======================================  ==================  ==================  =====
 
 The specification limits the insertion to 350 ps at SS. No deliberate offset
-is scheduled.
+is scheduled, so the skew schedule of the hand-off is empty. The 20 macro
+clock pins hang on the register tree and lie within the skew of the
+registers.
 
 Resets
 ------
@@ -252,9 +263,14 @@ input lands in a register beside its pin. In shift mode every port but the
 clocks, ``scan_mode`` and ``scan_en`` has 4,000 ps outside against
 ``scan_clk``.
 
-The placement trial of the hand-off views (run t01) places the block in a
-stand-in parent with the bridge 150 um away. It times these ports through the
-Liberty models and compares them with the flat layout.
+The placement trial of the hand-off views places the block in a stand-in
+parent with the bridge 150 um away and the back end abutted, and times these
+ports through the Liberty models at SS and FF. On the hand-off of run r12
+(run t02) every interface path met setup and hold and its budget, and the
+models agreed with the flat layout within 1.1 ps at SS and 0.5 ps at FF. The
+worst parent-side delays were 149.0 ps against the 625 ps of an AXI4 input,
+55.2 ps against the 560 ps of an AXI4 output, and 64.3 ps against the 450 ps
+of a back-end input.
 
 =================
 Back-end contract
@@ -330,9 +346,9 @@ and chains 1 to 15 the core, with the lengths of the following table.
 ======================================  ========  ===============  =====
 Chains                                  Clock     Flops per chain  Run
 ======================================  ========  ===============  =====
-0                                       csr_clk   155              r08
-3, 6, 9, 12 and 15                      core_clk  1,264            r08
-1, 2, 4, 5, 7, 8, 10, 11, 13 and 14     core_clk  1,263            r08
+0                                       csr_clk   155              r12
+3, 6, 9, 12 and 15                      core_clk  1,264            r12
+1, 2, 4, 5, 7, 8, 10, 11, 13 and 14     core_clk  1,263            r12
 ======================================  ========  ===============  =====
 
 Each ``scan_out`` pin is driven through a buffer by the last flop of its chain.
@@ -369,26 +385,32 @@ with what each holds and what it leaves out.
        layout for the register file
    * - secchiara_dmc.lef
      - abstract with the outline, the signal pins on M4 to M7, the supply pins
-       on M8 and obstructions on M1 to M8 over the whole outline
+       on M8, obstructions on M2 to M8 over the whole outline and on M1 over
+       the core
      - antenna figures, and the clock mark on the clock pins, which are
        written as signal pins
    * - secchiara_dmc_ss.lib, secchiara_dmc_tt.lib, secchiara_dmc_ff.lib
      - timing models of the functional mode at SS, TT and FF, each written in
-       a session with that corner's libraries alone, with the port arcs and
-       the insertion of each clock pin. The macro's arcs rest on its
-       typical-only view, so they are estimates
+       a session with that corner's libraries alone, on the extraction of
+       the hand-off SPEF, with the port arcs and the insertion of each clock
+       pin. The clock-to-output and clock tree arcs carry the constraints'
+       5% derates. The macro's arcs rest on its typical-only view, so they
+       are estimates
      - the shift mode, and the input driver of the constraints, so that the
        parent's own drivers apply
    * - secchiara_dmc.v
      - final netlist with scan, clock tree and buffers
      - taps, fillers and supply connections
    * - secchiara_dmc.spef
-     - parasitics of the final layout from the flow's extraction with the
-       kit's rules
+     - parasitics of the final layout from the open extractor with the kit's
+       rules and via resistances, equal to sign-off's extraction but for its
+       date line
      - corner variation, since one extraction serves every corner
    * - secchiara_dmc_func.sdc, secchiara_dmc_shift.sdc
      - constraints of each mode with the port budgets resolved, read back and
-       checked to give the same worst slacks as the project's constraints
+       checked to give the same worst slacks at SS as the project's
+       constraints. The budgets refer to register clock pins inside this
+       netlist, so the files suit this netlist only
      - the helper file that the project's constraints source, so each file
        stands alone
    * - pin_order.tsv
@@ -397,7 +419,8 @@ with what each holds and what it leaves out.
      - the supply pins
    * - skew_schedule.tsv
      - deliberate clock offsets with their reasons (none is scheduled), and
-       the insertion and skew measured by the clock report at each corner
+       the insertion, skew and macro clock pin spread measured by the clock
+       report at each corner
      - \-
    * - scan_chains.tsv
      - chain, position, instance, clock and polarity of every scan flop
@@ -418,20 +441,29 @@ The following weaknesses are known from the runs and are not answered.
 * The DRC deck judged 71 of the die's 352 windows in runs r07 and r08. The
   macros were taken as their LEF pins for DRC and LVS, and LVS traced metal to
   the cells' pins without extracting devices, because the kit has no LVS deck.
-* The crossing figures of run r09 rest on the flow's extraction. Sign-off's
-  extraction of that layout was not used for them.
-* Two mutants survive (run r08). One holds a register that exists only in the
-  cycle after a pop, and the other boosts class 0, whose level is always 0.
-  Neither changes the ports in any test that the bench could write.
+* Two mutants survive (runs r08 and v04). One loads a register of the read
+  lookup in every cycle, though it is read only in the cycle after a pop, and
+  the other boosts class 0, whose levels stay 0 after reset. Neither can
+  change a port by a reading of the RTL, but proofs from reset with the
+  equivalence checker ended without an answer, so neither is proved.
 * One bench check reads ``s_axi_rdata`` while ``s_axi_rvalid`` is low, which
   AXI leaves undefined. It is the only check that sees a data-macro read
   outside the bank's grants (run v02), and the Interface document states the
   behaviour that it relies on.
 * The forwarded read meets its bound of five cycles exactly, and the read
   throughput reaches 25.6 GB/s with no beat to spare.
-* The RTL's assertions are judged only once the core reset has acted (commit
-  ``9805fc6``), because they fired at the first edges of a simulation from a
-  random or all-ones start. The synthesized netlist is the same as before. No
-  run record covers the simulations from such a start.
+* The RTL's assertions are judged only after the core reset has been low on
+  three clock edges in a row (commit ``9805fc6``), through an enable that
+  exists only in simulation. Runs from random and all-ones starts pass (run
+  v03), and a bench that never holds reset that long runs without them.
+* In the flat block ``be_rd_data[148]`` reaches two entries of the return
+  path's read FIFO through an input buffer and two inverters, not the
+  register beside the pin that the specification describes, and eight
+  ``be_rd_data`` inputs show 10 to 18.8 fF of pin capacitance in the model
+  (run t01). Only the paths of that one port were read.
+* The back-end outputs leave a parent-side minimum delay of -8.2 ps in the
+  placement trial, because a stand-in register's hold time is longer than
+  its abutted wire. The block's hold margin of at least 29.2 ps at FF covers
+  it (run t02).
 * The timing audits of the whole sign-off run use one thread and took 81
   minutes in r07 and 93 in r08, nearly the whole of the sign-off command.
