@@ -108,7 +108,7 @@ include tools/tools.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth place equiv equiv-synth equiv-placed early early-synth check-floorplan bench signoff ci clean
-.PHONY: xprop random-start scan-shift crossing-report project-checks verify
+.PHONY: xprop random-start scan-shift crossing-report project-checks verify drc-full drc-full-bad
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(TOP) $(LIB_FILES_SLOW) $(MACRO_LIB) $(DONT_USE_CELLS))
@@ -154,6 +154,27 @@ CROSSING_SPEF ?= $(EXTRACTED_SPEF)
 
 crossing-report: $(ROUTED_DEF) $(CROSSING_SPEF)
 	CHECK_DEF=$(ROUTED_DEF) CROSSING_SPEF=$(CROSSING_SPEF) $(PNR) scripts/crossing_report.tcl
+
+# The kit's DRC deck on the whole die, beside the sign-off DRC check, which
+# runs it on a sample of the die's windows. The markers are judged against
+# the rules marked in the windows of the sign-off run (scripts/drc_full.py).
+DRC_FULL_DIR := $(BUILD_DIR)/drc_full
+DRC_DECK     := $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_JUDGED   ?= $(BUILD_DIR)/signoff/$(TOP)
+
+$(DRC_FULL_DIR)/drc.lyrdb: $(ROUTED_GDS)
+	@mkdir -p $(@D)
+	klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(ROUTED_GDS)) -rd report_file=$(abspath $@) \
+	    > $(DRC_FULL_DIR)/drc.log 2>&1 || { tail -n 30 $(DRC_FULL_DIR)/drc.log; rm -f $@; exit 1; }
+
+drc-full: $(DRC_FULL_DIR)/drc.lyrdb
+	python3 scripts/drc_full.py --report $< --judged $(DRC_JUDGED) --top $(TOP)
+
+# The same check on a marker of a rule that the judged windows lack, which
+# must fail
+drc-full-bad:
+	! python3 scripts/drc_full.py --report tests/cases/drc_full/new_rule.lyrdb \
+	    --judged tests/cases/drc_full/judged --top $(TOP)
 
 # The project's own checks of what the sign-off command does not measure
 PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop random-start

@@ -1,0 +1,120 @@
+# ============================================================================
+# drc_full.py  Markers of the kit's DRC deck on the whole die, by rule
+# ============================================================================
+# Sign-off's DRC check runs the kit's deck on a sample of the die's windows.
+# This check reads the report of the same deck run once on the whole GDS,
+# and fails on any marker of a rule that has no marker in the windows of
+# sign-off runs whose drc check passed. A new marker of a rule that those
+# windows also show is not told apart, as in sign-off's own check.
+#
+#   drc_full.py --report FULL.lyrdb --judged SIGNOFF_FOLDER... --top NAME
+#
+# It prints one line per rule with markers and a closing PASS or FAIL line,
+# and fails on a report that it cannot read in full.
+# ============================================================================
+
+import argparse
+import collections
+import glob
+import json
+import os
+import sys
+import xml.etree.ElementTree as ElementTree
+
+
+class Unread(Exception):
+    pass
+
+
+def read_judged(folders, top):
+    rules = collections.Counter()
+    windows = 0
+    for folder in folders:
+        report_path = os.path.join(folder, "report.json")
+        if not os.path.isfile(report_path):
+            raise Unread("no report.json in %s" % folder)
+        with open(report_path) as text:
+            report = json.load(text)
+        drc = report.get("checks", {}).get("drc")
+        if drc is None or drc.get("status") != "pass":
+            raise Unread("the drc check of %s did not pass" % folder)
+        databases = sorted(glob.glob(os.path.join(folder, "drc", "window*.lyrdb")))
+        if not databases:
+            raise Unread("no window marker databases in %s" % folder)
+        for database in databases:
+            _, markers = read_report(database, top)
+            rules.update(set(markers))
+            windows += 1
+    return rules, windows
+
+
+# A marker names its rule in quotes. The kit's deck names one rule with two
+# blanks, so a rule's name is never stripped inside the quotes.
+def marker_rule(text):
+    name = (text or "").strip()
+    if len(name) >= 2 and name[0] == name[-1] == "'":
+        name = name[1:-1]
+    return name
+
+
+def read_report(path, top):
+    if not os.path.isfile(path):
+        raise Unread("no report %s" % path)
+    categories = []
+    markers = collections.Counter()
+    top_cell = None
+    try:
+        for _, element in ElementTree.iterparse(path, events=("end",)):
+            if element.tag == "top-cell":
+                top_cell = (element.text or "").strip()
+            elif element.tag == "category" and element.find("name") is not None:
+                categories.append(element.find("name").text or "")
+            elif element.tag == "item":
+                category = element.find("category")
+                if category is None or not marker_rule(category.text):
+                    raise Unread("a marker without a rule in %s" % path)
+                markers[marker_rule(category.text)] += 1
+                element.clear()
+    except ElementTree.ParseError as error:
+        raise Unread("%s is not a whole report: %s" % (path, error))
+    if top_cell != top:
+        raise Unread("the report's top cell is %r, not %r" % (top_cell, top))
+    if not categories:
+        raise Unread("the report holds no rule, so the deck did not run")
+    unknown = set(markers) - set(categories)
+    if unknown:
+        raise Unread("markers of rules that the report does not define: %s" % ", ".join(sorted(unknown)))
+    return categories, markers
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Markers of the kit's DRC deck on the whole die")
+    parser.add_argument("--report", required=True, help="marker database of the deck's run on the whole GDS")
+    parser.add_argument("--judged", required=True, nargs="+",
+                        help="output folders of sign-off runs whose drc check passed")
+    parser.add_argument("--top", required=True, help="top cell of the design")
+    arguments = parser.parse_args()
+
+    try:
+        judged, windows = read_judged(arguments.judged, arguments.top)
+        categories, markers = read_report(arguments.report, arguments.top)
+    except (Unread, OSError) as error:
+        print("FAIL  drc_full: %s" % error)
+        return 1
+
+    new_rules = sorted(rule for rule in markers if rule not in judged)
+    for rule in sorted(markers):
+        kind = "in %d passed windows" % judged[rule] if rule in judged else "NEW"
+        print("drc_full: %-20s %8d markers  %s" % ("'%s'" % rule, markers[rule], kind))
+    print("drc_full: %d rules run, %d markers in %d rules; %d rules marked in %d windows that sign-off passed" % (
+        len(categories), sum(markers.values()), len(markers), len(judged), windows))
+    if new_rules:
+        print("FAIL  drc_full: markers of %d rules that no window passed by sign-off shows: %s" % (
+            len(new_rules), ", ".join(new_rules)))
+        return 1
+    print("PASS  drc_full: every rule marked on the whole die is marked in windows that sign-off passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
