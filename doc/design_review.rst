@@ -166,7 +166,7 @@ covering test passed.
        layout was closed with it.
      - crossing report (project check of ``make signoff``), with the
        tolerance required in each direction
-     - met in r12 (34.7 ps late, 42.3 ps early); the check failed on r08's
+     - met in r13 (34.7 ps late, 42.3 ps early); the check failed on r08's
        layout (16.7 ps late, run r09)
    * - S1
      - The back end reorders two drained writes to one burst, and the older

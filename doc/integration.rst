@@ -30,10 +30,10 @@ document.
 ============================  ===================================  =====
 Figure                        Value                                Run
 ============================  ===================================  =====
-Standard cells after routing  88,810                               r12
-Flops                         19,111, of which 19,105 scan flops   r12
-Standard-cell area            13,761 um2 without taps              r12
-Starting utilization          52.0%                                r12
+Standard cells after routing  88,810                               r13
+Flops                         19,111, of which 19,105 scan flops   r13
+Standard-cell area            13,761 um2 without taps              r13
+Starting utilization          52.0%                                r13
 Register-file macros          20 ``fakeregfile_64x64``, 8.36 x     \-
                               28 um each, in a row along the
                               south edge
@@ -106,7 +106,7 @@ Layers and obstructions
 -----------------------
 
 The block uses M1 to M7 for its signals and clocks, and M8 for its supply
-straps and pins. Its router wires lie on M2 to M7 (run r12), and M1 holds only
+straps and pins. Its router wires lie on M2 to M7 (run r13), and M1 holds only
 the cells' own pins and rails, all inside the core.
 
 The abstract obstructs M2 to M8 and the threshold-voltage implant layers over
@@ -180,12 +180,12 @@ the clocks' own uncertainty (35 ps setup, 8 ps hold).
 ============================  ======  =========  =====
 Check                         Corner  Figure     Run
 ============================  ======  =========  =====
-Setup, core_clk to csr_clk    SS      +671.0 ps  r12
-Hold, core_clk to csr_clk     FF      +14.7 ps   r12
-Setup, csr_clk to core_clk    SS      +43.0 ps   r12
-Hold, csr_clk to core_clk     FF      +22.3 ps   r12
-Tolerance, csr_clk pin late   \-      34.7 ps    r12
-Tolerance, csr_clk pin early  \-      42.3 ps    r12
+Setup, core_clk to csr_clk    SS      +671.0 ps  r13
+Hold, core_clk to csr_clk     FF      +14.7 ps   r13
+Setup, csr_clk to core_clk    SS      +43.0 ps   r13
+Hold, csr_clk to core_clk     FF      +22.3 ps   r13
+Tolerance, csr_clk pin late   \-      34.7 ps    r13
+Tolerance, csr_clk pin early  \-      42.3 ps    r13
 ============================  ======  =========  =====
 
 The slacks were timed on sign-off's extraction of the layout. The layout of
@@ -204,10 +204,10 @@ as clock tree path arcs.
 ======================================  ==================  ==================  =====
 Figure                                  SS                  FF                  Run
 ======================================  ==================  ==================  =====
-Insertion, median of unscheduled flops  278.4 ps            176.7 ps            r12
-Insertion, latest flop                  317.6 ps            203.9 ps            r12
-Skew of unscheduled flops               22.8 ps             24.8 ps             r12
-Macro clock pins from the median        -2.0 to +11.7 ps    +1.4 to +13.1 ps    r12
+Insertion, median of unscheduled flops  278.4 ps            176.7 ps            r13
+Insertion, latest flop                  317.6 ps            203.9 ps            r13
+Skew of unscheduled flops               22.8 ps             24.8 ps             r13
+Macro clock pins from the median        -2.0 to +11.7 ps    +1.4 to +13.1 ps    r13
 ======================================  ==================  ==================  =====
 
 The specification limits the insertion to 350 ps at SS. No deliberate offset
@@ -265,7 +265,7 @@ clocks, ``scan_mode`` and ``scan_en`` has 4,000 ps outside against
 
 The placement trial of the hand-off views places the block in a stand-in
 parent with the bridge 150 um away and the back end abutted, and times these
-ports through the Liberty models at SS and FF. On the hand-off of run r12
+ports through the Liberty models at SS and FF. On the hand-off of run r13
 (run t02) every interface path met setup and hold and its budget, and the
 models agreed with the flat layout within 1.1 ps at SS and 0.5 ps at FF. The
 worst parent-side delays were 149.0 ps against the 625 ps of an AXI4 input,
@@ -314,17 +314,17 @@ its 10 shapes, VSS on its 9). Their figures are given in the following table.
 ============================================  ========================  =====
 Figure                                        Value                     Run
 ============================================  ========================  =====
-Standard cells, clock network                 5.7 mW                    r07
-Standard cells, sequential                    11.2 mW                   r07
-Standard cells, combinational                 9.8 mW                    r07
-Standard cells in all                         26.7 mW                   r07
-Macros, internal power tables                 89.5 mW, 4.47 mW each     r07
-Macros, added by the sign-off configuration   40.0 mW, 2 mW each        r07
-Macros in all                                 129.5 mW                  r07
-Total power                                   156.2 mW                  r07
-Leakage of cells and macros, in the above     2.7 mW                    r07
-Static drop, VDD                              1.26% (8.79 mV)           r07
-Static drop, VSS                              1.25% (8.74 mV)           r07
+Standard cells, clock network                 5.3 mW                    r13
+Standard cells, sequential                    11.3 mW                   r13
+Standard cells, combinational                 9.9 mW                    r13
+Standard cells in all                         26.5 mW                   r13
+Macros, internal power tables                 89.5 mW, 4.48 mW each     r13
+Macros, added by the sign-off configuration   40.0 mW, 2 mW each        r13
+Macros in all                                 129.5 mW                  r13
+Total power                                   156.0 mW                  r13
+Leakage of cells and macros, in the above     2.7 mW                    r13
+Static drop, VDD                              1.18% (8.26 mV)           r13
+Static drop, VSS                              1.19% (8.30 mV)           r13
 ============================================  ========================  =====
 
 The macro part holds two terms. The internal power tables of the register
@@ -346,9 +346,9 @@ and chains 1 to 15 the core, with the lengths of the following table.
 ======================================  ========  ===============  =====
 Chains                                  Clock     Flops per chain  Run
 ======================================  ========  ===============  =====
-0                                       csr_clk   155              r12
-3, 6, 9, 12 and 15                      core_clk  1,264            r12
-1, 2, 4, 5, 7, 8, 10, 11, 13 and 14     core_clk  1,263            r12
+0                                       csr_clk   155              r13
+3, 6, 9, 12 and 15                      core_clk  1,264            r13
+1, 2, 4, 5, 7, 8, 10, 11, 13 and 14     core_clk  1,263            r13
 ======================================  ========  ===============  =====
 
 Each ``scan_out`` pin is driven through a buffer by the last flop of its chain.
@@ -438,9 +438,12 @@ The following weaknesses are known from the runs and are not answered.
 
 * The power and drop figures and the Liberty arcs through the macros rest on
   the register file's typical-only views, so they are estimates.
-* The DRC deck judged 71 of the die's 352 windows in runs r07 and r08. The
-  macros were taken as their LEF pins for DRC and LVS, and LVS traced metal to
-  the cells' pins without extracting devices, because the kit has no LVS deck.
+* Each sign-off DRC run judges 71 of the die's 352 windows of 10 um, and its
+  draw seldom takes a window of the macro row. With r13's draw, runs with other
+  seeds had judged 238 of the 352 windows at the release commit, with no
+  marker, and the rest is not judged by sign-off (run r10). The macros were taken as
+  their LEF pins for DRC and LVS, and LVS traced metal to the cells' pins
+  without extracting devices, because the kit has no LVS deck.
 * Two mutants survive (runs r08 and v04). One loads a register of the read
   lookup in every cycle, though it is read only in the cycle after a pop, and
   the other boosts class 0, whose levels stay 0 after reset. Neither can
@@ -466,4 +469,5 @@ The following weaknesses are known from the runs and are not answered.
   its abutted wire. The block's hold margin of at least 29.2 ps at FF covers
   it (run t02).
 * The timing audits of the whole sign-off run use one thread and took 81
-  minutes in r07 and 93 in r08, nearly the whole of the sign-off command.
+  minutes in r07, 93 in r08 and 37 in r13, the larger part of the sign-off
+  command.

@@ -44,7 +44,7 @@ later reads the entry out and sends it to the back end as a write command with
 two beats of data and byte strobes.
 
 The design is implemented flat in ASAP7 as one level, ``secchiara_dmc``, with
-20 register-file macros (``fakeregfile_64x64``). The layout of run r12 holds
+20 register-file macros (``fakeregfile_64x64``). The layout of run r13 holds
 88,810 standard cells after routing.
 
 ==========
@@ -210,8 +210,8 @@ following table gives.
 =========================  =========  =========  =====================
 Direction of the skew      Tolerated  Required   Run
 =========================  =========  =========  =====================
-csr_clk pin late           34.7 ps    20 ps      r12
-csr_clk pin early          42.3 ps    20 ps      r12
+csr_clk pin late           34.7 ps    20 ps      r13
+csr_clk pin early          42.3 ps    20 ps      r13
 =========================  =========  =========  =====================
 
 The layout of run r08, closed without the added uncertainty, tolerated a late
@@ -700,11 +700,11 @@ The measured counts are given in the following table.
 ==============================  ===========  =====
 Figure                          Measured     Run
 ==============================  ===========  =====
-Cells after synthesis           72,033       r12
-Cells after routing             88,810       r12
-Flops                           19,111       r12
-Scan flops                      19,105       r12
-Clock gates                     246          r12
+Cells after synthesis           72,033       r13
+Cells after routing             88,810       r13
+Flops                           19,111       r13
+Scan flops                      19,105       r13
+Clock gates                     246          r13
 ==============================  ===========  =====
 
 Cell area
@@ -872,9 +872,9 @@ routed layout.
 ======================================  ========  ========  =====
 Figure                                  SS        FF        Run
 ======================================  ========  ========  =====
-Insertion, median of unscheduled flops  278.4 ps  176.7 ps  r12
-Insertion, latest flop                  317.6 ps  203.9 ps  r12
-Skew of unscheduled flops               22.8 ps   24.8 ps   r12
+Insertion, median of unscheduled flops  278.4 ps  176.7 ps  r13
+Insertion, latest flop                  317.6 ps  203.9 ps  r13
+Skew of unscheduled flops               22.8 ps   24.8 ps   r13
 ======================================  ========  ========  =====
 
 Deliberate offsets are allowed only on macro clock pins, the flops beside the
@@ -932,11 +932,11 @@ table at TT, with the activity of the bench's workload run.
 ===============================  =====================  =====
 Figure                           Measured               Run
 ===============================  =====================  =====
-Total power                      156.2 mW               r07
-Standard cells                   26.7 mW                r07
-Macros                           129.5 mW               r07
-Static drop, VDD                 1.26% (8.79 mV)        r07
-Static drop, VSS                 1.25% (8.74 mV)        r07
+Total power                      156.0 mW               r13
+Standard cells                   26.5 mW                r13
+Macros                           129.5 mW               r13
+Static drop, VDD                 1.18% (8.26 mV)        r13
+Static drop, VSS                 1.19% (8.30 mV)        r13
 ===============================  =====================  =====
 
 The macro figure holds 89.5 mW from the internal power tables of the macro's
@@ -979,11 +979,11 @@ The routed layout measured the shares of the following table.
 =============  ============================  =====
 Source         Measured                      Run
 =============  ============================  =====
-Macro inputs   0.16%                         r12
-Scan shift     2.87%                         r12
-Ports          0.26%                         r12
-Other          0.06%                         r12
-All            3.35% of 13,761 um2           r12
+Macro inputs   0.16%                         r13
+Scan shift     2.87%                         r13
+Ports          0.26%                         r13
+Other          0.06%                         r13
+All            3.35% of 13,761 um2           r13
 =============  ============================  =====
 
 ====
@@ -994,7 +994,7 @@ Scan uses 16 chains. Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds every
 scan flop of the ``csr_clk`` tree, the register file's 155 (70 register and
 event bits and 85 of the AXI4-Lite slave). Chains 1 to 15 hold the core flops
 in lengths equal to within one flop, 1,263 or 1,264 each in the layout of run
-r12, for 19,105 scan flops in all. The chains are stitched by location after
+r13, for 19,105 scan flops in all. The chains are stitched by location after
 the first global placement, in a serpentine over the placement, stay within
 one clock tree and never end on a synchronizer's first stage, so they need no
 lockup latches. The reset synchronizer flops are not scanned.

@@ -2,9 +2,9 @@
 .. r11_refused_flags.rst  whole run with the record and release flags at once
 .. ============================================================================
 
-==============================================
+===============================================
 r11: Record and release bars in one run refused
-==============================================
+===============================================
 
 A clean checkout of commit ``9922d42`` with an empty build folder ran
 ``make signoff SIGNOFF_FLAGS="--record --release"``, meant as the closing

@@ -3,16 +3,16 @@ secchiara_dmc,bench_read_gbps,25.6
 secchiara_dmc,bench_window_end_ns,4788.8
 secchiara_dmc,bench_window_start_ns,1038.8
 secchiara_dmc,bench_write_gbps,25.6
-secchiara_dmc,cell_area_um2,13739.1
+secchiara_dmc,cell_area_um2,13760.9
 secchiara_dmc,core_area_um2,32895.7
 secchiara_dmc,die_area_um2,34723.4
 secchiara_dmc,excepted_endpoints,12
 secchiara_dmc,exceptions,8
-secchiara_dmc,hold_slack_ns,0.004761
+secchiara_dmc,hold_slack_ns,0.004067
 secchiara_dmc,max_delays_ns,3.75
 secchiara_dmc,period_ns,1.25
-secchiara_dmc,power_mw,156.226
-secchiara_dmc,setup_slack_ns,0.071159
-secchiara_dmc,synth_cells,72002
+secchiara_dmc,power_mw,155.974
+secchiara_dmc,setup_slack_ns,0.050637
+secchiara_dmc,synth_cells,72033
 secchiara_dmc,timed_endpoints,83928
-secchiara_dmc,wire_length_um,987079
+secchiara_dmc,wire_length_um,996029
