@@ -204,16 +204,21 @@ as clock tree path arcs.
 ======================================  ==================  ==================  =====
 Figure                                  SS                  FF                  Run
 ======================================  ==================  ==================  =====
-Insertion, median of unscheduled flops  278.4 ps            176.7 ps            r13
-Insertion, latest flop                  317.6 ps            203.9 ps            r13
-Skew of unscheduled flops               22.8 ps             24.8 ps             r13
-Macro clock pins from the median        -2.0 to +11.7 ps    +1.4 to +13.1 ps    r13
+Insertion, median of unscheduled flops  278.4 ps            176.7 ps            r14
+Insertion, latest flop                  317.6 ps            203.9 ps            r14
+Skew of unscheduled flops               22.8 ps             24.8 ps             r14
+Macro clock pins from the median        -2.0 to +11.7 ps    +1.4 to +13.1 ps    r14
 ======================================  ==================  ==================  =====
 
 The specification limits the insertion to 350 ps at SS. No deliberate offset
-is scheduled, so the skew schedule of the hand-off is empty. The 20 macro
-clock pins hang on the register tree and lie within the skew of the
-registers.
+is scheduled, so the skew schedule of the hand-off is empty; it holds the
+measured figures of the table above instead. The 20 macro clock pins hang on
+the register tree and lie within the skew of the registers.
+
+The hold buffers that the layout added take 3.35% of the 13,761 um2 of
+standard-cell area (the specification's limit is 10%), by the source of the
+hold miss that each repairs: macro inputs 0.16%, scan shift 2.87%, ports
+0.26% and other paths 0.06% (clock report of run r14).
 
 Resets
 ------

@@ -41,11 +41,15 @@ checks passed and none open, and the project's own checks passed 6 of 6
 (floorplan, clock report, crossing report, scan shift, four-state reset and
 random-start simulation). It wrote ``runs/signoff.csv``.
 
-Release 1.0 is the commit that adds this note. The release run r14 runs
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it with an
-empty build folder, which applies the sign-off command's release bars and
-compares its figures with those of r13. Its record is
-``runs/r14_release.rst``; its verdict decides the release.
+Release 1.0 is commit ``472ced5``, the commit that added this note. The
+release run r14 ran ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of it with an empty build folder, which applies the sign-off
+command's release bars and compares the figures with those of r13. It
+rebuilt the same layout (final DEF md5 ``838dd6fd``) and printed
+``SIGNOFF PASS`` with 29 checks passed and none open, the record check
+among them, and the project's checks passed 6 of 6. The hand-off folder of
+r14 passed the placement trial 11 of 11 (run t03). The records are
+``runs/r14_release.rst`` and ``runs/t03_release_trial.rst``.
 
 The main figures of r13 are: setup +50.6 ps at SS and hold +4.1 ps at FF in
 the functional mode, 88,810 cells on the frozen die of 34,723 um2, clock

@@ -872,9 +872,9 @@ routed layout.
 ======================================  ========  ========  =====
 Figure                                  SS        FF        Run
 ======================================  ========  ========  =====
-Insertion, median of unscheduled flops  278.4 ps  176.7 ps  r13
-Insertion, latest flop                  317.6 ps  203.9 ps  r13
-Skew of unscheduled flops               22.8 ps   24.8 ps   r13
+Insertion, median of unscheduled flops  278.4 ps  176.7 ps  r14
+Insertion, latest flop                  317.6 ps  203.9 ps  r14
+Skew of unscheduled flops               22.8 ps   24.8 ps   r14
 ======================================  ========  ========  =====
 
 Deliberate offsets are allowed only on macro clock pins, the flops beside the
@@ -979,11 +979,11 @@ The routed layout measured the shares of the following table.
 =============  ============================  =====
 Source         Measured                      Run
 =============  ============================  =====
-Macro inputs   0.16%                         r13
-Scan shift     2.87%                         r13
-Ports          0.26%                         r13
-Other          0.06%                         r13
-All            3.35% of 13,761 um2           r13
+Macro inputs   0.16%                         r14
+Scan shift     2.87%                         r14
+Ports          0.26%                         r14
+Other          0.06%                         r14
+All            3.35% of 13,761 um2           r14
 =============  ============================  =====
 
 ====

@@ -15,7 +15,7 @@ Release 1.0 is described in the [release note](doc/release_1.0.rst).
 ![Floorplan of secchiara_dmc](doc/layout.png)
 
 The picture shows the floorplan of the signed-off layout (final DEF md5
-`838dd6fd`, the layout of runs r09 to r13): the outline, the 20
+`838dd6fd`, the layout of runs r09 to r14): the outline, the 20
 register-file macros along the south edge coloured by bank, the standard
 cells coloured by the unit that they belong to, the north and west pin groups
 and the M8 supply straps. It is drawn by `flow/floorplan_picture.py`
@@ -25,9 +25,10 @@ routing of M3 to M7 is written by `make gds` into the build folder.
 ## Targets and results
 
 The following table holds each target of the specification against the
-figure of the record run r13 at commit `1312549`. The release run r14, at
-the commit that adds this table, compares its figures with those of r13. The
-commit of every run is listed in
+figure of the record run r13 at commit `1312549`, or of the release run r14
+at `472ced5` for the clock report's rows. The two runs gave the same
+figures, and r14's record check compared them with r13's. The commit of
+every run is listed in
 [runs/runs.rst](runs/runs.rst). Figures that rest on the register-file
 macro's typical-only timing and power views are estimates.
 
@@ -42,12 +43,12 @@ macro's typical-only timing and power views are estimates.
 | Cells | about 50,000 planned, at most 100,000 | 72,033 synthesized, 88,810 routed | r13 |
 | Die area of the frozen outline | at most 34,724 um2 | 34,723 um2 (318.330 x 109.080 um) | r13 |
 | Starting utilization | 52% | 52.0% | r13 |
-| Clock insertion delay, SS | at most 350 ps | 278.4 ps median, 317.6 ps latest | r13 |
-| Skew of unscheduled flops, SS and FF | within 80 ps | 22.8 ps and 24.8 ps | r13 |
-| Macro clock pins against the register median, SS and FF | within the skew limit of 80 ps | -2.0 to +11.7 ps and +1.4 to +13.1 ps | r13 |
-| Scheduled offsets | within 15 ps of schedule | none scheduled, the skew schedule is empty | r13 |
-| SLVT share of cells | at most 28% | 1.7% | r13 |
-| Hold buffers, share of cell area | under 10% | 3.35%: macro inputs 0.16%, scan shift 2.87%, ports 0.26%, other 0.06% | r13 |
+| Clock insertion delay, SS | at most 350 ps | 278.4 ps median, 317.6 ps latest | r14 |
+| Skew of unscheduled flops, SS and FF | within 80 ps | 22.8 ps and 24.8 ps | r14 |
+| Macro clock pins against the register median, SS and FF | within the skew limit of 80 ps | -2.0 to +11.7 ps and +1.4 to +13.1 ps | r14 |
+| Scheduled offsets | within 15 ps of schedule | none scheduled, the skew schedule is empty | r14 |
+| SLVT share of cells | at most 28% | 1.7% | r14 |
+| Hold buffers, share of cell area | under 10% | 3.35%: macro inputs 0.16%, scan shift 2.87%, ports 0.26%, other 0.06% | r14 |
 | Power at TT, bench workload | no limit; 2 mW stated per macro | 156.0 mW (estimate), 129.5 mW of it the macros | r13 |
 | Static IR drop per rail | under 3% | 1.18% VDD, 1.19% VSS (estimate) | r13 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, no router marker | r13 |
@@ -70,9 +71,14 @@ later runs compare against. The pending list in
 installed `signoff`, and only its `SIGNOFF PASS` counts as signed off. See
 [runs/r13_record_run.rst](runs/r13_record_run.rst).
 
-Release 1.0 is cut at the commit that adds this README. The release run r14
-runs `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with
-an empty build folder; its record is runs/r14_release.rst, added after it.
+Release 1.0 is commit `472ced5`. The release run r14 ran
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with an
+empty build folder, rebuilt the same layout, and printed `SIGNOFF PASS` with
+29 checks passed and the release bars applied, the record check among them
+(19 of 19 figures equal to r13's); the project's checks passed 6 of 6. The
+hand-off of that run passed the placement trial 11 of 11 (run t03). See
+[runs/r14_release.rst](runs/r14_release.rst) and the
+[release note](doc/release_1.0.rst).
 
 Not signed off by the command, or not run:
 
@@ -87,7 +93,7 @@ Not signed off by the command, or not run:
   its end.
 - The macros are black boxes with their LEF pins for DRC and LVS, and LVS
   traces metal to the cells' pins without extracting devices.
-- The placement trial (t02), the Murphi models and the mutant proofs run
+- The placement trial (t02, t03), the Murphi models and the mutant proofs run
   outside CI and outside `make signoff`.
 
 RTL freeze is declared at commit `e1bf69a`. The outline is fixed from
@@ -162,10 +168,11 @@ which `.ci/run` starts. From an empty build folder and an empty home folder, `.c
 steps in 19 min 30 s at commit `9922d42`, on a machine loaded with other
 runs.
 
-`make signoff` took 62 min 03 s at commit `1312549` (run r13), with the
-flow already built in its build folder, which reran no stage; from an empty
-build folder the flow from the RTL to the GDS and timing views took 7 min
-40 s at `31669f0`. `make signoff SIGNOFF_FLAGS=--record` also writes the run's
+`make signoff` from an empty build folder took 61 min 41 s at commit
+`472ced5` (run r14): 10 minutes from the RTL to the GDS and timing views,
+50 for the sign-off command and 2 for the project's checks, beside other
+runs. At `1312549` (run r13) it took 62 min 03 s with the flow already built
+in its build folder, which reran no stage. `make signoff SIGNOFF_FLAGS=--record` also writes the run's
 main figures to [runs/signoff.csv](runs/signoff.csv); the sign-off command
 refuses `--record` together with `--release` (run r11).
 
