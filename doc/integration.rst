@@ -270,9 +270,9 @@ clocks, ``scan_mode`` and ``scan_en`` has 4,000 ps outside against
 
 The placement trial of the hand-off views places the block in a stand-in
 parent with the bridge 150 um away and the back end abutted, and times these
-ports through the Liberty models at SS and FF. On the hand-off of run r13
-(run t02) every interface path met setup and hold and its budget, and the
-models agreed with the flat layout within 1.1 ps at SS and 0.5 ps at FF. The
+ports through the Liberty models at SS and FF. On the hand-offs of runs r12
+(run t02) and r14 (run t03), of the same layout, every interface path met
+setup and hold and its budget, and the models agreed with the flat layout within 1.1 ps at SS and 0.5 ps at FF. The
 worst parent-side delays were 149.0 ps against the 625 ps of an AXI4 input,
 55.2 ps against the 560 ps of an AXI4 output, and 64.3 ps against the 450 ps
 of a back-end input.
