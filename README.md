@@ -165,8 +165,8 @@ The tools that run each step, and their versions, are listed in
 project's sign-off and is needed for `make bench`, `make verify`,
 `make early`, `make ci` and `make signoff`. The test command is `make ci`,
 which `.ci/run` starts. From an empty build folder and an empty home folder, `.ci/run` passed 6 of 6
-steps in 19 min 30 s at commit `9922d42`, on a machine loaded with other
-runs.
+steps in 9 min 15 s at the release commit `472ced5`, beside DRC runs on the
+same machine.
 
 `make signoff` from an empty build folder took 61 min 41 s at commit
 `472ced5` (run r14): 10 minutes from the RTL to the GDS and timing views,
