@@ -444,9 +444,10 @@ The following weaknesses are known from the runs and are not answered.
 * The power and drop figures and the Liberty arcs through the macros rest on
   the register file's typical-only views, so they are estimates.
 * Each sign-off DRC run judges 71 of the die's 352 windows of 10 um, and its
-  draw seldom takes a window of the macro row. With r13's draw, runs with other
-  seeds had judged 238 of the 352 windows at the release commit, with no
-  marker, and the rest is not judged by sign-off (run r10). The macros were taken as
+  draw seldom takes a window of the macro row. With r13's draw, 33 runs with
+  other seeds judged 331 of the 352 windows, all with no marker, and 21
+  windows over the macro row were judged by none. The kit's deck on the
+  whole die did not run to its end (run r10). The macros were taken as
   their LEF pins for DRC and LVS, and LVS traced metal to the cells' pins
   without extracting devices, because the kit has no LVS deck.
 * Two mutants survive (runs r08 and v04). One loads a register of the read

@@ -69,9 +69,10 @@ What is not signed off or was not run
   seldom takes a window of the macro row. With r13's draw, five runs with
   other seeds had judged 238 of the 352 windows at this commit, with no
   marker (run r10).
-  The other windows are not judged by the sign-off command. The kit's deck on
-  the whole die (``make drc-full``) is the project's own check; run r10 says
-  whether it ran to its end.
+  After the release commit, 33 runs with other seeds had judged 331 of the
+  352 windows, all with no marker; 21 windows over the macro row were
+  judged by none. The kit's deck on the whole die (``make drc-full``), the
+  project's own stand-in, did not run to its end (run r10).
 * DRC and LVS take the macros as their LEF pins, and LVS traces metal to the
   cells' pins without extracting devices; the kit has no LVS deck.
 * Two mutants survive (``rtl/dmc_read_lookup.sv:158`` and

@@ -64,9 +64,74 @@ there would take many more seeds. Draws made only to see which windows a
 seed takes (stopped once the clips were written, 6 seeds) gave the same
 picture. Each seed's run took 17 to 22 minutes.
 
-So the requirement that every window be judged at least once is not met by
-the sign-off command at this commit. The project's own stand-in is ``make
-drc-full``, the kit's deck once on the whole GDS (``scripts/drc_full.py``),
-which fails on a marker of any rule that the windows passed by sign-off do
-not show. It was seen to fail on a hand-written marker database with such a
-marker (``make drc-full-bad``).
+The project's own stand-in is ``make drc-full``, the kit's deck once on the
+whole GDS (``scripts/drc_full.py``), which fails on a marker of any rule
+that the windows passed by sign-off do not show. It was seen to fail on a
+hand-written marker database with such a marker (``make drc-full-bad``).
+
+After the release commit
+========================
+
+The runs went on during and after the release run r14, on the same layout.
+Each seed after 122 was chosen among draws of seeds 200 to 252, each
+stopped once its clips were written, by the number of windows not yet
+judged that its draw held. Four runs stopped by the machine's memory
+guard (seeds 206, 210, 212 and 225) have no report and are not counted.
+
+.. code-block:: text
+
+   default, seeds 101 to 122, 200, 204, 205, 220, 226, 232, 233, 238, 240, 244, 247:
+   every run verdict PASS or PARTIAL, drc pass, markers 0, windows 71, layout a71fbbd01930
+
+   die    318.330 x 109.080 um, 32 x 11 windows of 10 um
+   union  331 of 352 windows judged by 34 completed runs, 0 markers
+
+          column 0 at the left, row 0 at the bottom, # judged
+      10  ################################
+       9  ################################
+       8  ################################
+       7  ################################
+       6  ################################
+       5  ################################
+       4  ################################
+       3  ################################
+       2  .#...#.###############.########.
+       1  .##.#########.#######..####..##.
+       0  .#########.###.###.#########.#.#
+
+   not judged  0.0 0.1 0.2 2.2 3.1 3.2 4.2 6.2 10.0 13.1 14.0 18.0 21.1 22.1 22.2 27.1 28.0 28.1 30.0 31.1 31.2
+   FAIL  21 windows not judged, 0 folders unjudged
+
+Every one of the 34 runs passed its drc check with no marker, and noted
+49,514 to 54,939 markers in the 12 to 14 rules that stock blocks break too.
+The 21 windows left lie in rows 0 to 2, over the macro row, where the last
+draws held one new window or none.
+
+The kit's deck on the whole die
+================================
+
+The deck was run twice on the whole GDS, as ``make drc-full`` runs it
+(``klayout -b -r`` on the platform's deck, which sets eight threads):
+
+============================  ==================  ==================
+Figure                        r13's GDS           r14's GDS
+============================  ==================  ==================
+Wall time when stopped        78 min              103 min
+Line of the deck reached      186 of 561          186 of 561
+Rule at that line             ACTIVE.S.2A         ACTIVE.S.2A
+Resident memory when stopped  18.4 GB             22.8 GB
+============================  ==================  ==================
+
+Both runs reached the device rules' line 186 within about 20 minutes and
+stayed there, one thread busy and the memory growing. The first was stopped
+to keep memory for the release run, the second when its memory had stopped
+four seed runs. So ``make drc-full`` did not run to its end on this machine,
+and counts as failed, not as passed.
+
+Result
+======
+
+The requirement that every window be judged at least once is not met: 331
+of the 352 windows were judged by sign-off runs, with no marker, and 21
+windows over the macro row were not judged by any run. The whole-die deck,
+the project's stand-in, did not finish. Nothing was found to fix.

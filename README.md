@@ -53,7 +53,7 @@ macro's typical-only timing and power views are estimates.
 | Static IR drop per rail | under 3% | 1.18% VDD, 1.19% VSS (estimate) | r13 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, no router marker | r13 |
 | LVS | clean | clean (metal traced to the cells' pins) | r13 |
-| DRC | no class of error beyond a stock block's | none on the 71 windows judged; 238 of the 352 windows judged with five more seeds | r13, r10 |
+| DRC | no class of error beyond a stock block's | none on the 71 windows of each run; 331 of the 352 windows judged over 34 draws, 21 over the macro row never | r13, r14, r10 |
 | Scan shift through 16 chains of the routed netlist, four-state reset, random-start RTL simulation | pass | pass | r13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | r13 |
 | Line and branch coverage | 90% each | 100% and 99.7% | r13 |
@@ -84,13 +84,14 @@ Not signed off by the command, or not run:
 
 - The power and drop figures and the Liberty arcs through the macros rest on
   the register file's typical-only views, so they are estimates.
-- Each sign-off DRC run judges 71 of the die's 352 windows, and its draw
-  seldom takes a window of the macro row. With r13's draw, five runs with
-  other seeds judged 238 of the 352 windows, with no marker (run r10); the
-  other windows are not judged by sign-off. The project's stand-in,
-  `make drc-full`, runs the kit's deck on the whole die and fails on any
-  rule that the passed windows do not show; run r10 says whether it ran to
-  its end.
+- DRC does not cover the whole die. Each sign-off DRC run judges 71 of the
+  die's 352 windows, and its draw seldom takes a window of the macro row.
+  With r13's draw, 33 runs with other seeds judged 331 of the 352 windows,
+  all with no marker; 21 windows over the macro row were judged by none
+  (run r10). The project's stand-in, `make drc-full`, runs the kit's deck on
+  the whole die, but it did not finish: both tries stayed on one device rule
+  of the deck for over an hour, growing past 22 GB, and were stopped
+  (run r10).
 - The macros are black boxes with their LEF pins for DRC and LVS, and LVS
   traces metal to the cells' pins without extracting devices.
 - The placement trial (t02, t03), the Murphi models and the mutant proofs run
