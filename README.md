@@ -57,7 +57,7 @@ macro's typical-only timing and power views are estimates.
 | Scan shift through 16 chains of the routed netlist, four-state reset, random-start RTL simulation | pass | pass | r13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | r13 |
 | Line and branch coverage | 90% each | 100% and 99.7% | r13 |
-| Port budgets in a parent, from the hand-off alone | 625 ps in and 560 ps out on AXI4, 450 ps each way at the back end | met at SS and FF; the models within +1.1 ps (SS) and +0.5 ps (FF) of the flat block | t02 |
+| Port budgets in a parent, from the hand-off alone | 625 ps in and 560 ps out on AXI4, 450 ps each way at the back end | met at SS and FF; the models within +1.1 ps (SS) and +0.5 ps (FF) of the flat block | t02, t03 |
 
 ## Status
 
