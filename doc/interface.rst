@@ -291,6 +291,12 @@ An event that sets an EVENTS bit in the cycle of a write of 1 to that bit
 leaves the bit set. An event is never lost to a read either, because reading
 does not clear.
 
+A starved grant is made in one core cycle, and the ``core_clk`` edge that ends
+that cycle takes the read from its queue. EVENTS.starved_grant is set at the
+first ``csr_clk`` edge after that ``core_clk`` edge, one or two core cycles
+later. A write of 1 to bit 4 performed at that ``csr_clk`` edge or earlier
+leaves the bit set, and a later one clears it.
+
 A change of ``high`` and ``low`` together needs one write with both strobes
 (bytes 0 and 2). Written one at a time, the intermediate pair acts with
 ``low_eff`` = ``min(low, high - 1)``.
@@ -325,9 +331,13 @@ extreme settings, as seen at the ports, are given in the following table.
    * - ``cpu_threshold`` >= ``display_threshold``
      - No read is class 1.
    * - ``starvation_limit`` = 0
-     - Strict priority, class 0 over 1 over 2.
+     - Strict priority, class 0 over 1 over 2. EVENTS.starved_grant is never
+       set.
    * - ``starvation_limit`` = 1
-     - Waiting lower classes take about every other grant.
+     - A single lower class with eligible reads takes every other grant. With
+       class 1 and class 2 both waiting they take every grant between them,
+       and class 0 waits. Each of those grants made while a higher class has
+       an eligible read sets EVENTS.starved_grant.
 
 =======
 Resets
@@ -359,7 +369,14 @@ Core reset alone
 
 ``core_rst_n`` clears every queue, tag, token and buffered write, acknowledged
 or not. The registers keep their values, and the AXI4-Lite slave keeps
-working. STATUS reads occupancy 0 and no batch during the reset.
+working. STATUS reads occupancy 0 and no batch during the reset. The EVENTS
+bits keep their values. Core events are held for two core cycles, and the
+holds are cleared at edge 4 with the rest of the logic. An event of the cycle
+that ends at edge 3 is therefore recorded only if edge 4 is a ``csr_clk``
+edge, and one of the cycle that ends at edge 4 is never recorded, because that
+edge resets the logic instead of acting on the event. The starvation counts
+restart from 0, so after the reset no grant is starved until a queue has
+waited ``starvation_limit`` cycles again.
 
 The bridge's AXI4 state and the back end's command, write-data and return
 state must be reset with ``core_rst_n``. Nothing issued before the reset is

@@ -504,11 +504,30 @@ class of the two reads in the intake, from the cycle after the block is seen.
 Class arbiter
 -------------
 
-The arbiter grants the queue of the best level, and the lower queue wins a tie.
+The arbiter grants the queue of the best level, and the lower-numbered queue
+wins a tie.
 A class-1 or class-2 queue that has had an eligible read for
 ``starvation_limit`` core cycles without a grant gets the next grant. When both
 are starved, class 1 goes first. A pick is issued when a token is free and, for
 a miss, when the command port has a slot.
+
+A grant is the issue of a pick, the cycle in which the read leaves its queue.
+While no token is free, or a miss finds no command slot, the arbiter keeps its
+choice and grants nothing, and the waiting counts go on. A count is cleared
+only by a grant to its queue or by the queue having no eligible read.
+
+A starved grant is a grant to a class-1 or class-2 queue that is starved while
+a queue of a higher class (a lower class number) has an eligible read in the
+same cycle, so that the grant goes against the class order. Levels do not
+enter this comparison, so a class-2 queue raised to level 0 by a linked
+display read is still below class 1. A grant to a starved queue while no
+higher class has an eligible read is one that the class order gives, and it
+is not a starved grant. When both lower classes are starved, class 1 is
+granted, and the grant is a starved grant if class 0 has an eligible read.
+Each starved grant sets EVENTS.starved_grant. The flag is computed from the
+grant and the queues' eligible reads of the same cycle and held for two core
+cycles like the other core events. Release 1.0 has no such flag, and its
+EVENTS bit 4 reads 0.
 
 For the urgent pause the arbiter counts the eligible reads in the class-0 queue
 and takes the age of the oldest of them, in core cycles since its AR
@@ -589,6 +608,7 @@ Offset  Name       Bits   Field              Access  Reset
 \       \          1      illegal_write      W1C     0
 \       \          2      bank_full          W1C     0
 \       \          3      urgent_pause       W1C     0
+\       \          4      starved_grant      W1C     0
 ======  =========  =====  =================  ======  =====
 
 Bits not listed read 0 and ignore writes. Offsets not listed read 0 and ignore
@@ -636,7 +656,9 @@ applies to reads accepted after the write completes.
 
 **starvation_limit** is the number of core cycles that a lower class may hold
 an eligible read without a grant before it gets the next grant. 0 disables the
-limit. With 1, waiting lower classes take about every other grant.
+limit. With 1, a single lower class with eligible reads takes every other
+grant. With two, the lower classes take every grant between them, and class 0
+waits while both have eligible reads.
 
 **occupancy** is the number of entries that are not free, 0 to 128.
 **batch_active** is 1 during any batch, **batch_forced** during a forced batch,
@@ -646,10 +668,15 @@ and **batch_paused** while a batch that is not forced is paused.
 **illegal_write** when an illegal write has consumed its W beats and its B is
 queued. **bank_full** is set in every cycle in which a write waits for a free
 entry in its bank. **urgent_pause** is set when a batch that is not forced
-enters a pause. Each bit is set at most two ``csr_clk`` cycles after its event.
+enters a pause. **starved_grant** is set by every starved grant of section
+6.2, so that software sees when ``starvation_limit`` overrides the class order.
+Each bit is set at most two ``csr_clk`` cycles after its event.
 Writing 1 clears a bit and writing 0 leaves it, and only byte lane 0 clears.
 An event in the cycle of a clear wins, so no event is lost. An event that
-comes while the register file is in reset is lost.
+comes while the register file is in reset is lost. A core reset alone clears
+the event holds and the starvation counts but not the EVENTS bits, so a bit set
+before the reset stays set. The cycle-level rule for an event at the core
+reset is given in the Secchiara-DMC Interface document.
 
 =====
 Sizes
