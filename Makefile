@@ -103,6 +103,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/handoff.mk
 -include trial/trial.mk
+-include flow/ports.mk
 
 # ----------------------------------------------------------------------------
 # Targets
