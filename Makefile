@@ -104,6 +104,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include trial/trial.mk
 -include flow/ports.mk
+-include flow/drc.mk
 
 # ----------------------------------------------------------------------------
 # Targets
