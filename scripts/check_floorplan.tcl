@@ -463,39 +463,43 @@ proc scan_stages {start} {
 }
 
 # Functional clock port behind a clock net
+# The clock port behind a register's clock net, searched back through the
+# tree's buffers, the clock gates (CLK) and the clock muxes (A1 to B2). On a
+# routed layout an input buffer can stand between the port and the mux, so
+# every clock input of a cell is followed, not only the first.
 proc clock_port {net} {
     global port_of_net register_file_clock core_clock
     set name [$net getName]
     if {[info exists port_of_net($name)]} {
         return $port_of_net($name)
     }
-    set port ""
-    for {set depth 0} {$depth < 32 && $port eq "" && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] in [list $register_file_clock $core_clock]} {
-                set port [$bterm getName]
-            }
-        }
-        set driver [$net getFirstOutput]
-        if {$port ne "" || $driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set next NULL
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    set port  ""
+    set seen  [dict create]
+    set front [list $net]
+    for {set depth 0} {$depth < 32 && $port eq "" && [llength $front] > 0} {incr depth} {
+        set next {}
+        foreach current $front {
+            if {[dict exists $seen [$current getName]]} {
                 continue
             }
-            foreach bterm [[$iterm getNet] getBTerms] {
-                if {[$bterm getName] in [list $register_file_clock $core_clock]} {
+            dict set seen [$current getName] 1
+            foreach bterm [$current getBTerms] {
+                if {$port eq "" && [$bterm getName] in [list $register_file_clock $core_clock]} {
                     set port [$bterm getName]
                 }
             }
-            if {[[$iterm getMTerm] getName] in {CLK A}} {
-                set next [$iterm getNet]
+            set driver [$current getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                        && [[$iterm getMTerm] getName] in {CLK A A1 A2 B1 B2}} {
+                    lappend next [$iterm getNet]
+                }
             }
         }
-        set net $next
+        set front $next
     }
     set port_of_net($name) $port
     return $port
