@@ -1,0 +1,433 @@
+diff -ruN a/tb/dmc_tb_pkg.sv b/tb/dmc_tb_pkg.sv
+--- a/tb/dmc_tb_pkg.sv	2026-12-21 13:11:16.841442010 +0000
++++ b/tb/dmc_tb_pkg.sv	2026-12-21 13:11:16.846607448 +0000
+@@ -27,15 +27,17 @@
+   localparam logic [31:0] MASK_QOS       = 32'h0000_0F0F;
+   localparam logic [31:0] MASK_STARVE    = 32'h0000_FFFF;
+   localparam logic [31:0] MASK_STATUS    = 32'h0000_07FF;
+-  localparam logic [31:0] MASK_EVENTS    = 32'h0000_000F;
++  localparam logic [31:0] MASK_EVENTS    = 32'h0000_001F;
+ 
+   localparam int EVENT_ILLEGAL_READ  = 0;
+   localparam int EVENT_ILLEGAL_WRITE = 1;
+   localparam int EVENT_BANK_FULL     = 2;
+   localparam int EVENT_URGENT_PAUSE  = 3;
++  localparam int EVENT_STARVED_GRANT = 4;
+ 
+   localparam logic [31:0] BANK_FULL    = 32'h1 << EVENT_BANK_FULL;
+-  localparam logic [31:0] URGENT_PAUSE = 32'h1 << EVENT_URGENT_PAUSE;
++  localparam logic [31:0] URGENT_PAUSE  = 32'h1 << EVENT_URGENT_PAUSE;
++  localparam logic [31:0] STARVED_GRANT = 32'h1 << EVENT_STARVED_GRANT;
+ 
+   // --------------------------------------------------------------------------
+   // AXI encodings
+diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
+--- a/tb/secchiara_dmc_tb.sv	2026-12-21 13:11:16.841789782 +0000
++++ b/tb/secchiara_dmc_tb.sv	2026-12-21 13:15:48.530991727 +0000
+@@ -1438,7 +1438,7 @@
+     for (int hash = 0; hash < 4; hash++) begin
+       reg_write(REG_HASH, 32'(hash));
+       reg_write(REG_WATERMARK, watermark(200, 0));
+-      reg_write(REG_EVENTS, 32'hF);
++      reg_write(REG_EVENTS, MASK_EVENTS);
+       bursts = bank_bursts(40, hash, 2'(hash));
+ 
+       // One short of a full bank: nothing drains
+@@ -1612,7 +1612,7 @@
+     // Pause by count
+     reg_write(REG_URGENT, 32'hFFFF_0002);
+     reg_write(REG_WATERMARK, watermark(32, 0));
+-    reg_write(REG_EVENTS, 32'hF);
++    reg_write(REG_EVENTS, MASK_EVENTS);
+     batch_with_display_reads(8, paused_seen);
+     last_drain = -1;
+     foreach (command_log[i])
+@@ -1632,7 +1632,7 @@
+     // No pause at the largest count and age
+     reg_write(REG_URGENT, 32'hFFFF_00FF);
+     reg_write(REG_WATERMARK, watermark(32, 0));
+-    reg_write(REG_EVENTS, 32'hF);
++    reg_write(REG_EVENTS, MASK_EVENTS);
+     batch_with_display_reads(8, paused_seen);
+     check(!paused_seen, "no pause expected: STATUS showed batch_paused");
+     expect_register(REG_EVENTS, 32'h0, URGENT_PAUSE, "no urgent pause event");
+@@ -1641,7 +1641,7 @@
+     // Pause by age
+     reg_write(REG_URGENT, 32'h0008_00FF);
+     reg_write(REG_WATERMARK, watermark(32, 0));
+-    reg_write(REG_EVENTS, 32'hF);
++    reg_write(REG_EVENTS, MASK_EVENTS);
+     pause_by_age(8);
+     flush_and_check("pause by age");
+ 
+@@ -1929,7 +1929,7 @@
+     // Urgent count 0 pauses on one display read, 255 with the largest age never
+     reg_write(REG_URGENT, 32'hFFFF_0000);
+     reg_write(REG_WATERMARK, watermark(16, 0));
+-    reg_write(REG_EVENTS, 32'hF);
++    reg_write(REG_EVENTS, MASK_EVENTS);
+     u_backend.cmd_ready_percent = 25;
+     be_writes_before = u_scoreboard.be_writes;
+     for (int i = 0; i < 16; i++)
+@@ -1942,7 +1942,7 @@
+     flush_and_check("urgent count 0");
+     reg_write(REG_URGENT, 32'hFFFF_00FF);
+     reg_write(REG_WATERMARK, watermark(16, 0));
+-    reg_write(REG_EVENTS, 32'hF);
++    reg_write(REG_EVENTS, MASK_EVENTS);
+     u_backend.cmd_ready_percent = 25;
+     be_writes_before = u_scoreboard.be_writes;
+     for (int i = 0; i < 16; i++)
+@@ -1956,7 +1956,7 @@
+     flush_and_check("urgent count 255");
+     reg_write(REG_URGENT, 32'h0000_00FF);
+     reg_write(REG_WATERMARK, watermark(16, 0));
+-    reg_write(REG_EVENTS, 32'hF);
++    reg_write(REG_EVENTS, MASK_EVENTS);
+     u_backend.cmd_ready_percent = 25;
+     be_writes_before = u_scoreboard.be_writes;
+     for (int i = 0; i < 16; i++)
+@@ -1971,12 +1971,16 @@
+     reg_write(REG_WATERMARK, DEFAULT_WATERMARK);
+ 
+     // Starvation limit 0 disables, 1 grants almost at once
++    reg_write(REG_EVENTS, STARVED_GRANT);
+     starvation_order(0, position);
+     check(position == 16, $sformatf("starvation limit 0: best-effort read issued %0d of 17",
+                                     position));
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, "starved grant at starvation limit 0");
+     starvation_order(1, position);
+     check(position >= 0 && position <= 6,
+           $sformatf("starvation limit 1: best-effort read issued %0d of 17", position));
++    expect_register(REG_EVENTS, STARVED_GRANT, STARVED_GRANT,
++                    "starved grant at starvation limit 1");
+     reg_write(REG_STARVE, DEFAULT_STARVE);
+ 
+     // QoS thresholds at 0 and 15
+@@ -2002,6 +2006,7 @@
+       event_crossing(EVENT_ILLEGAL_READ, offset, 1'b1);
+     end
+     flush_and_check("extremes");
++    run_starved_grant();
+   endtask
+ 
+   // ==========================================================================
+@@ -2353,6 +2358,278 @@
+   endtask
+ 
+   // ==========================================================================
++  // Run: starved grants
++  // ==========================================================================
++  localparam int STARVE_TEST_LIMIT = 24;
++
++  bit          display_stream;
++  bit          csr_edge_next;
++  longint      monitor_edge;
++  bit          lite_aw_seen;
++  bit          lite_w_seen;
++  logic [11:0] lite_aw_address;
++  logic [31:0] lite_w_value;
++  longint      events_clear_edge;
++  longint      lower_set_edge;
++  int          lower_commands;
++  longint      waiting_display_edge;
++
++  typedef struct {
++    logic [9:0]  id;
++    logic [27:0] burst;
++    bit          display;
++    bit          issued;
++    longint      accepted_edge;
++  } open_read_t;
++
++  open_read_t open_reads [$];
++
++  // Display reads that keep the class-0 queue full
++  initial begin
++    forever begin
++      @(negedge core_clk);
++      csr_edge_next = !csr_clk;
++      if (display_stream && core_rst_n && u_master.ar_queue.size() < 2)
++        read_plain(random_burst(), 15);
++    end
++  end
++
++  // Edges of EVENTS clears and of lower-class grants
++  // Read commands leave in grant order, so a display read with no command yet
++  // when a lower-class command is taken was still queued at that grant. A read
++  // command is registered at the end of its grant cycle and, with the back end
++  // always ready, is taken in the cycle after. Its event is due at the first
++  // register edge after the grant cycle ends.
++  always @(posedge core_clk) begin
++    monitor_edge++;
++    if (!csr_rst_n) begin
++      lite_aw_seen = 1'b0;
++      lite_w_seen  = 1'b0;
++    end else if (csr_edge_next) begin
++      if (s_axil_awvalid && s_axil_awready) begin
++        lite_aw_seen    = 1'b1;
++        lite_aw_address = s_axil_awaddr;
++      end
++      if (s_axil_wvalid && s_axil_wready) begin
++        lite_w_seen  = 1'b1;
++        lite_w_value = s_axil_wdata & {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}},
++                                       {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
++      end
++      if (lite_aw_seen && lite_w_seen) begin
++        if (lite_aw_address[11:2] == REG_EVENTS[11:2] && lite_w_value[EVENT_STARVED_GRANT])
++          events_clear_edge = monitor_edge;
++        lite_aw_seen = 1'b0;
++        lite_w_seen  = 1'b0;
++      end
++    end
++
++    // Open reads
++    // Earlier steps of a run change the QoS thresholds and serve some reads
++    // without a command, so a read is matched to its command by burst and
++    // closed by the last R beat of its ID rather than counted.
++    if (!core_rst_n)
++      open_reads.delete();
++    if (core_rst_n && s_axi_arvalid && s_axi_arready)
++      open_reads.push_back('{id: s_axi_arid, burst: s_axi_araddr[33:6],
++                             display: class_of(s_axi_arqos, DEFAULT_QOS) == 2'd0, issued: 1'b0,
++                             accepted_edge: monitor_edge});
++    if (core_rst_n && be_cmd_valid && be_cmd_ready && !be_cmd_write) begin
++      if (be_cmd_class != 2'd0) begin
++        lower_commands++;
++        waiting_display_edge = monitor_edge;
++        foreach (open_reads[i])
++          if (open_reads[i].display && !open_reads[i].issued) begin
++            waiting_display_edge = open_reads[i].accepted_edge;
++            break;
++          end
++        lower_set_edge = csr_edge_next ? monitor_edge : monitor_edge + 1;
++      end
++      foreach (open_reads[i])
++        if (!open_reads[i].issued && open_reads[i].burst == be_cmd_addr) begin
++          open_reads[i].issued = 1'b1;
++          break;
++        end
++    end
++    if (core_rst_n && s_axi_rvalid && s_axi_rready && s_axi_rlast)
++      foreach (open_reads[i])
++        if (open_reads[i].id == s_axi_rid) begin
++          open_reads.delete(i);
++          break;
++        end
++  end
++
++  // One best-effort read against the display stream, with an EVENTS clear
++  // sent a chosen number of cycles after it (none if negative). The result
++  // is the clear edge minus the edge that the event is due at.
++  task automatic starved_round(int clear_after, string what, output longint distance);
++    logic [31:0] value;
++    int          commands_before;
++    longint      sent_edge;
++    bit          expected;
++
++    distance = 0;
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    cycles(6);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": set by display grants"});
++
++    commands_before = lower_commands;
++    sent_edge       = monitor_edge;
++    read_plain(random_burst(), 0);
++    if (clear_after >= 0) begin
++      cycles(clear_after);
++      reg_write(REG_EVENTS, STARVED_GRANT);
++    end
++    while (lower_commands == commands_before && monitor_edge < sent_edge + 600)
++      cycles(1);
++    check(lower_commands == commands_before + 1,
++          $sformatf("%s: %0d best-effort read commands", what, lower_commands - commands_before));
++
++    // A display read accepted before the best-effort one was still waiting
++    check(waiting_display_edge + 8 <= lower_set_edge,
++          $sformatf("%s: no display read accepted 8 cycles before the best-effort grant waits",
++                    what));
++    if (clear_after < 0 || events_clear_edge <= lower_set_edge)
++      u_scoreboard.model.event_begin(EVENT_STARVED_GRANT, u_scoreboard.cycle);
++    u_scoreboard.model.event_end(EVENT_STARVED_GRANT, u_scoreboard.cycle);
++
++    cycles(20);
++    reg_read(REG_EVENTS, value);
++    if (clear_after < 0) begin
++      distance = lower_set_edge - sent_edge;
++      check(value[EVENT_STARVED_GRANT],
++            $sformatf("%s: EVENTS %08h misses the starved grant due at edge %0d", what, value,
++                      lower_set_edge));
++    end else begin
++      distance = events_clear_edge - lower_set_edge;
++      expected = events_clear_edge <= lower_set_edge;
++      check(value[EVENT_STARVED_GRANT] == expected,
++            $sformatf("%s: EVENTS %08h with the clear at edge %0d and the grant due at edge %0d",
++                      what, value, events_clear_edge, lower_set_edge));
++    end
++  endtask
++
++  // Best-effort and CPU reads held at the back end for longer than the
++  // starvation limit, with display reads of the best-effort ID behind them
++  task automatic held_lower_reads(int best_effort, int linked_display, int cpu, string what,
++                                  bit expected);
++    cycles(10);
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    u_backend.cmd_hold = 1'b1;
++    for (int i = 0; i < 4; i++)
++      read_plain(random_burst(), 0);
++    cycles(12);
++    for (int i = 0; i < best_effort; i++)
++      send_read(random_burst(), 900 + i, 0, 1'b0, 1'b0);
++    for (int i = 0; i < linked_display; i++)
++      send_read(random_burst(), 900 + i, 15, 1'b0, 1'b0);
++    for (int i = 0; i < cpu; i++)
++      send_read(random_burst(), 910 + i, 8, 1'b0, 1'b0);
++    cycles(3 * STARVE_TEST_LIMIT);
++    u_backend.cmd_hold = 1'b0;
++    wait_quiet(600, what);
++    cycles(10);
++    expect_register(REG_EVENTS, expected ? STARVED_GRANT : 32'h0, STARVED_GRANT, what);
++  endtask
++
++  task automatic run_starved_grant();
++    logic [31:0] value;
++    longint      due;
++    longint      distance;
++    int          boundary_set;
++    int          boundary_clear;
++    int          commands_before;
++    int          ticket;
++
++    ideal_back_end();
++    quiet_master();
++    reg_write(REG_STARVE, 32'(STARVE_TEST_LIMIT));
++    reg_write(REG_EVENTS, MASK_EVENTS);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, "before starved grants");
++
++    // Starved queues with no eligible read of a higher class
++    held_lower_reads(3, 0, 0, "best-effort reads alone", 1'b0);
++    held_lower_reads(2, 0, 1, "CPU over best effort", 1'b0);
++    held_lower_reads(2, 1, 1, "CPU over best effort raised by a display read", 1'b0);
++
++    // Grants against the display stream
++    display_stream = 1'b1;
++    cycles(200);
++    starved_round(-1, "starved grant", due);
++    note($sformatf("starved grant due %0d edges after the best-effort read is sent", due));
++
++    // Clears around the edge that the event is due at
++    boundary_set   = 0;
++    boundary_clear = 0;
++    for (int offset = -9; offset <= 4; offset++) begin
++      starved_round(int'(due) + offset < 0 ? 0 : int'(due) + offset,
++                    $sformatf("clear at offset %0d", offset), distance);
++      boundary_set   += distance == 0;
++      boundary_clear += distance == 2;
++    end
++    check(boundary_set > 0 && boundary_clear > 0,
++          $sformatf("clears met the event edge %0d times and the edge after it %0d times",
++                    boundary_set, boundary_clear));
++
++    // Limit 0: strict priority and no event
++    reg_write(REG_STARVE, 32'h0);
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    commands_before = lower_commands;
++    read_plain(random_burst(), 0);
++    cycles(300);
++    check(lower_commands == commands_before,
++          "starvation limit 0: best-effort read issued beside waiting display reads");
++    display_stream = 1'b0;
++    wait_quiet(1500, "starvation limit 0");
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, "starvation limit 0");
++    reg_write(REG_STARVE, 32'(STARVE_TEST_LIMIT));
++
++    // Core reset alone keeps the bit
++    display_stream = 1'b1;
++    cycles(150);
++    starved_round(-1, "before core reset", due);
++    for (int i = 0; i < 4; i++)
++      write_fresh(random_burst(), '1);
++    cycles(5);
++    to_phase(0.3);
++    core_rst_n = 1'b0;
++    note("core reset asserted");
++    cycles(3);
++    ideal_back_end();
++    expect_register(REG_EVENTS, STARVED_GRANT, STARVED_GRANT, "during core reset");
++    cycles(4);
++    ticket = u_lite.submit_read(REG_EVENTS);
++    to_phase(0.6);
++    core_rst_n = 1'b1;
++    wait (u_lite.reads_finished > ticket);
++    check(u_lite.read_data[ticket][EVENT_STARVED_GRANT],
++          $sformatf("EVENTS reads %08h in the first cycle after a core reset",
++                    u_lite.read_data[ticket]));
++    cycles(150);
++    expect_register(REG_EVENTS, STARVED_GRANT, STARVED_GRANT, "after core reset");
++    starved_round(-1, "after core reset", due);
++
++    // Register reset alone clears the bit
++    cycles(5);
++    @(posedge csr_clk);
++    #(period_ns * 0.4);
++    csr_rst_n = 1'b0;
++    note("register reset asserted");
++    cycles(16);
++    @(posedge csr_clk);
++    #(period_ns * 0.2);
++    csr_rst_n = 1'b1;
++    reg_read(REG_EVENTS, value);
++    check(!value[EVENT_STARVED_GRANT],
++          $sformatf("EVENTS reads %08h in the first cycle after a register reset", value));
++    expect_register(REG_STARVE, DEFAULT_STARVE, '1, "after register reset");
++    cycles(100);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, "after register reset");
++
++    display_stream = 1'b0;
++    flush_and_check("starved_grant");
++  endtask
++
++  // ==========================================================================
+   // Run: constrained random
+   // ==========================================================================
+   task automatic run_random();
+@@ -2440,7 +2717,8 @@
+     RUN_EXTREMES,
+     RUN_ILLEGAL,
+     RUN_RANDOM,
+-    RUN_MODEL
++    RUN_MODEL,
++    RUN_STARVED_GRANT
+   } run_t;
+ 
+   run_t selected;
+@@ -2458,6 +2736,9 @@
+     watchdog_cycles = 20000;
+     traffic_on      = 1'b0;
+     polling         = 1'b0;
++    display_stream  = 1'b0;
++    monitor_edge    = 0;
++    lower_commands  = 0;
+     workload_on     = 1'b0;
+     workload_reads  = 0;
+     workload_writes = 0;
+@@ -2487,6 +2768,7 @@
+       "illegal":      selected = RUN_ILLEGAL;
+       "random":       selected = RUN_RANDOM;
+       "model":        selected = RUN_MODEL;
++      "starved_grant": selected = RUN_STARVED_GRANT;
+       default: begin
+         check(1'b0, $sformatf("unknown test %s", test));
+         finish_run();
+@@ -2568,4 +2850,11 @@
+     end_run();
+   end
+ 
++  initial begin
++    wait (selected == RUN_STARVED_GRANT);
++    watchdog_cycles = 16000;
++    run_starved_grant();
++    end_run();
++  end
++
+ endmodule
