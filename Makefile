@@ -105,6 +105,7 @@ include tools/tools.mk
 -include trial/trial.mk
 -include flow/ports.mk
 -include flow/drc.mk
+-include flow/changed_windows.mk
 
 # ----------------------------------------------------------------------------
 # Targets
