@@ -103,6 +103,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/handoff.mk
 -include trial/trial.mk
+-include flow/functional_eco.mk
 -include flow/ports.mk
 -include flow/drc.mk
 -include flow/changed_windows.mk
@@ -201,11 +202,16 @@ project-checks:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 
+# Release 1.0 is judged first, then the release 1.1 ECO on its layout, each
+# by its own configuration and the project's checks.
 signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 	@rm -f $(BUILD_DIR)/project/failed.txt
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory eco-sources eco-finish || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-project-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -213,7 +219,7 @@ signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. The closing line
 # is also kept in build/ci for the CI script to repeat last.
-CI_STEPS := verify synth place equiv-placed early check-floorplan
+CI_STEPS := verify eco-bench synth place equiv-placed early check-floorplan
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci

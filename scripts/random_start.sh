@@ -19,11 +19,13 @@ mkdir -p "$build_dir"
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# RTL_FILES comes from make, else from the design description.
+# RTL_FILES comes from make, else from the design description, which
+# DESIGN_JSON may name for a patched copy of the design.
+design_file=${DESIGN_JSON:-design.json}
 if [ -z "${RTL_FILES:-}" ]; then
-    RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    RTL_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
 fi
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
 
 source_list=$build_dir/sources.f
 {
