@@ -2,14 +2,23 @@
 # handoff.mk  Hand-off folder and the committed pin order table
 # ============================================================================
 
-HANDOFF_DIR  := $(BUILD_DIR)/handoff
-HANDOFF_WORK := $(BUILD_DIR)/handoff_work
+HANDOFF_DIR  ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
 PIN_TABLE    := $(FLOOR_DIR)/pin_order.tsv
 PIN_ORDER    := doc/pin_order.tsv
 FINAL_LEF    := $(FINISH_DIR)/$(TOP).lef
 
-# The hand-off's parasitics are those of the Liberty views.
-HANDOFF_SPEF := $(EXTRACTED_SPEF)
+# The hand-off's parasitics are those of the Liberty views. The sources may
+# be set to another layout's, as the release 1.1 ECO does.
+HANDOFF_SPEF     ?= $(EXTRACTED_SPEF)
+HANDOFF_GDS      ?= $(ROUTED_GDS)
+HANDOFF_LEF      ?= $(FINAL_LEF)
+HANDOFF_VIEWS    ?= $(FINISH_DIR)
+HANDOFF_NETLIST  ?= $(FINAL_NETLIST)
+HANDOFF_CHAINS   ?= $(SCAN_CHAINS)
+HANDOFF_DB       ?= $(FINAL_DB)
+HANDOFF_DEF      ?= $(ROUTED_DEF)
+HANDOFF_CLOCKS   ?= clock-report
 
 # Name of the run that the hand-off and the pin order table come from
 RUN ?= unrecorded
@@ -73,14 +82,14 @@ $(HANDOFF_DIR)/$(1): $(2)
 	cp $$< $$@
 endef
 
-$(eval $(call copy_view,$(TOP).gds,$(ROUTED_GDS)))
-$(eval $(call copy_view,$(TOP).lef,$(FINAL_LEF)))
-$(eval $(call copy_view,$(TOP)_ss.lib,$(FINISH_DIR)/$(TOP)_slow.lib))
-$(eval $(call copy_view,$(TOP)_tt.lib,$(FINISH_DIR)/$(TOP)_typical.lib))
-$(eval $(call copy_view,$(TOP)_ff.lib,$(FINISH_DIR)/$(TOP)_fast.lib))
-$(eval $(call copy_view,$(TOP).v,$(FINAL_NETLIST)))
+$(eval $(call copy_view,$(TOP).gds,$(HANDOFF_GDS)))
+$(eval $(call copy_view,$(TOP).lef,$(HANDOFF_LEF)))
+$(eval $(call copy_view,$(TOP)_ss.lib,$(HANDOFF_VIEWS)/$(TOP)_slow.lib))
+$(eval $(call copy_view,$(TOP)_tt.lib,$(HANDOFF_VIEWS)/$(TOP)_typical.lib))
+$(eval $(call copy_view,$(TOP)_ff.lib,$(HANDOFF_VIEWS)/$(TOP)_fast.lib))
+$(eval $(call copy_view,$(TOP).v,$(HANDOFF_NETLIST)))
 $(eval $(call copy_view,$(TOP).spef,$(HANDOFF_SPEF)))
-$(eval $(call copy_view,scan_chains.tsv,$(SCAN_CHAINS)))
+$(eval $(call copy_view,scan_chains.tsv,$(HANDOFF_CHAINS)))
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode
@@ -92,14 +101,14 @@ $(eval $(call copy_view,scan_chains.tsv,$(SCAN_CHAINS)))
 MODE_SDC_func  := $(SDC_FUNC)
 MODE_SDC_shift := $(SDC_SHIFT)
 
-$(HANDOFF_WORK)/sdc_inputs.sha256: $(FINAL_DB) $(HANDOFF_SPEF) $(SDC_FUNC) $(SDC_SHIFT) \
+$(HANDOFF_WORK)/sdc_inputs.sha256: $(HANDOFF_DB) $(HANDOFF_SPEF) $(SDC_FUNC) $(SDC_SHIFT) \
         $(SDC_HELPER_DIR)/sdc.tcl flow/settings.tcl flow/checks.tcl flow/handoff.mk tools/tools.mk FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(MACRO_LIB))
 
 # mode_session SDC,SCRIPT,LAST
 mode_session = printf '%s\n' 'source flow/settings.tcl' 'source flow/checks.tcl' \
     $(foreach lib,$(LIB_FILES_SLOW) $(MACRO_LIB),'read_liberty $(lib)') \
-    'read_db $(FINAL_DB)' 'read_spef $(HANDOFF_SPEF)' 'set ::clock_tree_built 1' \
+    'read_db $(HANDOFF_DB)' 'read_spef $(HANDOFF_SPEF)' 'set ::clock_tree_built 1' \
     'read_constraints $(1)' \
     'puts [format "slack setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]' \
     '$(3)' > $(2)
@@ -134,13 +143,13 @@ endef
 # ----------------------------------------------------------------------------
 # The clock is timed on the hand-off's own parasitics, and the schedule
 # names them beside its figures.
-$(HANDOFF_WORK)/clock_inputs.sha256: $(ROUTED_DEF) $(HANDOFF_SPEF) $(SDC_FUNC) \
+$(HANDOFF_WORK)/clock_inputs.sha256: $(HANDOFF_DEF) $(HANDOFF_SPEF) $(SDC_FUNC) \
         $(SDC_HELPER_DIR)/sdc.tcl scripts/clock_report.tcl flow/skew_schedule.tsv \
         flow/settings.tcl flow/route.mk tools/tools.mk FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB))
 
 $(HANDOFF_WORK)/clock_report.log: $(HANDOFF_WORK)/clock_inputs.sha256
-	$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(HANDOFF_SPEF) > $@.new 2>&1 \
+	$(MAKE) --no-print-directory $(HANDOFF_CLOCKS) CLOCK_SPEF=$(HANDOFF_SPEF) > $@.new 2>&1 \
 	    || { tail -n 20 $@.new; exit 1; }
 	@mv -f $@.new $@
 
