@@ -1018,13 +1018,15 @@ Scan
 ====
 
 Scan uses 16 chains. Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds every
-scan flop of the ``csr_clk`` tree, the register file's 155 (70 register and
-event bits and 85 of the AXI4-Lite slave). Chains 1 to 15 hold the core flops
-in lengths equal to within one flop, 1,263 or 1,264 each in the layout of run
-r13, for 19,105 scan flops in all. The chains are stitched by location after
-the first global placement, in a serpentine over the placement, stay within
-one clock tree and never end on a synchronizer's first stage, so they need no
-lockup latches. The reset synchronizer flops are not scanned.
+scan flop of the ``csr_clk`` tree, the register file's 155 in release 1.0 (70
+register and event bits and 85 of the AXI4-Lite slave) and 156 in release 1.1,
+which adds EVENTS bit 4. Chains 1 to 15 hold the core flops in lengths equal to
+within one flop, 1,263 or 1,264 each in the layout of run r13, for 19,105 scan
+flops in all, and 19,108 in release 1.1 (section 15.4). The chains are stitched
+by location after the first global placement, in a serpentine over the
+placement, stay within one clock tree and never end on a synchronizer's first
+stage, so they need no lockup latches. The reset synchronizer flops are not
+scanned.
 
 The scan flops have only an inverted output, so every link of a chain inverts.
 The chain table that the layout writes gives the chain, position, instance,
@@ -1035,6 +1037,90 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1, both trees run on
 the kit's ICG cells behind the wrapper, with the test enable driven by
 ``scan_en``. The RTL ties ``scan_out`` low, and the stitching stage replaces
 each tie with a buffer driven by the last flop of its chain.
+
+=================
+Release 1.1 ECO
+=================
+
+Change
+------
+
+Release 1.1 adds EVENTS.starved_grant (section 6.2) to the signed-off 1.0
+layout as an ECO. The 1.0 RTL, flow scripts and sign-off configuration stay
+as they are, so that ``make`` still rebuilds the 1.0 layout. The RTL, the
+reference model and the bench are changed by patches in ``eco/``, which
+``make eco-sources`` applies to a copy in the build folder. The copy is
+synthesized by the 1.0 synthesis script, and the ECO script
+(``flow/functional_eco.tcl``) grafts the difference into the routed 1.0
+database. Ports, pins, pin order, outline, placement and clock tree are kept,
+and the sign-off configuration ``signoff/secchiara_dmc_eco.toml`` holds the
+layout to them against the 1.0 final DEF.
+
+Patch plan
+----------
+
+No tool computes the functional difference, so ``flow/eco_plan.py`` finds it
+by simulation. Both the routed 1.0 netlist and the new netlist are evaluated
+on 4,096 random words given to every register output, macro output and input
+port, which share their names in both designs, with ``scan_en`` held at 0 as
+the equivalence check holds it. ``scan_mode`` stays free, because it selects
+the reset synchronizers' bypass, and a net that follows a synchronizer stage
+only while ``scan_mode`` is 0 must not stand in for the stage itself. In one pattern in eight a whole bus is held at 0 or
+at 1, and in one in four every bus takes the same value at the same bit, so
+that zero tests, decodes and bus compares see their rare values. A register
+input whose value differs, or that an added register reaches, is an
+endpoint of the change. Its cone in the new netlist is copied back to nets
+whose values the 1.0 layout already holds. A net that toggles in fewer than
+64 of the 4,096 words is never matched, and neither is a net that an added
+register reaches. Cells of the 1.0 layout that the change leaves without
+loads are removed. The plan is a table of cells to add, pins to connect or
+move and cells to remove. The sign-off command's equivalence check then
+proves the result against the new netlist.
+
+The plan of release 1.1 has four endpoints: the two flops of the new event
+hold, EVENTS bit 4 and the read data register of bit 4. It adds 19 logic
+cells and three registers and removes the three cells of the old read data
+select of bit 4.
+
+Placement and routing
+---------------------
+
+Every cell of the 1.0 layout is locked in place, and the fillers are taken
+out. Each new register takes the clock leaf of the nearest register behind
+the same clock gate or mux and stands beside it, so that no leaf net grows.
+The logic cells start at the mean position of the cells that they connect
+to and are legalized into free sites. The nets whose pins changed lose their
+wires and are routed again incrementally. Repair rounds then run as in the
+1.0 flow, with the 1.0 cells held, so that repair may only resize the new
+cells and add buffers. The 1.0 finishing scripts fill the rows and write the
+views.
+
+The 1.0 layout holds no spare cells. The free sites of the 1.0 layout with
+its fillers taken out are given in the following table, in four columns of
+one bank each and three bands (run r15).
+
+============  ===========  ===========  ===========  ===========
+Band          Column 0     Column 1     Column 2     Column 3
+============  ===========  ===========  ===========  ===========
+North band    325.9 um2    287.7 um2    318.4 um2    355.3 um2
+Logic         2,100.2 um2  2,197.8 um2  2,226.3 um2  2,305.5 um2
+Macro row     828.4 um2    833.9 um2    848.6 um2    843.1 um2
+============  ===========  ===========  ===========  ===========
+
+The north band is the top 10 um of the core, and the macro row reaches the
+top of the macros.
+
+Scan of the new registers
+-------------------------
+
+Each new register is a scan flop that joins a chain of its own clock after
+the nearest scan flop on its own clock leaf, so that the new link sees no
+skew. Only the shortest chains of that clock are offered, which keeps the
+core chains within one flop of each other. EVENTS bit 4 joins chain 0,
+which then holds 156 flops, and the two flops of the event hold join two
+core chains of 1,263 flops. The ECO writes the chain table of the patched
+layout, and the scan shift simulation flushes every chain of the patched
+netlist.
 
 ======
 Limits
