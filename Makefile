@@ -107,6 +107,7 @@ include tools/tools.mk
 -include flow/ports.mk
 -include flow/drc.mk
 -include flow/changed_windows.mk
+-include flow/compare_views.mk
 
 # ----------------------------------------------------------------------------
 # Targets
