@@ -217,3 +217,155 @@ covering test passed.
      - ``reset_csr`` (an access outstanding at the reset)
      - passed in v01 (reset_csr)
 
+
+===========================
+Release 1.1 and 1.0 review
+===========================
+
+The specification's change for EVENTS.starved_grant was worked through
+concrete cases before the patches were written: a grant in the cycle of a
+W1C write and one cycle either side, a core reset alone in mid-traffic with
+an access in the first cycle after it, a register-file reset alone,
+``starvation_limit`` 0 and 1, class 0 idle, both lower classes starved, a
+starved queue that is also the best level, and a grant blocked by a token
+or a command slot. Cases E1 to E8 in the following table are the faults that
+this found, each with its fix in the specification and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A class-2 queue raised to level 0 by a linked display read waits, and
+       a starved CPU queue is granted. The flag by level is set, while the
+       class order was kept. The opposite case clears a flag that the class
+       order calls for.
+     - high
+     - The class order decides: a starved grant is a grant to a starved
+       class-1 or class-2 queue while a higher class has an eligible read.
+       Levels do not enter it.
+     - ``extremes`` (a CPU read over a best-effort queue raised by a linked
+       display read, expected clear; best effort against display reads,
+       expected set)
+     - passed in v06
+   * - E2
+     - Two queues share a level, and "the lower queue wins a tie" reads as
+       queue 2, against the new text, which names the lower-numbered queue.
+     - medium
+     - The arbiter section names the lower-numbered queue, as the 1.0 RTL
+       does. The flag does not depend on ties.
+     - ``extremes`` (the starvation order checks of release 1.0)
+     - passed in v06
+   * - E3
+     - Both lower classes are starved and class 2 is the best level. "Class 1
+       goes first" and "a starved queue at the best level takes its
+       priority grant" pick different queues.
+     - medium
+     - Class 1 is granted. The grant is a starved grant only if class 0 has
+       an eligible read.
+     - ``extremes`` (CPU and best-effort reads starved together behind a
+       held back end, expected clear)
+     - passed in v06
+   * - E4
+     - No token is free, or a miss finds no command slot. The arbiter's choice
+       is computed every cycle, so the flag would be set in every stalled
+       cycle although nothing leaves its queue.
+     - high
+     - A grant is the issue of a pick. While the pick cannot issue, the
+       choice stands, nothing is granted and the waiting counts go on.
+     - ``extremes`` (grants held by the back end until release)
+     - passed in v06
+   * - E5
+     - At a core reset, the event of the cycle that ends at edge 3 is lost
+       when edge 3 is a ``csr_clk`` edge, while the text named the last
+       cycle before the reset (edge 4).
+     - medium
+     - The Interface document gives the rule by edge: an event of the cycle
+       ending at edge 3 is recorded only if edge 4 is a ``csr_clk`` edge, and
+       one ending at edge 4 never.
+     - not covered by a test; the bench checks the bit kept across the
+       reset
+     - open (v06)
+   * - E6
+     - With ``starvation_limit`` = 1 and both lower classes waiting, they take
+       every grant between them and class 0 waits, against "about every
+       other grant".
+     - low
+     - The field and the Interface document state it. The behaviour is that
+       of release 1.0.
+     - not covered by a test
+     - open (v06)
+   * - E7
+     - The Interface row for ``starvation_limit`` = 1 sets the flag "while a
+       better level waits", which differs from the arbiter section.
+     - low
+     - The row names an eligible read of a higher class.
+     - ``extremes`` (limit 1, expected set)
+     - passed in v06
+   * - E8
+     - The scan section counts 155 flops in chain 0, and release 1.1 adds
+       EVENTS bit 4 to it.
+     - low
+     - The scan section gives 156 for release 1.1.
+     - ``make eco-scan-shift`` (chain 0 of 156)
+     - passed in r16
+
+The review of release 1.0 after its sign-off gave the findings R1 to R5 of
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Eight ``be_rd_data`` inputs present 10 to 18.8 fF to the abutted back
+       end in the model of run t01.
+     - medium
+     - None needed in release 1.1. The t01 model was that of r08's layout.
+       In the release layout every north input has one buffer within 5.3 um
+       of its pin, and the largest north input is 1.51 fF (FF). The ECO adds
+       no buffer at the pins.
+     - ``make pin-loads``, ``make eco-pin-loads`` (at most 5 fF)
+     - passed in r16
+   * - R2
+     - Only ``be_rd_data[148]`` was read for the register beside its pin.
+     - medium
+     - Every north input is traced to its first registers in the routed
+       netlist, and the specification's Interfaces section says what is
+       built.
+     - ``make eco-input-registers``
+     - passed in r16
+   * - R3
+     - 21 windows of the macro row were judged by no sign-off draw, and the
+       whole-die deck did not finish.
+     - medium
+     - The kit's deck runs on clips of the windows that no draw judged
+       (``make drc-clips``), and finishes in minutes.
+     - ``make drc-clips`` on 1.0 (21 windows) and 1.1
+     - passed in r10, r18
+   * - R4
+     - The layout holds no spare cells, so a fix after masks needs every
+       layer.
+     - low
+     - The integration notes say so, with the free sites per region that
+       the ECO found.
+     - ``make eco-layout`` (free-site report)
+     - stated in r15
+   * - R5
+     - Run t02 has a record but no row in the table of runs.
+     - low
+     - The row is added.
+     - the table of runs
+     - done

@@ -164,11 +164,37 @@ be_rd_tag           in      6      echo of the command's tag
 be_rd_last          in      1      second beat of a return
 ==================  ======  =====  ===========================================
 
-Every north output is driven from a register beside its pin, and every north
-input lands in a register beside its pin. The four ready inputs
+Every north output is driven from a register beside its pin. Every north
+input has exactly one load at its pin, an input buffer or a hold buffer no
+more than 5.3 um away, so that it presents at most 1.6 fF to its neighbour.
+Behind that buffer the inputs reach their first registers as the following
+table gives, from the routed netlist of release 1.1 (``make
+eco-input-registers``, run r16). Buffers only means that no other cell
+stands between the pin and the register. Inverters only means one or two
+inverters, the netlist's way of buffering a wide load. Logic means the load
+select of a skid register or the handshake logic behind a valid or ready.
+
+==================  ======  =======  =========  =====  ======
+Interface           Inputs  Buffers  Inverters  Logic  Unread
+==================  ======  =======  =========  =====  ======
+AXI4 read address   62      0        0          62     0
+AXI4 write address  58      0        0          58     0
+AXI4 write data     290     288      0          1      1
+AXI4 read data      1       0        0          1      0
+AXI4 write reply    1       0        0          1      0
+Back-end command    1       0        0          1      0
+Back-end write      1       0        0          1      0
+Back-end read       264     34       222        1      7
+==================  ======  =======  =========  =====  ======
+
+Each address, ID, length, size, burst and QoS bit of AR and AW passes one
+AO32 cell, the load select of the intake's skid register, before its two
+registers, and each valid input reaches its skid and handshake registers
+through logic. The 222 read-return data bits that pass inverters reach the
+four entries of the return path's read FIFO. The four ready inputs
 (``s_axi_rready``, ``s_axi_bready``, ``be_cmd_ready``, ``be_wd_ready``) also
-drive the hold enable of their output register and of one skid register,
-through buffers only.
+drive the hold enable of their output register and of one skid register.
+``s_axi_wlast``, ``be_rd_tag`` and ``be_rd_last`` are not read.
 
 =========================
 Clocks, resets and modes
