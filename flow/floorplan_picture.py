@@ -171,6 +171,36 @@ print("picture: {0} cells, {1} signal ports, {2} M8 straps, {3} nets".format(
     len(cells), len(ports), len(straps), len(nets)))
 
 # ----------------------------------------------------------------------------
+# Cells added since a start layout
+# ----------------------------------------------------------------------------
+# With start_def set (an ECO on a routed layout), every cell that this DEF
+# holds and the start DEF does not is ringed. Fillers, taps and decaps are
+# left out on both sides, as above.
+start_names = None
+if globals().get("start_def"):
+    start_names = set()
+    in_components = False
+    with open(start_def) as design:
+        for line in design:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                in_components = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+                break
+            elif in_components and words[0] == "-" and not words[2].startswith(("FILLER", "TAPCELL", "DECAP")):
+                start_names.add(plain(words[1]))
+    if not start_names:
+        failures.append("the start DEF {0} holds no cells".format(start_def))
+        for failure in failures:
+            print("picture: ERROR " + failure)
+        sys.exit(1)
+    added   = sorted(name for name in cells if name not in start_names)
+    removed = sorted(name for name in start_names if name not in cells)
+    print("picture: {0} cells added and {1} removed since the start layout".format(len(added), len(removed)))
+
+# ----------------------------------------------------------------------------
 # Units by name
 # ----------------------------------------------------------------------------
 def named_unit(name):
@@ -358,6 +388,17 @@ painter.drawRect(box_rect(die[0], die[1], die[2], die[3]))
 painter.setPen(pen(0x606060, 1, pya.Qt.DashLine))
 painter.drawRect(box_rect(core_x0, core_y0, core_x1, core_y1))
 
+# Cells added since the start layout, ringed over everything else
+added_pen = 0x000000
+if start_names is not None:
+    painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+    painter.setPen(pen(added_pen, 2))
+    for name in added:
+        master, x, y, orient = cells[name]
+        cell_width, cell_height = sizes[master]
+        centre = box_rect(x, y, x + cell_width * dbu, y + cell_height * dbu).center()
+        painter.drawEllipse(centre, 7, 7)
+
 # ----------------------------------------------------------------------------
 # Pin groups
 # ----------------------------------------------------------------------------
@@ -408,6 +449,8 @@ entries.append(("macros by bank, 0 to 3 west to east", colour(bank_fills[1])))
 entries.append(("M8 VDD", colour(supply_colours["VDD"], 60)))
 entries.append(("M8 VSS", colour(supply_colours["VSS"], 60)))
 entries.append(("pin bars in the colour of the unit they reach", None))
+if start_names is not None:
+    entries.append(("ringed: {0} cells added since the start layout".format(len(added)), None))
 
 legend_font = font(12)
 painter.setFont(legend_font)

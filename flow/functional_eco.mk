@@ -149,6 +149,24 @@ $(ECO_GDS): $(ECO_ROUTE_DIR)/gds.sha256
 	    > $(ECO_ROUTE_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO_ROUTE_DIR)/gds.log; exit 1; }
 	@grep -h "^gds:" $(ECO_ROUTE_DIR)/gds.log || true
 
+# Floorplan picture of the patched layout, with the cells that the ECO added
+# to the 1.0 layout ringed. The README's picture is a copy of it.
+ECO_PICTURE := $(ECO_ROUTE_DIR)/$(TOP).floorplan.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_ROUTE_DIR)/floorplan_picture.sha256: flow/floorplan_picture.py FORCE
+	$(call content_stamp,)
+
+$(ECO_PICTURE): $(ECO_ROUTE_DIR)/floorplan_picture.sha256 $(ECO_FINAL_DEF)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/floorplan_picture.py \
+	    -rd def_file=$(ECO_FINAL_DEF) -rd start_def=$(ROUTED_DEF) -rd picture=$@ \
+	    -rd lefs="$(CELL_LEFS) $(MACRO_LEF)" -rd macro=$(MACRO_NAME) \
+	    > $(ECO_ROUTE_DIR)/floorplan_picture.log 2>&1 || { tail -n 30 $(ECO_ROUTE_DIR)/floorplan_picture.log; exit 1; }
+	@grep -h "^picture:" $(ECO_ROUTE_DIR)/floorplan_picture.log || true
+
 # ----------------------------------------------------------------------------
 # Project checks of the patched design
 # ----------------------------------------------------------------------------
