@@ -117,16 +117,25 @@ The deck was run twice on the whole GDS, as ``make drc-full`` runs it
 Figure                        r13's GDS           r14's GDS
 ============================  ==================  ==================
 Wall time when stopped        78 min              103 min
-Line of the deck reached      186 of 561          186 of 561
-Rule at that line             ACTIVE.S.2A         ACTIVE.S.2A
+Script line reached           186                 186
+Line in the deck file         203 of 561          203 of 561
+Rule at that line             ACTIVE.LUP.1        ACTIVE.LUP.1
 Resident memory when stopped  18.4 GB             22.8 GB
 ============================  ==================  ==================
 
-Both runs reached the device rules' line 186 within about 20 minutes and
+Both runs reached line 186 of the deck's script within about 20 minutes and
 stayed there, one thread busy and the memory growing. The first was stopped
 to keep memory for the release run, the second when its memory had stopped
 four seed runs. So ``make drc-full`` did not run to its end on this machine,
 and counts as failed, not as passed.
+
+KLayout numbers the lines of the script, which starts on line 18 of the
+deck file, inside its ``<text>`` element. Line 186 of the script is line 203
+of the file, the first of the two ACTIVE.LUP.1 rules, which size every
+transistor's active area by 30 um over the whole die. An earlier version of
+this record took the file's line 186 and named ACTIVE.S.2A; that was wrong.
+The project's clips (``scripts/drc_clips.py``, run r18) judge that rule on
+each window with every tap cell within 30 um added to the clip.
 
 Result
 ======
