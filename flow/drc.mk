@@ -35,7 +35,8 @@ drc-clips:
 # Window 1.0 holds only another fault in its halo, which must not count.
 drc-clips-bad:
 	@mkdir -p $(DRC_CLIP_DIR)/bad
-	! python3 scripts/drc_clips.py --gds tests/cases/drc_clips/spacing.gds --top $(TOP) --die 30 10 \
+	python3 tests/cases/drc_clips/make_spacing_case.py $(DRC_CLIP_DIR)/bad/spacing.gds
+	! python3 scripts/drc_clips.py --gds $(DRC_CLIP_DIR)/bad/spacing.gds --top $(TOP) --die 30 10 \
 	    --windows 0.0 1.0 --judged tests/cases/drc_full/judged --out $(DRC_CLIP_DIR)/bad \
 	    --deck $(DRC_CLIP_DECK) --jobs 2 --timeout 300 > $(DRC_CLIP_DIR)/bad/result.txt
 	cat $(DRC_CLIP_DIR)/bad/result.txt

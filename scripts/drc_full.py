@@ -3,9 +3,10 @@
 # ============================================================================
 # Sign-off's DRC check runs the kit's deck on a sample of the die's windows.
 # This check reads the report of the same deck run once on the whole GDS,
-# and fails on any marker of a rule that has no marker in the windows of
-# sign-off runs whose drc check passed. A new marker of a rule that those
-# windows also show is not told apart, as in sign-off's own check.
+# and fails on any marker of a rule that sign-off runs whose drc check
+# passed do not list among their markers of the rules that stock blocks
+# break. A new marker of a rule that those runs list is not told apart, as
+# in sign-off's own check.
 #
 #   drc_full.py --report FULL.lyrdb --judged SIGNOFF_FOLDER... --top NAME
 #
@@ -26,6 +27,10 @@ class Unread(Exception):
     pass
 
 
+# The rules that a passed run does not judge are those that its own marker
+# list (drc/violations.txt) names. A window's marker database can also hold
+# markers of other rules in the halo around the window, which sign-off does
+# not count there and which are judged here.
 def read_judged(folders, top):
     rules = collections.Counter()
     windows = 0
@@ -38,14 +43,43 @@ def read_judged(folders, top):
         drc = report.get("checks", {}).get("drc")
         if drc is None or drc.get("status") != "pass":
             raise Unread("the drc check of %s did not pass" % folder)
+        listed = read_listed(os.path.join(folder, "drc", "violations.txt"))
         databases = sorted(glob.glob(os.path.join(folder, "drc", "window*.lyrdb")))
         if not databases:
             raise Unread("no window marker databases in %s" % folder)
         for database in databases:
             _, markers = read_report(database, top)
-            rules.update(set(markers))
+            rules.update(name for name in set(markers) if rule_id(name) in listed)
             windows += 1
     return rules, windows
+
+
+# Each line of the marker list is a rule and the four corners of a marker.
+def read_listed(path):
+    if not os.path.isfile(path):
+        raise Unread("no marker list %s" % path)
+    listed = set()
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 5:
+                raise Unread("%s line %d is not a rule and four coordinates" % (path, number))
+            listed.add(words[0])
+    return listed
+
+
+# A category is named by its rule, sometimes followed by the rule's text. The
+# kit's deck writes one rule's name twice with no blank between
+# ("LIG.LISD.S.7LIG.LISD.S.7 : ..."), which counts as the rule once.
+def rule_id(name):
+    words = name.split()
+    token = words[0] if words else ""
+    half = len(token) // 2
+    if token and len(token) % 2 == 0 and token[:half] == token[half:]:
+        token = token[:half]
+    return token
 
 
 # A marker names its rule in quotes. The kit's deck names one rule with two
