@@ -49,7 +49,8 @@ def read_judged(folders, top):
             raise Unread("no window marker databases in %s" % folder)
         for database in databases:
             _, markers = read_report(database, top)
-            rules.update(name for name in set(markers) if rule_id(name) in listed)
+            ids = read_rule_ids(database)
+            rules.update(name for name in set(markers) if ids.get(name) in listed)
             windows += 1
     return rules, windows
 
@@ -70,16 +71,33 @@ def read_listed(path):
     return listed
 
 
-# A category is named by its rule, sometimes followed by the rule's text. The
-# kit's deck writes one rule's name twice with no blank between
-# ("LIG.LISD.S.7LIG.LISD.S.7 : ..."), which counts as the rule once.
-def rule_id(name):
-    words = name.split()
+# A category is named by its rule, sometimes followed by the rule's text, and
+# its description starts with the rule. The kit's deck writes one rule's name
+# as two blanks (M1.S.2), whose rule is then read from the description, and
+# one twice with no blank between ("LIG.LISD.S.7LIG.LISD.S.7 : ..."), which
+# counts as the rule once.
+def rule_id(name, description=""):
+    words = name.split() or description.split()
     token = words[0] if words else ""
     half = len(token) // 2
     if token and len(token) % 2 == 0 and token[:half] == token[half:]:
         token = token[:half]
     return token
+
+
+def read_rule_ids(path):
+    ids = {}
+    try:
+        for _, element in ElementTree.iterparse(path, events=("end",)):
+            if element.tag == "category" and element.find("name") is not None:
+                name = element.find("name").text or ""
+                description = element.find("description")
+                ids[name] = rule_id(name, description.text or "" if description is not None else "")
+            elif element.tag == "item":
+                element.clear()
+    except ElementTree.ParseError as error:
+        raise Unread("%s is not a whole report: %s" % (path, error))
+    return ids
 
 
 # A marker names its rule in quotes. The kit's deck names one rule with two
