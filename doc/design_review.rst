@@ -354,7 +354,7 @@ the following table.
      - The kit's deck runs on clips of the windows that no draw judged
        (``make drc-clips``), and finishes in minutes.
      - ``make drc-clips`` on 1.0 (21 windows) and 1.1
-     - passed in r10, r18
+     - passed in r18
    * - R4
      - The layout holds no spare cells, so a fix after masks needs every
        layer.
