@@ -1118,8 +1118,11 @@ The logic cells start at the mean position of the cells that they connect
 to and are legalized into free sites. The nets whose pins changed lose their
 wires and are routed again incrementally. Repair rounds then run as in the
 1.0 flow, with the 1.0 cells held, so that repair may only resize the new
-cells and add buffers. The 1.0 finishing scripts fill the rows and write the
-views.
+cells and add buffers. Each round is timed on the sign-off command's
+extraction, made by the open extractor from a DEF of the round's layout,
+because the router's own extraction gives about 8% more wire capacitance.
+At most three rounds run, and none runs once setup and hold are met. The
+1.0 finishing scripts fill the rows and write the views.
 
 The 1.0 layout holds no spare cells. The free sites of the 1.0 layout with
 its fillers taken out are given in the following table, in four columns of

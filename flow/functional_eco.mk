@@ -92,7 +92,7 @@ ECO_GDS        := $(ECO_ROUTE_DIR)/$(TOP).gds
 
 eco-layout: $(ECO_DB)
 
-$(ECO_ROUTE_DIR)/inputs.sha256: flow/functional_eco.tcl $(ROUTE_COMMON) $(ECO_PLAN) $(ECO_START_DB) \
+$(ECO_ROUTE_DIR)/inputs.sha256: flow/functional_eco.tcl flow/eco_extract.tcl $(ROUTE_COMMON) $(ECO_PLAN) $(ECO_START_DB) \
         $(SCAN_CHAINS) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call content_stamp,$(LIB_FILES_SLOW) $(LIB_FILES_FAST) $(MACRO_LIB) $(DONT_USE_CELLS))
 
@@ -100,7 +100,8 @@ $(ECO_DB) $(ECO_ROUTE_DIR)/scan_chains.tsv &: $(ECO_ROUTE_DIR)/inputs.sha256
 	@mkdir -p $(ECO_ROUTE_DIR)
 	@md5sum $(ECO_START_DEF) | sed 's/^/eco: start DEF md5 /'
 	ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_PLAN=$(ECO_PLAN) \
-	    ECO_START_CHAINS=$(SCAN_CHAINS) $(PNR) flow/functional_eco.tcl > $(ECO_ROUTE_DIR)/eco.log 2>&1 \
+	    ECO_START_CHAINS=$(SCAN_CHAINS) ECO_EXTRACTOR="$(OPENROAD)" \
+	    $(PNR) flow/functional_eco.tcl > $(ECO_ROUTE_DIR)/eco.log 2>&1 \
 	    || { tail -n 30 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
 	@grep -h "^FLOW\|^eco:" $(ECO_ROUTE_DIR)/eco.log || true
 

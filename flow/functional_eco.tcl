@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
+set flow_dir   [file dirname [info script]]
 set eco_dir    $::env(ECO_BUILD)
 set route_dir  $eco_dir/route
 set start_db   $::env(ECO_START_DB)
@@ -613,10 +614,17 @@ set hold_margin  2
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set spef_file    $route_dir/$design.eco.spef
 
+# Each round is timed on the sign-off command's extraction: the layout goes
+# out as a DEF to the open extractor (flow/eco_extract.tcl) and its SPEF
+# comes back.
 proc extract {} {
-    global platform_dir spef_file
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef_file
+    global flow_dir route_dir design spef_file
+    set round_def $route_dir/$design.round.def
+    write_def $round_def
+    set ::env(EXTRACT_DEF)  $round_def
+    set ::env(EXTRACT_SPEF) $spef_file
+    exec {*}$::env(ECO_EXTRACTOR) $flow_dir/eco_extract.tcl \
+        > $route_dir/eco_extract.log 2>@1
     read_spef $spef_file
 }
 
