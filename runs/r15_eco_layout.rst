@@ -74,7 +74,7 @@ Macro row     828.4 um2    833.9 um2    848.6 um2    843.1 um2
 Routing and repair
 ==================
 
-The 78 touched nets were routed incrementally. The flow's extraction of the
+The 78 touched nets were routed incrementally. The extraction of the
 patched layout met setup and hold before any repair round, so no round ran:
 
 .. code-block:: text
@@ -83,8 +83,22 @@ patched layout met setup and hold before any repair round, so no round ran:
    0           21.2 ps       0.0 ps       4.8 ps       4.9 ps       78
    cells added 30, removed 3, start cells moved 0
 
-The figures are those of the flow's own extraction, not of the sign-off
-command's; the sign-off figures of this layout are in run r16. The worst
+These figures are those of the router's own extraction, which the script
+used at commit ``2da716d``. That extraction gives 188.0 pF of net
+capacitance on this layout where the sign-off command's gives 173.9 pF. From
+commit ``f0caa39`` each round is timed on the sign-off command's
+extraction (``flow/eco_extract.tcl``). The ECO stage rerun with it on the
+same build folder gave round 0 as:
+
+.. code-block:: text
+
+   round    setup slow     TNS slow    hold func   hold shift     nets
+   0           34.0 ps       0.0 ps       4.0 ps       4.0 ps       78
+   cells added 30, removed 3, start cells moved 0
+
+and again needed no round; its database was the same, so the finishing
+stages did not rerun and the final DEF stayed ``3c7e429e``. The sign-off
+figures of this layout are in run r16. The worst
 paths into the new registers at SS (``secchiara_dmc.eco_paths.rpt``) are
 +40.6 ps into EVENTS bit 4 from the event hold, +51.8 ps between the two
 hold flops and +90.8 ps from ``starvation_limit`` into the hold.
