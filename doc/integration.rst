@@ -39,6 +39,54 @@ Register-file macros          20 ``fakeregfile_64x64``, 8.36 x     \-
                               south edge
 ============================  ===================================  =====
 
+The figures are those of release 1.0. Release 1.1 changes them as
+subsection 1.1 gives.
+
+Release 1.1
+-----------
+
+Release 1.1 adds EVENTS.starved_grant to the register file (Secchiara-DMC
+Specification, section Release 1.1 ECO). It was built as an ECO on the
+routed 1.0 layout: the outline, the pins and their order, the abstract's
+obstructions, the supply pins, the clock tree and the place of every 1.0
+cell are those of release 1.0, and only the cells of the change were added
+(run r15). A parent that placed release 1.0 places release 1.1 unchanged,
+with the views of the 1.1 hand-off; section 8.1 gives what differs in them.
+
+============================  ===================================  =====
+Figure                        Release 1.1                          Run
+============================  ===================================  =====
+Cells added by the ECO        30: 19 logic cells, 3 scan flops     r15
+                              and 8 buffers that take far taps
+Cells removed                 3, left without loads by the change  r15
+1.0 cells moved               0                                    r15
+Standard cells after routing  88,837                               r16
+Flops                         19,114, of which 19,108 scan flops   r15
+Standard-cell area            13,764 um2 without taps              r16
+============================  ===================================  =====
+
+Spare cells and free sites
+--------------------------
+
+The block holds no spare cells, in release 1.0 or 1.1. A change after the
+masks have been made therefore needs new masks of every layer, base layers
+included; only a change before masks can be made as an ECO like that of
+release 1.1, in the sites that the fillers hold. With the fillers taken out,
+the 1.0 layout leaves the free area of the following table, in four columns
+of one bank each, from west to east, and three bands (run r15). The north
+band is the top 10 um of the core, where the port registers stand, and the
+macro row reaches the top of the macros.
+
+============  ===========  ===========  ===========  ===========
+Band          Column 0     Column 1     Column 2     Column 3
+============  ===========  ===========  ===========  ===========
+North band    325.9 um2    287.7 um2    318.4 um2    355.3 um2
+Logic         2,100.2 um2  2,197.8 um2  2,226.3 um2  2,305.5 um2
+Macro row     828.4 um2    833.9 um2    848.6 um2    843.1 um2
+============  ===========  ===========  ===========  ===========
+
+The 1.1 change took 3.2 um2 of the logic band of column 0.
+
 =========
 Placement
 =========
@@ -263,8 +311,28 @@ be\_*       core_clk  450 ps    450 ps    5 fF   back end, abutted
 s_axil\_*   csr_clk   1,250 ps  1,250 ps  10 fF  AXI4-Lite master
 ==========  ========  ========  ========  =====  =====================
 
-Every north output is driven from a register beside its pin, and every north
-input lands in a register beside its pin. In shift mode every port but the
+Every north output is driven from a register beside its pin. Every north
+input has one load at its pin, an input buffer or a hold buffer, and
+reaches its first registers as the Secchiara-DMC Specification, section
+Interfaces, gives. The largest pin capacitance of each interface in the
+Liberty models of release 1.1 is given in the following table (``make
+eco-pin-loads``, run r16); the models of release 1.0 give the same figures.
+The limit for a north input is 5 fF.
+
+======================  ======  ========  ========  ========  ==================
+Interface               Inputs  SS        TT        FF        Largest at
+======================  ======  ========  ========  ========  ==================
+AXI4 read address       62      1.145 fF  1.179 fF  1.238 fF  ``s_axi_arlen[5]``
+AXI4 write address      58      1.131 fF  1.165 fF  1.224 fF  ``s_axi_awlen[4]``
+AXI4 write data         290     0.997 fF  1.025 fF  1.077 fF  ``s_axi_wdata[33]``
+AXI4 read data          1       0.729 fF  0.757 fF  0.799 fF  ``s_axi_rready``
+AXI4 write response     1       0.844 fF  0.872 fF  0.915 fF  ``s_axi_bready``
+Back-end command        1       0.869 fF  0.911 fF  0.975 fF  ``be_cmd_ready``
+Back-end write data     1       0.807 fF  0.835 fF  0.877 fF  ``be_wd_ready``
+Back-end read return    264     1.372 fF  1.428 fF  1.514 fF  ``be_rd_data[34]``
+======================  ======  ========  ========  ========  ==================
+
+In shift mode every port but the
 clocks, ``scan_mode`` and ``scan_en`` has 4,000 ps outside against
 ``scan_clk``.
 
@@ -356,6 +424,10 @@ Chains                                  Clock     Flops per chain  Run
 1, 2, 4, 5, 7, 8, 10, 11, 13 and 14     core_clk  1,263            r13
 ======================================  ========  ===============  =====
 
+Release 1.1 adds one scan flop to chain 0, which then holds 156, and one
+each to chains 5 and 7, which then hold 1,264 (run r15). The other chains
+are those of release 1.0.
+
 Each ``scan_out`` pin is driven through a buffer by the last flop of its chain.
 Shift is on the rising edge of ``scan_clk``. The scan flops have only an
 inverted output, so every link inverts, and a chain of L flops returns
@@ -435,6 +507,37 @@ with what each holds and what it leaves out.
        built them
      - \-
 
+Release 1.1 views
+-----------------
+
+``make eco-handoff`` builds the hand-off of release 1.1 from the ECO's
+layout into build/eco/handoff, with the same files, and ``make
+compare-views`` compares it with the 1.0 folder of the same build. The
+comparison of run t04 found:
+
+* LEF: the same apart from its comment lines, so the outline, pins,
+  obstructions and supply pins are unchanged.
+* Pin order: the same 1,438 pins apart from the comment lines.
+* Liberty models: the same ports, arcs and groups. The area grows by 3.2
+  um2. On the AXI4 and back-end interfaces the largest change of a check or
+  clock-to-output value is 0.9 ps at SS (the hold of ``be_rd_valid``), and
+  their pin capacitances change by 0.002 fF at most; the reset inputs change
+  by 1.4 ps. The AXI4-Lite inputs change by up to 21.0 ps in setup and 12.1
+  ps in hold at SS (``s_axil_araddr[3]``), and the model's minimum period of
+  ``csr_clk`` by 20.9 ps, because the read data of EVENTS now passes the new
+  select; their budgets of 1,250 ps leave room for it. The scan ports
+  change by up to 3.1 ps.
+  Some tables of the AXI4-Lite and scan ports are written over other index
+  values.
+* Netlist, parasitics and chain table: changed by the ECO, as expected.
+* Constraints: the same apart from the reference pin of the port budgets,
+  which is the register clock pin nearest to the mean clock arrival and now
+  falls on another register; the budgets themselves are unchanged.
+* Skew schedule: the measured lines change by 0.1 ps at most.
+
+Section 4 gives the port budgets that the trial of run t04 met with the 1.1
+models.
+
 =================
 Known weaknesses
 =================
@@ -444,12 +547,16 @@ The following weaknesses are known from the runs and are not answered.
 * The power and drop figures and the Liberty arcs through the macros rest on
   the register file's typical-only views, so they are estimates.
 * Each sign-off DRC run judges 71 of the die's 352 windows of 10 um, and its
-  draw seldom takes a window of the macro row. With r13's draw, 33 runs with
-  other seeds judged 331 of the 352 windows, all with no marker, and 21
-  windows over the macro row were judged by none. The kit's deck on the
-  whole die did not run to its end (run r10). The macros were taken as
-  their LEF pins for DRC and LVS, and LVS traced metal to the cells' pins
-  without extracting devices, because the kit has no LVS deck.
+  draw seldom takes a window of the macro row. On the 1.0 layout, 34 draws
+  judged 331 of the 352 windows with no marker (run r10), and the project's
+  stand-in, the kit's deck on clips of single windows (``make drc-clips``),
+  judged the other 21 with no marker (run r18). On the 1.1 layout the
+  windows that the ECO changed and those that no draw took were judged by
+  draws and clips as run r18 gives. The kit's deck on the whole die did not
+  run to its end (run r10), so the die has never been judged in one piece.
+  The macros were taken as their LEF pins for
+  DRC and LVS, and LVS traced metal to the cells' pins without extracting
+  devices, because the kit has no LVS deck.
 * Two mutants survive (runs r08 and v04). One loads a register of the read
   lookup in every cycle, though it is read only in the cycle after a pop, and
   the other boosts class 0, whose levels stay 0 after reset. Neither can
@@ -465,11 +572,11 @@ The following weaknesses are known from the runs and are not answered.
   three clock edges in a row (commit ``9805fc6``), through an enable that
   exists only in simulation. Runs from random and all-ones starts pass (run
   v03), and a bench that never holds reset that long runs without them.
-* In the flat block ``be_rd_data[148]`` reaches two entries of the return
-  path's read FIFO through an input buffer and two inverters, not the
-  register beside the pin that the specification describes, and eight
-  ``be_rd_data`` inputs show 10 to 18.8 fF of pin capacitance in the model
-  (run t01). Only the paths of that one port were read.
+* The north inputs of AXI4 read and write address reach their first
+  registers through the load select of a skid register, and 222 read-return
+  data bits through one or two inverters, not through buffers alone
+  (Secchiara-DMC Specification, section Interfaces; run r16). Each input
+  still has a single buffer at its pin and presents at most 1.514 fF.
 * The back-end outputs leave a parent-side minimum delay of -8.2 ps in the
   placement trial, because a stand-in register's hold time is longer than
   its abutted wire. The block's hold margin of at least 29.2 ps at FF covers
@@ -477,3 +584,11 @@ The following weaknesses are known from the runs and are not answered.
 * The timing audits of the whole sign-off run use one thread and took 81
   minutes in r07, 93 in r08 and 37 in r13, the larger part of the sign-off
   command.
+* Release 1.1 has no spare cells, as release 1.0 has none (subsection 1.2).
+* Two cases of the release 1.1 review are not covered by a test: the event
+  of the cycle that ends at the third edge of a core reset, which is kept
+  only when the fourth edge is a ``csr_clk`` edge, and ``starvation_limit``
+  = 1 with both lower classes waiting, where class 0 waits behind them
+  (Secchiara-DMC Design Review, cases E5 and E6).
+* The release 1.1 bench leaves the same two mutants alive as release 1.0
+  (run v06).

@@ -16,3 +16,20 @@ secchiara_dmc,setup_slack_ns,0.050637
 secchiara_dmc,synth_cells,72033
 secchiara_dmc,timed_endpoints,83928
 secchiara_dmc,wire_length_um,996029
+secchiara_dmc-eco,bench_read_gbps,25.6
+secchiara_dmc-eco,bench_window_end_ns,4788.8
+secchiara_dmc-eco,bench_window_start_ns,1038.8
+secchiara_dmc-eco,bench_write_gbps,25.6
+secchiara_dmc-eco,cell_area_um2,13764.1
+secchiara_dmc-eco,core_area_um2,32895.7
+secchiara_dmc-eco,die_area_um2,34723.4
+secchiara_dmc-eco,excepted_endpoints,12
+secchiara_dmc-eco,exceptions,8
+secchiara_dmc-eco,hold_slack_ns,0.004067
+secchiara_dmc-eco,max_delays_ns,3.75
+secchiara_dmc-eco,period_ns,1.25
+secchiara_dmc-eco,power_mw,155.979
+secchiara_dmc-eco,setup_slack_ns,0.041693
+secchiara_dmc-eco,synth_cells,72550
+secchiara_dmc-eco,timed_endpoints,83940
+secchiara_dmc-eco,wire_length_um,996670
