@@ -2,9 +2,9 @@
 .. r16_record_run.rst  whole sign-off of 1.0 and the 1.1 ECO with the record
 .. ============================================================================
 
-=====================================================
+======================================================
 r16: Record run of release 1.0 and the release 1.1 ECO
-=====================================================
+======================================================
 
 A clean checkout of commit ``2da716d`` with an empty build folder ran ``make
 signoff SIGNOFF_FLAGS=--record THREADS=4``. The target builds the 1.0 flow

@@ -24,8 +24,8 @@ The picture shows the floorplan of the release 1.1 layout (final DEF md5
 along the south edge coloured by bank, the standard cells coloured by the
 unit that they belong to, the north and west pin groups and the M8 supply
 straps. The 30 cells that the ECO added to the 1.0 layout are ringed; they
-lie in the west of the logic, beside the class arbiter and the register
-file. It is drawn by `flow/floorplan_picture.py` (`make eco-picture`) from
+lie in the west of the logic, among the class queues and beside the
+register file. It is drawn by `flow/floorplan_picture.py` (`make eco-picture`) from
 the routed DEFs of 1.1 and 1.0 and copied to doc/; `make picture` draws the
 1.0 layout alone. A picture of the routing of M3 to M7 is written by
 `make gds` into the build folder.
