@@ -144,8 +144,40 @@ start (14 runs) passed; 6 passed, 0 failed. On 1.1:
 
 The floorplan check passed 10 of 10, the clock report 11 of 11 and the
 crossing report 7 of 7. The largest north input is ``be_rd_data[34]`` with
-1.514 fF at FF, and the inputs reach their first registers as the
-specification's Interfaces section gives (``eco-input-registers``).
+1.514 fF at FF. ``eco-input-registers`` traced every north input of the
+routed 1.1 netlist to its first registers and listed those that pass more
+than buffers:
+
+.. code-block:: text
+
+   interface            inputs  buffers inverters  logic  unread
+   axi_read_address         62        0         0     62       0
+   axi_write_address        58        0         0     58       0
+   axi_write_data          290      288         0      1       1
+   axi_read_data             1        0         0      1       0
+   axi_write_reply           1        0         0      1       0
+   backend_command           1        0         0      1       0
+   backend_write             1        0         0      1       0
+   backend_read            264       34       222      1       7
+   backend_read through inverters: be_rd_data[64:0], be_rd_data[78:66], be_rd_data[91:81],
+     be_rd_data[95:94], be_rd_data[97], be_rd_data[100:99], be_rd_data[102], be_rd_data[105:104],
+     be_rd_data[107], be_rd_data[117:114], be_rd_data[119], be_rd_data[121], be_rd_data[129:127],
+     be_rd_data[136:131], be_rd_data[141:138], be_rd_data[144:143], be_rd_data[166:147],
+     be_rd_data[176:168], be_rd_data[182:178], be_rd_data[189:184], be_rd_data[248:191],
+     be_rd_data[251:250], be_rd_data[255:253]
+   axi_read_address through logic: s_axi_arvalid, s_axi_arid[9:0], s_axi_araddr[33:0], s_axi_arlen[7:0],
+     s_axi_arsize[2:0], s_axi_arburst[1:0], s_axi_arqos[3:0]
+   axi_write_address through logic: s_axi_awvalid, s_axi_awid[9:0], s_axi_awaddr[33:0], s_axi_awlen[7:0],
+     s_axi_awsize[2:0], s_axi_awburst[1:0]
+   axi_write_data through logic: s_axi_wvalid
+   axi_read_data through logic: s_axi_rready
+   axi_write_reply through logic: s_axi_bready
+   backend_command through logic: be_cmd_ready
+   backend_write through logic: be_wd_ready
+   backend_read through logic: be_rd_valid
+
+The specification's Interfaces section gives the same counts and what the
+logic is.
 
 Not run
 =======
