@@ -169,10 +169,11 @@ input has exactly one load at its pin, an input buffer or a hold buffer no
 more than 5.3 um away, so that it presents at most 1.6 fF to its neighbour.
 Behind that buffer the inputs reach their first registers as the following
 table gives, from the routed netlist of release 1.1 (``make
-eco-input-registers``, run r16, whose record lists the inputs). Buffers only means that no other cell
-stands between the pin and the register. Inverters only means one or two
-inverters, the netlist's way of buffering a wide load. Logic means the load
-select of a skid register or the handshake logic behind a valid or ready.
+eco-input-registers``, run r16, whose record lists the inputs). Buffers
+only means that no other cell stands between the pin and the register.
+Inverters only means one or two inverters, the netlist's way of buffering a
+wide load. Logic means the load select of a skid register or the handshake
+logic behind a valid or ready.
 
 ==================  ======  =======  =========  =====  ======
 Interface           Inputs  Buffers  Inverters  Logic  Unread
