@@ -57,8 +57,14 @@ checks passed, then built the ECO (``3c7e429e``) and printed
 on both layouts. It wrote the figures of both configurations to
 ``runs/signoff.csv``.
 
-Release 1.1 is the commit that added this note, tagged ``v1.1``. Its
-release run is run r17 (``runs/r17_release.rst``).
+Release 1.1 is commit ``784c25d``, the commit that added this note,
+tagged ``v1.1``. Its release run r17 ran ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of it with an empty build
+folder. The 1.0 part printed ``SIGNOFF PASS`` with 29 checks passed, the
+release bars applied and the 19 recorded figures equal to r16's. The run
+was then cut off while it built the ECO, before the 1.1 configuration was
+judged, so the release bars have not been applied to 1.1; the record run
+r16 is the sign-off of 1.1 (``runs/r17_release.rst``).
 
 The main figures of r16 against those of release 1.0 (run r13) are given in
 the following table.
