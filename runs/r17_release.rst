@@ -21,14 +21,25 @@ their bounds, each equal to r16's), and the project's checks passed 6 of 6.
 It took 2 h 2 min, of which the sign-off command's timing audits took 71
 minutes on one thread each.
 
-The 1.1 part had started the ECO build when this record was written. From
-the durations of r16 it would end after the session's time limit, so it was
-cut off before a verdict. **The release run of the 1.1 configuration has not
+The 1.1 part then built the ECO from the rebuilt 1.0 database with the
+script of this commit, whose repair rounds are timed on the sign-off
+command's extraction. It gave the layout of runs r15 and r16 (final DEF md5
+``3c7e429e``) with no repair round:
+
+.. code-block:: text
+
+   eco: round    setup slow     TNS slow    hold func   hold shift     nets
+   eco: 0           34.0 ps       0.0 ps       4.0 ps       4.0 ps       78
+   eco: cells added 30, removed 3, start cells moved 0
+
+The ECO's sign-off started at 21:10. From the durations of the 1.0 part it
+would end after the session's time limit, so the run was cut off before the
+1.1 verdict. **The release run of the 1.1 configuration has not
 been done**; release 1.1 rests on the record run r16, whose ECO sign-off
 printed ``SIGNOFF PASS`` with 29 checks at commit ``2da716d``. Between
 ``2da716d`` and ``784c25d`` the ECO script changed in one respect, the
-extraction of its repair rounds, which left the ECO's database unchanged on
-the same inputs (run r15).
+extraction of its repair rounds, and this run shows that the changed script
+gives the same layout from an empty build folder.
 
 Sign-off report of release 1.0
 ==============================
