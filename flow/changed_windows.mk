@@ -32,14 +32,15 @@ changed-windows:
 # compared with itself must give no window, and a missing top cell must fail.
 changed-windows-test:
 	@mkdir -p $(CHANGED_TEST_DIR)
-	python3 scripts/changed_windows.py --old $(CHANGED_CASE)/old.gds --new $(CHANGED_CASE)/new.gds \
+	python3 $(CHANGED_CASE)/make_pair.py $(CHANGED_TEST_DIR)
+	python3 scripts/changed_windows.py --old $(CHANGED_TEST_DIR)/old.gds --new $(CHANGED_TEST_DIR)/new.gds \
 	    --top $(TOP) --die 40 20 --out $(CHANGED_TEST_DIR)/extra.txt
 	test "$$(cat $(CHANGED_TEST_DIR)/extra.txt)" = 2.1
-	python3 scripts/changed_windows.py --old $(CHANGED_CASE)/old.gds --new $(CHANGED_CASE)/new.gds \
+	python3 scripts/changed_windows.py --old $(CHANGED_TEST_DIR)/old.gds --new $(CHANGED_TEST_DIR)/new.gds \
 	    --top $(TOP) --die 40 20 --halo 1 --out $(CHANGED_TEST_DIR)/halo.txt
 	test "$$(cat $(CHANGED_TEST_DIR)/halo.txt)" = "$$(printf '2.1\n3.1')"
-	python3 scripts/changed_windows.py --old $(CHANGED_CASE)/old.gds --new $(CHANGED_CASE)/old.gds \
+	python3 scripts/changed_windows.py --old $(CHANGED_TEST_DIR)/old.gds --new $(CHANGED_TEST_DIR)/old.gds \
 	    --top $(TOP) --die 40 20 --out $(CHANGED_TEST_DIR)/same.txt
 	test ! -s $(CHANGED_TEST_DIR)/same.txt
-	! python3 scripts/changed_windows.py --old $(CHANGED_CASE)/old.gds --new $(CHANGED_CASE)/new.gds \
+	! python3 scripts/changed_windows.py --old $(CHANGED_TEST_DIR)/old.gds --new $(CHANGED_TEST_DIR)/new.gds \
 	    --top $(TOP)_missing --die 40 20
