@@ -213,8 +213,9 @@ project's sign-off and is needed for `make bench`, `make verify`,
 `make eco-bench`, `make early`, `make ci` and `make signoff`. The test
 command is `make ci`, which `.ci/run` starts; it runs the 1.0 checks and the
 bench on the patched 1.1 RTL. From an empty build folder and an empty home
-folder, `.ci/run` passed 7 of 7 steps in 22 min 03 s at commit `2da716d`,
-beside the record run r16 and DRC runs on the same machine.
+folder, `.ci/run` passed 7 of 7 steps in 20 min 37 s at commit `4d29c31`,
+beside the release run r17, and in 22 min 03 s at `2da716d`, beside the
+record run r16 and DRC runs.
 
 `make signoff` from an empty build folder took 4 h 11 min at commit
 `2da716d` (run r16): the 1.0 flow, its sign-off and checks, then the ECO,
