@@ -32,9 +32,26 @@ command's extraction. It gave the layout of runs r15 and r16 (final DEF md5
    eco: 0           34.0 ps       0.0 ps       4.0 ps       4.0 ps       78
    eco: cells added 30, removed 3, start cells moved 0
 
-The ECO's sign-off started at 21:10. From the durations of the 1.0 part it
-would end after the session's time limit, so the run was cut off before the
-1.1 verdict. **The release run of the 1.1 configuration has not
+The ECO's sign-off started at 21:10 with the release bars. By 21:49 it had
+passed every check but the timing audits and the checks that follow them:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 235 s
+   PASS  equiv        6 of 6 items passed, 566 s
+   PASS  frozen       7 of 7 items passed, 935 s
+   PASS  mutants      2 of 2 items passed, 941 s
+   PASS  lvs          7 of 7 items passed, 1223 s
+   PASS  slack        36 of 36 items passed, 1432 s
+   PASS  rtl          6 of 6 items passed, 1464 s
+   PASS  drc          3 of 3 items passed, 1789 s
+   PASS  routing      5 of 5 items passed, 2322 s
+
+with size, structure, placement, design, grid, crossings, coverage, macros,
+gatesim, electrical, parasitics, corners, power and ir passed as well. The
+timing audits (exceptions, constrained, clocks, sdc), which took 71 minutes
+in the 1.0 part, would end after the session's time limit, so the run was
+cut off before the goals, the record comparison and the 1.1 verdict. **The release run of the 1.1 configuration has not
 been done**; release 1.1 rests on the record run r16, whose ECO sign-off
 printed ``SIGNOFF PASS`` with 29 checks at commit ``2da716d``. Between
 ``2da716d`` and ``784c25d`` the ECO script changed in one respect, the
@@ -103,8 +120,8 @@ Project's checks
 Not run
 =======
 
-The release bars and the record comparison were not applied to the 1.1
-configuration, and the project's checks of this run did not reach the 1.1
-layout. A release run of 1.1 needs about four hours on this machine at four
+The 1.1 configuration's timing audits, goals and record comparison did
+not run under the release bars, so it has no release verdict, and the
+project's checks of this run did not reach the 1.1 layout. A release run of 1.1 needs about four hours on this machine at four
 threads, most of it in the two configurations' single-threaded timing
 audits.
