@@ -61,10 +61,11 @@ Release 1.1 is commit ``784c25d``, the commit that added this note,
 tagged ``v1.1``. Its release run r17 ran ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of it with an empty build
 folder. The 1.0 part printed ``SIGNOFF PASS`` with 29 checks passed, the
-release bars applied and the 19 recorded figures equal to r16's. The run
-was then cut off while it built the ECO, before the 1.1 configuration was
-judged, so the release bars have not been applied to 1.1; the record run
-r16 is the sign-off of 1.1 (``runs/r17_release.rst``).
+release bars applied and the 19 recorded figures equal to r16's. It then
+rebuilt the same 1.1 layout, whose checks passed up to the timing audits,
+and was cut off before the audits, goals and record comparison of 1.1
+ended, so 1.1 has no release verdict; the record run r16 is the sign-off
+of 1.1 (``runs/r17_release.rst``).
 
 The main figures of r16 against those of release 1.0 (run r13) are given in
 the following table.

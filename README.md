@@ -86,9 +86,11 @@ See [runs/r16_record_run.rst](runs/r16_record_run.rst). Release 1.1 is
 commit `784c25d`, tagged `v1.1`. Its release run r17 ran `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of it with an empty build
 folder; the 1.0 part printed `SIGNOFF PASS` with 29 checks and the release
-bars applied, its 19 recorded figures equal to r16's, but the run was cut
-off by the session's time limit while it built the 1.1 ECO, so **the
-release bars have not yet been applied to the 1.1 configuration**
+bars applied, its 19 recorded figures equal to r16's. It rebuilt the same
+1.1 layout from the empty folder, and the 1.1 configuration passed every
+check up to the timing audits, but the run was cut off by the session's
+time limit before the audits, goals and record comparison of 1.1 ended, so
+**1.1 has no release verdict yet**
 ([runs/r17_release.rst](runs/r17_release.rst)). The pending list in
 [signoff/pending](signoff/pending) is empty. The sign-off command is the
 installed `signoff`, and only its `SIGNOFF PASS` counts as signed off.
@@ -104,9 +106,9 @@ releases in one run, 1.0 first.
 
 Not signed off by the command, or not run:
 
-- The sign-off command's release bars have not been applied to the 1.1
-  configuration: the release run r17 was cut off after its 1.0 part passed
-  (run r17). Release 1.1 rests on the record run r16.
+- The 1.1 configuration has no release verdict: the release run r17 was
+  cut off in its timing audits, after its 1.0 part had passed with the
+  release bars (run r17). Release 1.1 rests on the record run r16.
 - The power and drop figures and the Liberty arcs through the macros rest on
   the register file's typical-only views, so they are estimates.
 - DRC does not cover the whole die in one run. Each sign-off DRC run judges
