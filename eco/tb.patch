@@ -112,7 +112,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2353,6 +2358,278 @@
+@@ -2353,6 +2358,366 @@
    endtask
  
    // ==========================================================================
@@ -289,6 +289,93 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    expect_register(REG_EVENTS, expected ? STARVED_GRANT : 32'h0, STARVED_GRANT, what);
 +  endtask
 +
++  // Display, CPU and best-effort reads held at the back end and released at
++  // starvation limit 1. The lower classes are queued first, so that both are
++  // starved when the display reads arrive.
++  task automatic limit_one_round(int display, int cpu, int best_effort, string what);
++    localparam int FILLERS = 4;
++    int     remaining [3];
++    int     previous;
++    int     early;
++    int     repeated;
++    longint released;
++    longint first_starved;
++    longint last_starved;
++    string  order;
++
++    reg_write(REG_STARVE, 32'h1);
++    cycles(10);
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    start_log();
++
++    // Best-effort fillers take the held command port
++    u_backend.cmd_hold = 1'b1;
++    for (int i = 0; i < FILLERS; i++)
++      read_plain(random_burst(), 0);
++    cycles(12);
++
++    // Queued reads, all eligible at the release
++    for (int i = 0; i < cpu; i++)
++      read_plain(random_burst(), 8);
++    for (int i = 0; i < best_effort; i++)
++      read_plain(random_burst(), 0);
++    cycles(8);
++    for (int i = 0; i < display; i++)
++      read_plain(random_burst(), 15);
++    cycles(display + 16);
++    check(u_master.ar_queue.size() == 0 && !s_axi_arvalid,
++          $sformatf("%s: reads still waiting at AR at the release", what));
++    released = core_cycle;
++    u_backend.cmd_hold = 1'b0;
++    wait_quiet(600, what);
++
++    // Read commands in grant order, the fillers counted as best-effort reads
++    remaining     = '{display, cpu, best_effort + FILLERS};
++    previous      = -1;
++    early         = 0;
++    repeated      = 0;
++    first_starved = -1;
++    last_starved  = -1;
++    order         = "";
++    foreach (command_log[i]) begin
++      int class_code;
++      bit one_lower;
++      if (command_log[i].write)
++        continue;
++      class_code = int'(command_log[i].class_code);
++      order      = {order, $sformatf("%0d", class_code)};
++      one_lower  = remaining[0] > 0 && (remaining[1] > 0) != (remaining[2] > 0);
++      early     += class_code == 0 && remaining[1] > 0 && remaining[2] > 0;
++      repeated  += one_lower && class_code == previous;
++      if (class_code != 0 && remaining[0] > 0 && command_log[i].cycle > released) begin
++        if (first_starved < 0)
++          first_starved = command_log[i].cycle;
++        last_starved = command_log[i].cycle;
++      end
++      remaining[class_code]--;
++      previous = class_code;
++    end
++    note($sformatf("%s: read command classes %s", what, order));
++    check(remaining[0] == 0 && remaining[1] == 0 && remaining[2] == 0,
++          $sformatf("%s: %0d display, %0d CPU and %0d best-effort reads without a command", what,
++                    remaining[0], remaining[1], remaining[2]));
++    check(early == 0, $sformatf("%s: %0d display commands while both lower classes had reads (%s)",
++                                what, early, order));
++    check(repeated == 0,
++          $sformatf("%s: %0d grants repeat a class while class 0 and one lower class have reads (%s)",
++                    what, repeated, order));
++
++    // Every lower-class grant after the release is a starved grant
++    check(first_starved > 0, $sformatf("%s: no lower-class grant beside display reads", what));
++    u_scoreboard.model.event_begin(EVENT_STARVED_GRANT,
++                                   u_scoreboard.cycle - (core_cycle - first_starved));
++    u_scoreboard.model.event_end(EVENT_STARVED_GRANT,
++                                 u_scoreboard.cycle - (core_cycle - last_starved));
++    cycles(20);
++    expect_register(REG_EVENTS, STARVED_GRANT, STARVED_GRANT, what);
++    reg_write(REG_STARVE, 32'(STARVE_TEST_LIMIT));
++  endtask
++
 +  task automatic run_starved_grant();
 +    logic [31:0] value;
 +    longint      due;
@@ -308,6 +395,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    held_lower_reads(3, 0, 0, "best-effort reads alone", 1'b0);
 +    held_lower_reads(2, 0, 1, "CPU over best effort", 1'b0);
 +    held_lower_reads(2, 1, 1, "CPU over best effort raised by a display read", 1'b0);
++    limit_one_round(8, 4, 6, "limit 1, both lower classes waiting");
 +
 +    // Grants against the display stream
 +    display_stream = 1'b1;
@@ -391,7 +479,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    // Run: constrained random
    // ==========================================================================
    task automatic run_random();
-@@ -2440,7 +2717,8 @@
+@@ -2440,7 +2805,8 @@
      RUN_EXTREMES,
      RUN_ILLEGAL,
      RUN_RANDOM,
@@ -401,7 +489,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    } run_t;
  
    run_t selected;
-@@ -2458,6 +2736,9 @@
+@@ -2458,6 +2824,9 @@
      watchdog_cycles = 20000;
      traffic_on      = 1'b0;
      polling         = 1'b0;
@@ -411,7 +499,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      workload_on     = 1'b0;
      workload_reads  = 0;
      workload_writes = 0;
-@@ -2487,6 +2768,7 @@
+@@ -2487,6 +2856,7 @@
        "illegal":      selected = RUN_ILLEGAL;
        "random":       selected = RUN_RANDOM;
        "model":        selected = RUN_MODEL;
@@ -419,7 +507,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
        default: begin
          check(1'b0, $sformatf("unknown test %s", test));
          finish_run();
-@@ -2568,4 +2850,11 @@
+@@ -2568,4 +2938,11 @@
      end_run();
    end
  
