@@ -24,7 +24,39 @@ diff -ruN a/tb/dmc_tb_pkg.sv b/tb/dmc_tb_pkg.sv
 diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 --- a/tb/secchiara_dmc_tb.sv	2026-12-21 13:11:16.841789782 +0000
 +++ b/tb/secchiara_dmc_tb.sv	2026-12-21 13:15:48.530991727 +0000
-@@ -1438,7 +1438,7 @@
+@@ -121,9 +121,21 @@
+ 
+   secchiara_dmc dut (.*);
+ 
++  // Core reset of the bench's bridge and back end. With late_reset they are
++  // reset after edge 3, as the block's ports are, so that their traffic up to
++  // that edge matches a run without the reset.
++  bit         late_reset;
++  logic [2:0] core_reset_stages;
++  logic       bench_rst_n;
++
++  always @(posedge core_clk)
++    core_reset_stages <= {core_reset_stages[1:0], core_rst_n};
++
++  assign bench_rst_n = core_rst_n || (late_reset && core_reset_stages[2]);
++
+   dmc_axi_master u_master (
+     .core_clk      (core_clk),
+-    .core_rst_n    (core_rst_n),
++    .core_rst_n    (bench_rst_n),
+     .s_axi_arvalid (s_axi_arvalid),
+     .s_axi_arready (s_axi_arready),
+     .s_axi_arid    (s_axi_arid),
+@@ -175,7 +187,7 @@
+ 
+   dmc_backend_model u_backend (
+     .core_clk     (core_clk),
+-    .core_rst_n   (core_rst_n),
++    .core_rst_n   (bench_rst_n),
+     .be_cmd_valid (be_cmd_valid),
+     .be_cmd_ready (be_cmd_ready),
+     .be_cmd_write (be_cmd_write),
+@@ -1438,7 +1450,7 @@
      for (int hash = 0; hash < 4; hash++) begin
        reg_write(REG_HASH, 32'(hash));
        reg_write(REG_WATERMARK, watermark(200, 0));
@@ -33,7 +65,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
        bursts = bank_bursts(40, hash, 2'(hash));
  
        // One short of a full bank: nothing drains
-@@ -1612,7 +1612,7 @@
+@@ -1612,7 +1624,7 @@
      // Pause by count
      reg_write(REG_URGENT, 32'hFFFF_0002);
      reg_write(REG_WATERMARK, watermark(32, 0));
@@ -42,7 +74,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      batch_with_display_reads(8, paused_seen);
      last_drain = -1;
      foreach (command_log[i])
-@@ -1632,7 +1632,7 @@
+@@ -1632,7 +1644,7 @@
      // No pause at the largest count and age
      reg_write(REG_URGENT, 32'hFFFF_00FF);
      reg_write(REG_WATERMARK, watermark(32, 0));
@@ -51,7 +83,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      batch_with_display_reads(8, paused_seen);
      check(!paused_seen, "no pause expected: STATUS showed batch_paused");
      expect_register(REG_EVENTS, 32'h0, URGENT_PAUSE, "no urgent pause event");
-@@ -1641,7 +1641,7 @@
+@@ -1641,7 +1653,7 @@
      // Pause by age
      reg_write(REG_URGENT, 32'h0008_00FF);
      reg_write(REG_WATERMARK, watermark(32, 0));
@@ -60,7 +92,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      pause_by_age(8);
      flush_and_check("pause by age");
  
-@@ -1929,7 +1929,7 @@
+@@ -1929,7 +1941,7 @@
      // Urgent count 0 pauses on one display read, 255 with the largest age never
      reg_write(REG_URGENT, 32'hFFFF_0000);
      reg_write(REG_WATERMARK, watermark(16, 0));
@@ -69,7 +101,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      u_backend.cmd_ready_percent = 25;
      be_writes_before = u_scoreboard.be_writes;
      for (int i = 0; i < 16; i++)
-@@ -1942,7 +1942,7 @@
+@@ -1942,7 +1954,7 @@
      flush_and_check("urgent count 0");
      reg_write(REG_URGENT, 32'hFFFF_00FF);
      reg_write(REG_WATERMARK, watermark(16, 0));
@@ -78,7 +110,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      u_backend.cmd_ready_percent = 25;
      be_writes_before = u_scoreboard.be_writes;
      for (int i = 0; i < 16; i++)
-@@ -1956,7 +1956,7 @@
+@@ -1956,7 +1968,7 @@
      flush_and_check("urgent count 255");
      reg_write(REG_URGENT, 32'h0000_00FF);
      reg_write(REG_WATERMARK, watermark(16, 0));
@@ -87,7 +119,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      u_backend.cmd_ready_percent = 25;
      be_writes_before = u_scoreboard.be_writes;
      for (int i = 0; i < 16; i++)
-@@ -1971,12 +1971,16 @@
+@@ -1971,12 +1983,16 @@
      reg_write(REG_WATERMARK, DEFAULT_WATERMARK);
  
      // Starvation limit 0 disables, 1 grants almost at once
@@ -104,7 +136,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      reg_write(REG_STARVE, DEFAULT_STARVE);
  
      // QoS thresholds at 0 and 15
-@@ -2002,6 +2006,7 @@
+@@ -2002,6 +2018,7 @@
        event_crossing(EVENT_ILLEGAL_READ, offset, 1'b1);
      end
      flush_and_check("extremes");
@@ -112,7 +144,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2353,6 +2358,366 @@
+@@ -2353,6 +2370,542 @@
    endtask
  
    // ==========================================================================
@@ -131,6 +163,11 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +  longint      lower_set_edge;
 +  int          lower_commands;
 +  longint      waiting_display_edge;
++  longint      last_register_edge;
++  bit          tracking;
++  logic [27:0] tracked_burst;
++  longint      tracked_ar_edge;
++  longint      tracked_command_edge;
 +
 +  typedef struct {
 +    logic [9:0]  id;
@@ -147,7 +184,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    forever begin
 +      @(negedge core_clk);
 +      csr_edge_next = !csr_clk;
-+      if (display_stream && core_rst_n && u_master.ar_queue.size() < 2)
++      if (display_stream && bench_rst_n && u_master.ar_queue.size() < 2)
 +        read_plain(random_burst(), 15);
 +    end
 +  end
@@ -160,6 +197,17 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +  // register edge after the grant cycle ends.
 +  always @(posedge core_clk) begin
 +    monitor_edge++;
++    if (csr_edge_next)
++      last_register_edge = monitor_edge;
++
++    // AR handshake and first offer of one read's command, also in a reset
++    if (tracking && tracked_ar_edge < 0 && s_axi_arvalid && s_axi_arready &&
++        s_axi_araddr[33:6] == tracked_burst)
++      tracked_ar_edge = monitor_edge;
++    if (tracking && tracked_command_edge < 0 && be_cmd_valid && !be_cmd_write &&
++        be_cmd_addr == tracked_burst)
++      tracked_command_edge = monitor_edge;
++
 +    if (!csr_rst_n) begin
 +      lite_aw_seen = 1'b0;
 +      lite_w_seen  = 1'b0;
@@ -376,6 +424,163 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    reg_write(REG_STARVE, 32'(STARVE_TEST_LIMIT));
 +  endtask
 +
++  function automatic bit register_edge(longint number);
++    return ((number - last_register_edge) & 1) == 0;
++  endfunction
++
++  task automatic after_edge(longint number, real fraction, string what);
++    check(number > monitor_edge, $sformatf("%s: edge %0d already passed at edge %0d", what, number,
++                                           monitor_edge));
++    wait (monitor_edge >= number);
++    #(period_ns * fraction);
++  endtask
++
++  // Release a core reset eight or more edges after its edge 1, with the first
++  // edge that samples the pin high on a register edge or not
++  task automatic release_core(longint first_edge, bit on_register_edge, string what);
++    longint release_edge;
++    release_edge = (monitor_edge > first_edge + 8 ? monitor_edge : first_edge + 8) + 1;
++    if (register_edge(release_edge + 1) != on_register_edge)
++      release_edge++;
++    after_edge(release_edge, 0.6, what);
++    ideal_back_end();
++    core_rst_n = 1'b1;
++    late_reset = 1'b0;
++  endtask
++
++  // A core reset away from any grant, to move the display stream by a cycle
++  task automatic restart_core(bit on_register_edge);
++    to_phase(0.3);
++    core_rst_n = 1'b0;
++    release_core(monitor_edge + 1, on_register_edge, "restart");
++    cycles(150);
++  endtask
++
++  // A best-effort read against the display stream. With grant_edge 0 there is
++  // no reset, and the result is the number of edges from the read's AR
++  // handshake to the end of its grant cycle. Otherwise a core reset is placed
++  // so that the grant cycle that distance predicts ends at edge grant_edge.
++  task automatic reset_grant_round(int grant_edge, longint distance, bit release_parity,
++                                   output longint measured, output bit register_after);
++    string       what;
++    longint      grant;
++    int          commands_before;
++    int          waited;
++    bit          expected;
++    logic [31:0] value;
++
++    what = grant_edge == 0 ? "grant without reset" :
++                             $sformatf("grant at core reset edge %0d", grant_edge);
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    cycles(6);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": set by display grants"});
++
++    // Best-effort read
++    commands_before      = lower_commands;
++    tracked_burst        = random_burst();
++    tracked_ar_edge      = -1;
++    tracked_command_edge = -1;
++    tracking             = 1'b1;
++    read_plain(tracked_burst, 0);
++    waited = 0;
++    while (tracked_ar_edge < 0 && waited < 200) begin
++      cycles(1);
++      waited++;
++    end
++    check(tracked_ar_edge >= 0, {what, ": best-effort read not accepted"});
++
++    // Calibration or a reset with edge 1 at grant - grant_edge + 1
++    if (grant_edge == 0) begin
++      waited = 0;
++      while (tracked_command_edge < 0 && waited < 600) begin
++        cycles(1);
++        waited++;
++      end
++      grant = tracked_command_edge - 1;
++    end else begin
++      // The bridge and back end run on to edge 3, so that the tokens and
++      // command slots of the reset's first cycles are those of the calibration.
++      grant      = tracked_ar_edge + distance;
++      late_reset = 1'b1;
++      after_edge(grant - grant_edge, 0.3, what);
++      core_rst_n = 1'b0;
++      release_core(grant - grant_edge + 1, release_parity, what);
++      cycles(150);
++    end
++    tracking       = 1'b0;
++    measured       = tracked_command_edge < 0 ? -1 : tracked_command_edge - 1 - tracked_ar_edge;
++    register_after = register_edge(grant + 1);
++    what = $sformatf("%s, edge %0d %s", what, grant + 1,
++                     register_after ? "a register edge" : "no register edge");
++
++    // Command at the port
++    if (grant_edge == 0) begin
++      check(lower_commands == commands_before + 1 && tracked_command_edge >= 0,
++            $sformatf("%s: %0d best-effort read commands", what, lower_commands - commands_before));
++      check(waiting_display_edge + 8 <= lower_set_edge,
++            $sformatf("%s: no display read accepted 8 cycles before the best-effort grant waits",
++                      what));
++    end else if (grant_edge <= 2) begin
++      check(tracked_command_edge == grant + 1,
++            $sformatf("%s: best-effort command at edge %0d, predicted at %0d", what,
++                      tracked_command_edge, grant + 1));
++    end else begin
++      check(tracked_command_edge < 0,
++            $sformatf("%s: best-effort command at edge %0d, none expected at the port", what,
++                      tracked_command_edge));
++    end
++
++    // EVENTS by the edge that ends the grant cycle
++    expected = grant_edge <= 2 || (grant_edge == 3 && register_after);
++    if (expected) begin
++      u_scoreboard.model.event_begin(EVENT_STARVED_GRANT,
++                                     u_scoreboard.cycle - (monitor_edge - grant));
++      u_scoreboard.model.event_end(EVENT_STARVED_GRANT,
++                                   u_scoreboard.cycle - (monitor_edge - grant));
++    end
++    cycles(20);
++    reg_read(REG_EVENTS, value);
++    note($sformatf("%s: AR at edge %0d, command at %0d, EVENTS %08h", what, tracked_ar_edge,
++                   tracked_command_edge, value));
++    check(value[EVENT_STARVED_GRANT] == expected,
++          $sformatf("%s: EVENTS %08h, expected bit 4 %0d", what, value, expected));
++  endtask
++
++  task automatic grants_at_core_reset();
++    longint distance [2];
++    bit     phase [2];
++    longint measured;
++    bit     register_after;
++    bit     release_parity;
++    bit     seen [2];
++
++    // Calibration in both register phases
++    release_parity = 1'b0;
++    reset_grant_round(0, 0, release_parity, distance[0], phase[0]);
++    for (int attempt = 0; attempt < 4; attempt++) begin
++      release_parity = !release_parity;
++      restart_core(release_parity);
++      reset_grant_round(0, 0, release_parity, distance[1], phase[1]);
++      if (phase[1] != phase[0])
++        break;
++    end
++    check(phase[0] != phase[1], "calibration grants in one register phase only");
++    check(distance[0] == distance[1] && distance[0] > 0,
++          $sformatf("grants %0d and %0d edges after the AR handshake", distance[0], distance[1]));
++
++    // Edges 1 to 5 of a reset, each in both register phases
++    for (int grant_edge = 1; grant_edge <= 5; grant_edge++) begin
++      seen = '{1'b0, 1'b0};
++      for (int attempt = 0; attempt < 4 && !(seen[0] && seen[1]); attempt++) begin
++        release_parity = !release_parity;
++        reset_grant_round(grant_edge, distance[0], release_parity, measured, register_after);
++        seen[register_after] = 1'b1;
++      end
++      check(seen[0] && seen[1],
++            $sformatf("grants at core reset edge %0d in one register phase only", grant_edge));
++    end
++  endtask
++
 +  task automatic run_starved_grant();
 +    logic [31:0] value;
 +    longint      due;
@@ -454,6 +659,9 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    expect_register(REG_EVENTS, STARVED_GRANT, STARVED_GRANT, "after core reset");
 +    starved_round(-1, "after core reset", due);
 +
++    // Grants at the edges of a core reset
++    grants_at_core_reset();
++
 +    // Register reset alone clears the bit
 +    cycles(5);
 +    @(posedge csr_clk);
@@ -479,7 +687,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    // Run: constrained random
    // ==========================================================================
    task automatic run_random();
-@@ -2440,7 +2805,8 @@
+@@ -2440,7 +2993,8 @@
      RUN_EXTREMES,
      RUN_ILLEGAL,
      RUN_RANDOM,
@@ -489,17 +697,19 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    } run_t;
  
    run_t selected;
-@@ -2458,6 +2824,9 @@
+@@ -2458,6 +3012,11 @@
      watchdog_cycles = 20000;
      traffic_on      = 1'b0;
      polling         = 1'b0;
 +    display_stream  = 1'b0;
++    late_reset      = 1'b0;
++    tracking        = 1'b0;
 +    monitor_edge    = 0;
 +    lower_commands  = 0;
      workload_on     = 1'b0;
      workload_reads  = 0;
      workload_writes = 0;
-@@ -2487,6 +2856,7 @@
+@@ -2487,6 +3046,7 @@
        "illegal":      selected = RUN_ILLEGAL;
        "random":       selected = RUN_RANDOM;
        "model":        selected = RUN_MODEL;
@@ -507,7 +717,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
        default: begin
          check(1'b0, $sformatf("unknown test %s", test));
          finish_run();
-@@ -2568,4 +2938,11 @@
+@@ -2568,4 +3128,11 @@
      end_run();
    end
  
