@@ -289,9 +289,10 @@ this found, each with its fix in the specification and its cover.
      - The Interface document gives the rule by edge: an event of the cycle
        ending at edge 3 is recorded only if edge 4 is a ``csr_clk`` edge, and
        one ending at edge 4 never.
-     - not covered by a test; the bench checks the bit kept across the
-       reset
-     - open (v06)
+     - ``extremes`` (a starved grant predicted from its AR handshake and
+       placed at edges 1 to 5 of a core reset, each in both ``csr_clk``
+       phases)
+     - passed in v07
    * - E6
      - With ``starvation_limit`` = 1 and both lower classes waiting, they take
        every grant between them and class 0 waits, against "about every
@@ -299,8 +300,9 @@ this found, each with its fix in the specification and its cover.
      - low
      - The field and the Interface document state it. The behaviour is that
        of release 1.0.
-     - not covered by a test
-     - open (v06)
+     - ``extremes`` (display, CPU and best-effort reads held at the back
+       end and released at limit 1, expected order and bit set)
+     - passed in v07
    * - E7
      - The Interface row for ``starvation_limit`` = 1 sets the flag "while a
        better level waits", which differs from the arbiter section.
