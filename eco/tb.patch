@@ -1,6 +1,21 @@
+diff -ruN a/tb/dmc_scoreboard.sv b/tb/dmc_scoreboard.sv
+--- a/tb/dmc_scoreboard.sv	2026-12-21 22:39:19.754026315 +0000
++++ b/tb/dmc_scoreboard.sv	2026-12-21 22:39:21.595150616 +0000
+@@ -572,8 +572,10 @@
+       if (previous_cmd_valid && !previous_cmd_ready)
+         check(be_cmd_valid && {be_cmd_write, be_cmd_addr, be_cmd_tag, be_cmd_class} == previous_cmd,
+               "back-end command dropped or changed before be_cmd_ready");
++      // Bytes without a strobe come from unwritten macro words and read X in
++      // four-state runs, so the held beat is compared with ===
+       if (previous_wd_valid && !previous_wd_ready)
+-        check(be_wd_valid && {be_wd_data, be_wd_strb, be_wd_last} == previous_wd,
++        check(be_wd_valid && {be_wd_data, be_wd_strb, be_wd_last} === previous_wd,
+               "back-end write data dropped or changed before be_wd_ready");
+ 
+       if (s_axi_arvalid && s_axi_arready)
 diff -ruN a/tb/dmc_tb_pkg.sv b/tb/dmc_tb_pkg.sv
---- a/tb/dmc_tb_pkg.sv	2026-12-21 13:11:16.841442010 +0000
-+++ b/tb/dmc_tb_pkg.sv	2026-12-21 13:11:16.846607448 +0000
+--- a/tb/dmc_tb_pkg.sv	2026-12-21 22:39:19.754115557 +0000
++++ b/tb/dmc_tb_pkg.sv	2026-12-21 22:39:19.760656776 +0000
 @@ -27,15 +27,17 @@
    localparam logic [31:0] MASK_QOS       = 32'h0000_0F0F;
    localparam logic [31:0] MASK_STARVE    = 32'h0000_FFFF;
@@ -22,8 +37,8 @@ diff -ruN a/tb/dmc_tb_pkg.sv b/tb/dmc_tb_pkg.sv
    // --------------------------------------------------------------------------
    // AXI encodings
 diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
---- a/tb/secchiara_dmc_tb.sv	2026-12-21 13:11:16.841789782 +0000
-+++ b/tb/secchiara_dmc_tb.sv	2026-12-21 13:15:48.530991727 +0000
+--- a/tb/secchiara_dmc_tb.sv	2026-12-21 22:39:19.754169478 +0000
++++ b/tb/secchiara_dmc_tb.sv	2026-12-21 22:39:19.761174542 +0000
 @@ -121,9 +121,21 @@
  
    secchiara_dmc dut (.*);
