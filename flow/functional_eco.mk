@@ -11,7 +11,7 @@ ECO_DESIGN_FILES := $(RTL_FILES) $(wildcard rtl/models/*.sv) model/dmc_ref_model
                     $(sort $(wildcard tb/*.sv)) design.json
 ECO_RTL_FILES    := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco-sources eco-synth eco-bench
+.PHONY: eco-sources eco-synth eco-bench eco-bench-four-state
 
 # ----------------------------------------------------------------------------
 # Patched copy of the design
@@ -40,6 +40,11 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/sources.sha256
 
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BUILD)/bench
+
+# Every bench run of the patched copy again, four-state, so that an X at a
+# port that the two-state bench step never sees fails a check
+eco-bench-four-state: $(ECO_SRC)/applied
+	scripts/bench_four_state.sh $(ECO_SRC)/design.json $(ECO_BUILD)/bench_four_state
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched copy
