@@ -179,7 +179,8 @@ $(ECO_PICTURE): $(ECO_ROUTE_DIR)/floorplan_picture.sha256 $(ECO_FINAL_DEF)
 # The 1.0 checks run again on the patched RTL and on the ECO's layout, its
 # extraction, netlist and chain table.
 ECO_PROJECT_CHECKS := eco-check-floorplan eco-clock-report eco-crossing-report eco-scan-shift \
-                      eco-xprop eco-random-start eco-pin-loads eco-input-registers
+                      eco-xprop eco-random-start eco-bench-four-state eco-pin-loads \
+                      eco-input-registers
 
 .PHONY: eco-project-checks $(ECO_PROJECT_CHECKS)
 

@@ -196,8 +196,9 @@ its inputs or scripts changes, not their dates.
 | `make prove-mutants` | equivalence proofs of the two surviving mutants (outside CI) |
 | `make model` | the Murphi models of the write buffer (outside CI) |
 | `make eco-sources`, `make eco-bench` | the 1.1 patches of `eco/` applied to a copy in build/eco/src; the bench on the patched RTL |
+| `make eco-bench-four-state` | every bench run of the patched RTL again in four-state simulation |
 | `make eco-finish` | the 1.1 ECO on the routed 1.0 layout: patched synthesis, plan, graft, incremental route, repair, final DEF, netlist, GDS and views |
-| `make eco-project-checks` | the project's checks on the 1.1 layout, with the input pin loads and the inputs' first registers |
+| `make eco-project-checks` | the project's checks on the 1.1 layout, with the four-state bench, the input pin loads and the inputs' first registers |
 | `make eco-handoff RUN=name`, `make eco-trial` | the 1.1 hand-off folder build/eco/handoff; its placement trial (outside CI) |
 | `make compare-views` | the differences between the 1.0 and 1.1 hand-off views |
 | `make eco-picture` | the 1.1 floorplan picture with the added cells ringed |
