@@ -585,10 +585,13 @@ The following weaknesses are known from the runs and are not answered.
   minutes in r07, 93 in r08 and 37 in r13, the larger part of the sign-off
   command.
 * Release 1.1 has no spare cells, as release 1.0 has none (subsection 1.2).
-* Two cases of the release 1.1 review are not covered by a test: the event
-  of the cycle that ends at the third edge of a core reset, which is kept
-  only when the fourth edge is a ``csr_clk`` edge, and ``starvation_limit``
-  = 1 with both lower classes waiting, where class 0 waits behind them
-  (Secchiara-DMC Design Review, cases E5 and E6).
+* Two cases of the release 1.1 review, the event of the cycle that ends at
+  the third edge of a core reset and ``starvation_limit`` = 1 with both
+  lower classes waiting, gained bench rounds after the release commit (run
+  v07). The bench of the tag ``v1.1`` does not hold them.
+* The 1.0 bench fails two runs under the four-state simulator, because one
+  check compares write-data bytes without a strobe, which read X, with
+  ``==``. The 1.1 bench compares them with ``===`` and passes all 12 runs
+  four-state (run v09).
 * The release 1.1 bench leaves the same two mutants alive as release 1.0
   (run v06).

@@ -114,8 +114,10 @@ What is not signed off or was not run
 * DRC and LVS take the macros as their LEF pins, and LVS traces metal to the
   cells' pins without extracting devices; the kit has no LVS deck.
 * The block holds no spare cells: a change after masks needs every layer.
-* Two mutants survive, as in release 1.0 (run v06), and two review cases of
-  the change, E5 and E6 of the Secchiara-DMC Design Review, have no test.
+* Two mutants survive, as in release 1.0 (run v06). The two review cases of
+  the change that the release bench did not test, E5 and E6 of the
+  Secchiara-DMC Design Review, gained bench rounds after the release commit
+  (run v07), and the bench now also runs four-state (run v09).
 * The placement trial (run t04), the DRC runs of r18, the Murphi models and
   the mutant proofs run outside CI and outside ``make signoff``.
 * The known weaknesses of the Secchiara-DMC Integration Notes hold for this

@@ -148,9 +148,15 @@ Known weaknesses, found by the runs and not yet answered:
   test kills them, and the proofs from reset with the equivalence checker
   ended without an answer (run v04), so neither is proved equal at the
   ports.
-- Two review cases of the 1.1 change have no test: an event in the cycle
-  that ends at the third edge of a core reset, and `starvation_limit` = 1
-  with both lower classes waiting (cases E5 and E6 of the design review).
+- The 1.0 bench in `tb/` fails `backpressure` and `random +seed=1` under
+  the four-state simulator, because its check of a held write-data beat
+  compares unstrobed bytes, which read X, with `==`. The design is not at
+  fault. The 1.1 bench patch compares with `===` and passes all 12 runs
+  four-state; the 1.0 bench is frozen with its release (run v09).
+- The review cases E5 and E6 of the 1.1 change were tested only after the
+  release commit (run v07): the bench at tag `v1.1` lacks those rounds.
+  The bench rounds of E5 rest on a command being offered one edge after
+  its grant, which holds with a back end that never stalls.
 - The block holds no spare cells, so a change after masks needs every layer;
   the integration notes give the free sites per region.
 - The RTL's assertions are judged only after the core reset has been low on
