@@ -84,11 +84,27 @@ eco-bench`` runs it but on one core, printed after the change:
 
    PASS  bench        17 of 17 items passed, 253 s
 
+The coverage and mutant steps of the 1.1 configuration then ran on the
+changed bench (``signoff run signoff/secchiara_dmc_eco.toml --only
+lock,design,bench,coverage,mutants -j 2`` at commit ``54452a9``, with the
+release run beside it) and gave the figures of v06:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 346 s
+   PASS  bench        17 of 17 items passed, 428 s
+   PASS  mutants      2 of 2 items passed, 1102 s
+         note: survivor 8 (all): .../eco/src/rtl/dmc_read_lookup.sv:158
+         note: survivor 11 (all): .../eco/src/rtl/dmc_class_arbiter.sv:65
+
+Lines were covered at 100% and branches at 99.7%. The mutants were caught
+28 of 30 in the whole draw and 20 of 20 in the control draw, whose two
+other mutants the command found equivalent.
+
 Not run
 =======
 
-- Only seed 1 was run four-state. The coverage and mutant steps were not run
-  on the changed bench.
+- Only seed 1 was run four-state.
 - The 1.0 bench keeps the ``==`` compare, so its ``backpressure`` and
   ``random +seed=1`` runs fail under the four-state simulator. This is a
   fault of the bench check, not of the 1.0 design, and it is listed in the
