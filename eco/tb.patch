@@ -159,7 +159,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2353,6 +2370,542 @@
+@@ -2353,6 +2370,638 @@
    endtask
  
    // ==========================================================================
@@ -168,6 +168,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +  localparam int STARVE_TEST_LIMIT = 24;
 +
 +  bit          display_stream;
++  bit          cpu_stream;
 +  bit          csr_edge_next;
 +  longint      monitor_edge;
 +  bit          lite_aw_seen;
@@ -183,24 +184,30 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +  logic [27:0] tracked_burst;
 +  longint      tracked_ar_edge;
 +  longint      tracked_command_edge;
++  longint      tracked_oldest [2];
++  longint      cpu_command_edge;
 +
 +  typedef struct {
 +    logic [9:0]  id;
 +    logic [27:0] burst;
-+    bit          display;
++    logic [1:0]  class_code;
 +    bit          issued;
 +    longint      accepted_edge;
 +  } open_read_t;
 +
 +  open_read_t open_reads [$];
 +
-+  // Display reads that keep the class-0 queue full
++  // Display or CPU reads that keep their queue full
 +  initial begin
 +    forever begin
 +      @(negedge core_clk);
 +      csr_edge_next = !csr_clk;
-+      if (display_stream && bench_rst_n && u_master.ar_queue.size() < 2)
-+        read_plain(random_burst(), 15);
++      if (bench_rst_n && u_master.ar_queue.size() < 2) begin
++        if (display_stream)
++          read_plain(random_burst(), 15);
++        else if (cpu_stream)
++          read_plain(random_burst(), 8);
++      end
 +    end
 +  end
 +
@@ -220,8 +227,14 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +        s_axi_araddr[33:6] == tracked_burst)
 +      tracked_ar_edge = monitor_edge;
 +    if (tracking && tracked_command_edge < 0 && be_cmd_valid && !be_cmd_write &&
-+        be_cmd_addr == tracked_burst)
++        be_cmd_addr == tracked_burst) begin
 +      tracked_command_edge = monitor_edge;
++      tracked_oldest       = '{-1, -1};
++      foreach (open_reads[i])
++        if (open_reads[i].class_code < 2 && !open_reads[i].issued &&
++            tracked_oldest[open_reads[i].class_code] < 0)
++          tracked_oldest[open_reads[i].class_code] = open_reads[i].accepted_edge;
++    end
 +
 +    if (!csr_rst_n) begin
 +      lite_aw_seen = 1'b0;
@@ -252,14 +265,16 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +      open_reads.delete();
 +    if (core_rst_n && s_axi_arvalid && s_axi_arready)
 +      open_reads.push_back('{id: s_axi_arid, burst: s_axi_araddr[33:6],
-+                             display: class_of(s_axi_arqos, DEFAULT_QOS) == 2'd0, issued: 1'b0,
++                             class_code: class_of(s_axi_arqos, DEFAULT_QOS), issued: 1'b0,
 +                             accepted_edge: monitor_edge});
 +    if (core_rst_n && be_cmd_valid && be_cmd_ready && !be_cmd_write) begin
++      if (be_cmd_class == 2'd1)
++        cpu_command_edge = monitor_edge;
 +      if (be_cmd_class != 2'd0) begin
 +        lower_commands++;
 +        waiting_display_edge = monitor_edge;
 +        foreach (open_reads[i])
-+          if (open_reads[i].display && !open_reads[i].issued) begin
++          if (open_reads[i].class_code == 2'd0 && !open_reads[i].issued) begin
 +            waiting_display_edge = open_reads[i].accepted_edge;
 +            break;
 +          end
@@ -596,6 +611,84 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    end
 +  endtask
 +
++  // A best-effort read whose AR handshake and command the monitor records
++  task automatic send_tracked(string what);
++    int waited;
++    tracked_burst        = random_burst();
++    tracked_ar_edge      = -1;
++    tracked_command_edge = -1;
++    tracking             = 1'b1;
++    read_plain(tracked_burst, 0);
++    waited = 0;
++    while (tracked_ar_edge < 0 && waited < 200) begin
++      cycles(1);
++      waited++;
++    end
++    check(tracked_ar_edge >= 0, {what, ": best-effort read not accepted"});
++  endtask
++
++  task automatic wait_tracked_command(int limit);
++    int waited;
++    waited = 0;
++    while (tracked_command_edge < 0 && waited < limit) begin
++      cycles(1);
++      waited++;
++    end
++    tracking = 1'b0;
++  endtask
++
++  // First register edge after the grant cycle of the tracked read
++  function automatic longint tracked_event_edge();
++    return register_edge(tracked_command_edge) ? tracked_command_edge : tracked_command_edge + 1;
++  endfunction
++
++  function automatic void report_tracked_grant();
++    longint grant;
++    grant = tracked_command_edge - 1;
++    u_scoreboard.model.event_begin(EVENT_STARVED_GRANT, u_scoreboard.cycle - (monitor_edge - grant));
++    u_scoreboard.model.event_end(EVENT_STARVED_GRANT, u_scoreboard.cycle - (monitor_edge - grant));
++  endfunction
++
++  // A best-effort read starved beside a CPU stream, with class 0 idle
++  task automatic cpu_stream_round();
++    string       what;
++    logic [31:0] value;
++    longint      grant;
++
++    what = "best effort over CPU reads";
++    cpu_stream = 1'b1;
++    cycles(200);
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    cycles(6);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": set by CPU grants"});
++
++    send_tracked(what);
++    wait_tracked_command(600);
++    check(tracked_command_edge >= 0, {what, ": no best-effort command"});
++    grant = tracked_command_edge - 1;
++    note($sformatf("%s: AR at edge %0d, grant cycle ends at edge %0d", what, tracked_ar_edge,
++                   grant));
++
++    // Class 1 eligible and granted within the limit, class 0 empty
++    check(tracked_oldest[1] >= 0 && tracked_oldest[1] + 8 <= grant,
++          $sformatf("%s: no CPU read accepted 8 cycles before the grant waits", what));
++    check(cpu_command_edge >= grant - STARVE_TEST_LIMIT,
++          $sformatf("%s: no CPU command from edge %0d to the grant at %0d", what,
++                    grant - STARVE_TEST_LIMIT, grant));
++    check(tracked_oldest[0] < 0,
++          $sformatf("%s: display read accepted at edge %0d open at the grant", what,
++                    tracked_oldest[0]));
++
++    report_tracked_grant();
++    cycles(20);
++    reg_read(REG_EVENTS, value);
++    check(value[EVENT_STARVED_GRANT],
++          $sformatf("%s: EVENTS %08h misses the starved grant due at edge %0d", what, value,
++                    tracked_event_edge()));
++    cpu_stream = 1'b0;
++    wait_quiet(1500, what);
++  endtask
++
 +  task automatic run_starved_grant();
 +    logic [31:0] value;
 +    longint      due;
@@ -616,6 +709,9 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    held_lower_reads(2, 0, 1, "CPU over best effort", 1'b0);
 +    held_lower_reads(2, 1, 1, "CPU over best effort raised by a display read", 1'b0);
 +    limit_one_round(8, 4, 6, "limit 1, both lower classes waiting");
++
++    // Best effort against CPU reads
++    cpu_stream_round();
 +
 +    // Grants against the display stream
 +    display_stream = 1'b1;
@@ -702,7 +798,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    // Run: constrained random
    // ==========================================================================
    task automatic run_random();
-@@ -2440,7 +2993,8 @@
+@@ -2440,7 +3089,8 @@
      RUN_EXTREMES,
      RUN_ILLEGAL,
      RUN_RANDOM,
@@ -712,11 +808,12 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    } run_t;
  
    run_t selected;
-@@ -2458,6 +3012,11 @@
+@@ -2458,6 +3108,12 @@
      watchdog_cycles = 20000;
      traffic_on      = 1'b0;
      polling         = 1'b0;
 +    display_stream  = 1'b0;
++    cpu_stream      = 1'b0;
 +    late_reset      = 1'b0;
 +    tracking        = 1'b0;
 +    monitor_edge    = 0;
@@ -724,7 +821,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      workload_on     = 1'b0;
      workload_reads  = 0;
      workload_writes = 0;
-@@ -2487,6 +3046,7 @@
+@@ -2487,6 +3143,7 @@
        "illegal":      selected = RUN_ILLEGAL;
        "random":       selected = RUN_RANDOM;
        "model":        selected = RUN_MODEL;
@@ -732,7 +829,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
        default: begin
          check(1'b0, $sformatf("unknown test %s", test));
          finish_run();
-@@ -2568,4 +3128,11 @@
+@@ -2568,4 +3225,11 @@
      end_run();
    end
  
