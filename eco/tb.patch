@@ -159,7 +159,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2353,6 +2370,638 @@
+@@ -2353,6 +2370,705 @@
    endtask
  
    // ==========================================================================
@@ -186,6 +186,9 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +  longint      tracked_command_edge;
 +  longint      tracked_oldest [2];
 +  longint      cpu_command_edge;
++  bit          csr_pin_high;
++  longint      csr_low_edge;
++  longint      csr_high_edge;
 +
 +  typedef struct {
 +    logic [9:0]  id;
@@ -234,6 +237,15 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +        if (open_reads[i].class_code < 2 && !open_reads[i].issued &&
 +            tracked_oldest[open_reads[i].class_code] < 0)
 +          tracked_oldest[open_reads[i].class_code] = open_reads[i].accepted_edge;
++    end
++
++    // Edge 1 of each assertion and release of the register reset
++    if (csr_edge_next) begin
++      if (!csr_rst_n && csr_pin_high)
++        csr_low_edge = monitor_edge;
++      if (csr_rst_n && !csr_pin_high)
++        csr_high_edge = monitor_edge;
++      csr_pin_high = csr_rst_n;
 +    end
 +
 +    if (!csr_rst_n) begin
@@ -689,6 +701,56 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    wait_quiet(1500, what);
 +  endtask
 +
++  // A starved grant well inside a register reset, beside the display stream.
++  // The limit is at its reset value, so that the reset leaves the grant where
++  // it was.
++  task automatic grant_in_register_reset();
++    string       what;
++    logic [31:0] value;
++    longint      due;
++    longint      low_edges;
++    longint      high_edges;
++
++    what = "starved grant in a register reset";
++    reg_write(REG_STARVE, DEFAULT_STARVE);
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    cycles(6);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": set by display grants"});
++
++    @(posedge csr_clk);
++    #(period_ns * 0.4);
++    csr_rst_n = 1'b0;
++    note("register reset asserted");
++    cycles(12);
++    send_tracked(what);
++    wait_tracked_command(600);
++    cycles(40);
++    @(posedge csr_clk);
++    #(period_ns * 0.2);
++    csr_rst_n = 1'b1;
++    cycles(4);
++
++    // Register edges from edge 1 of the reset to the event, and from the
++    // event to edge 1 of the release
++    check(tracked_command_edge >= 0, {what, ": no best-effort command"});
++    due        = tracked_event_edge();
++    low_edges  = (due - csr_low_edge) / 2 + 1;
++    high_edges = (csr_high_edge - due) / 2;
++    note($sformatf("%s: event at register edge %0d of the reset, %0d edges before the release",
++                   what, low_edges, high_edges));
++    check(low_edges >= 8 && high_edges >= 8,
++          $sformatf("%s: event at register edge %0d of the reset and %0d before the release",
++                    what, low_edges, high_edges));
++    check(tracked_oldest[0] >= 0 && tracked_oldest[0] + 8 <= tracked_command_edge - 1,
++          $sformatf("%s: no display read accepted 8 cycles before the grant waits", what));
++
++    reg_read(REG_EVENTS, value);
++    check(!value[EVENT_STARVED_GRANT],
++          $sformatf("%s: EVENTS reads %08h after the release", what, value));
++    cycles(20);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": after the release"});
++  endtask
++
 +  task automatic run_starved_grant();
 +    logic [31:0] value;
 +    longint      due;
@@ -790,6 +852,11 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    cycles(100);
 +    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, "after register reset");
 +
++    // Starved grant lost in a register reset, and set again after it
++    cycles(150);
++    grant_in_register_reset();
++    starved_round(-1, "after a lost starved grant", due);
++
 +    display_stream = 1'b0;
 +    flush_and_check("starved_grant");
 +  endtask
@@ -798,7 +865,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    // Run: constrained random
    // ==========================================================================
    task automatic run_random();
-@@ -2440,7 +3089,8 @@
+@@ -2440,7 +3156,8 @@
      RUN_EXTREMES,
      RUN_ILLEGAL,
      RUN_RANDOM,
@@ -808,7 +875,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    } run_t;
  
    run_t selected;
-@@ -2458,6 +3108,12 @@
+@@ -2458,6 +3175,12 @@
      watchdog_cycles = 20000;
      traffic_on      = 1'b0;
      polling         = 1'b0;
@@ -821,7 +888,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      workload_on     = 1'b0;
      workload_reads  = 0;
      workload_writes = 0;
-@@ -2487,6 +3143,7 @@
+@@ -2487,6 +3210,7 @@
        "illegal":      selected = RUN_ILLEGAL;
        "random":       selected = RUN_RANDOM;
        "model":        selected = RUN_MODEL;
@@ -829,7 +896,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
        default: begin
          check(1'b0, $sformatf("unknown test %s", test));
          finish_run();
-@@ -2568,4 +3225,11 @@
+@@ -2568,4 +3292,11 @@
      end_run();
    end
  
