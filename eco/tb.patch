@@ -159,7 +159,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2353,6 +2370,705 @@
+@@ -2353,6 +2370,772 @@
    endtask
  
    // ==========================================================================
@@ -751,6 +751,72 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": after the release"});
 +  endtask
 +
++  // Starvation counts after a core reset in mid-traffic. A best-effort read
++  // has waited half the limit when the reset comes, and a new one after the
++  // release must wait the whole limit.
++  task automatic counts_after_core_reset();
++    string       what;
++    logic [31:0] value;
++    longint      grant;
++    longint      early_edge;
++    int          polls;
++
++    what = "counts after a core reset";
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    cycles(6);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": set by display grants"});
++
++    send_tracked(what);
++    cycles(STARVE_TEST_LIMIT / 2);
++    to_phase(0.3);
++    core_rst_n = 1'b0;
++    note("core reset asserted");
++    cycles(8);
++    ideal_back_end();
++    to_phase(0.6);
++    core_rst_n = 1'b1;
++    tracking = 1'b0;
++    check(tracked_command_edge < 0,
++          $sformatf("%s: read waiting at the reset has a command at edge %0d", what,
++                    tracked_command_edge));
++    cycles(150);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": before the new read"});
++
++    // No starved grant and no bit before the limit
++    send_tracked(what);
++    early_edge = -1;
++    polls      = 0;
++    while (monitor_edge < tracked_ar_edge + STARVE_TEST_LIMIT) begin
++      reg_read(REG_EVENTS, value);
++      if (monitor_edge <= tracked_ar_edge + STARVE_TEST_LIMIT) begin
++        polls++;
++        if (value[EVENT_STARVED_GRANT] && early_edge < 0)
++          early_edge = monitor_edge;
++      end
++    end
++    check(early_edge < 0,
++          $sformatf("%s: EVENTS bit 4 read set at edge %0d, %0d edges after the AR handshake",
++                    what, early_edge, early_edge - tracked_ar_edge));
++    wait_tracked_command(600);
++    check(tracked_command_edge >= 0, {what, ": no best-effort command"});
++    grant = tracked_command_edge - 1;
++    note($sformatf("%s: grant cycle ends %0d edges after the AR handshake, %0d EVENTS reads before",
++                   what, grant - tracked_ar_edge, polls));
++    check(polls > 0, $sformatf("%s: no EVENTS read within the limit", what));
++    check(grant - tracked_ar_edge >= STARVE_TEST_LIMIT,
++          $sformatf("%s: best-effort grant %0d edges after its AR handshake, limit %0d", what,
++                    grant - tracked_ar_edge, STARVE_TEST_LIMIT));
++    check(tracked_oldest[0] >= 0 && tracked_oldest[0] + 8 <= grant,
++          $sformatf("%s: no display read accepted 8 cycles before the grant waits", what));
++
++    report_tracked_grant();
++    cycles(20);
++    reg_read(REG_EVENTS, value);
++    check(value[EVENT_STARVED_GRANT],
++          $sformatf("%s: EVENTS %08h misses the starved grant due at edge %0d", what, value,
++                    tracked_event_edge()));
++  endtask
++
 +  task automatic run_starved_grant();
 +    logic [31:0] value;
 +    longint      due;
@@ -831,6 +897,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    cycles(150);
 +    expect_register(REG_EVENTS, STARVED_GRANT, STARVED_GRANT, "after core reset");
 +    starved_round(-1, "after core reset", due);
++    counts_after_core_reset();
 +
 +    // Grants at the edges of a core reset
 +    grants_at_core_reset();
@@ -865,7 +932,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    // Run: constrained random
    // ==========================================================================
    task automatic run_random();
-@@ -2440,7 +3156,8 @@
+@@ -2440,7 +3223,8 @@
      RUN_EXTREMES,
      RUN_ILLEGAL,
      RUN_RANDOM,
@@ -875,7 +942,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    } run_t;
  
    run_t selected;
-@@ -2458,6 +3175,12 @@
+@@ -2458,6 +3242,12 @@
      watchdog_cycles = 20000;
      traffic_on      = 1'b0;
      polling         = 1'b0;
@@ -888,7 +955,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      workload_on     = 1'b0;
      workload_reads  = 0;
      workload_writes = 0;
-@@ -2487,6 +3210,7 @@
+@@ -2487,6 +3277,7 @@
        "illegal":      selected = RUN_ILLEGAL;
        "random":       selected = RUN_RANDOM;
        "model":        selected = RUN_MODEL;
@@ -896,7 +963,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
        default: begin
          check(1'b0, $sformatf("unknown test %s", test));
          finish_run();
-@@ -2568,4 +3292,11 @@
+@@ -2568,4 +3359,11 @@
      end_run();
    end
  
