@@ -140,11 +140,27 @@ also failed the check of the grant's distance (16 edges after the AR
 handshake, limit 24) and two lines of the v07 round at edge 5 of a core
 reset. The counts without their reset passed, as explained above.
 
+At commit ``80d790f``, ``make eco-bench-four-state`` passed 12 of 12 runs
+again in 17 s, and the coverage and mutant steps of the 1.1 configuration
+(``signoff run signoff/secchiara_dmc_eco.toml --only
+lock,design,bench,coverage,mutants -j 2``) printed:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 442 s
+   PASS  coverage     3 of 3 items passed, 456 s
+   PASS  mutants      2 of 2 items passed, 1124 s
+         note: survivor 8 (all): .../eco/src/rtl/dmc_read_lookup.sv:158
+         note: survivor 11 (all): .../eco/src/rtl/dmc_class_arbiter.sv:65
+
+Lines were covered at 100% and branches at 99.7%, and the mutants were
+caught 28 of 30 and 20 of 20 in control, as in v06 and v09.
+
 Not run
 =======
 
-- The coverage and mutant steps of the sign-off command, the random-start
-  and four-state reset runs and the whole sign-off were not run.
+- The random-start and four-state reset runs and the whole sign-off were
+  not run on this bench.
 - Only seed 1 was run for the runs other than ``extremes``.
 - The edges at which a register-file reset begins and ends losing events are
   not checked, because the Interface document does not give them. The grant
