@@ -108,6 +108,7 @@ include tools/tools.mk
 -include flow/drc.mk
 -include flow/changed_windows.mk
 -include flow/compare_views.mk
+-include flow/prove_mutant_open.mk
 
 # ----------------------------------------------------------------------------
 # Targets
