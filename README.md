@@ -145,9 +145,11 @@ Known weaknesses, found by the runs and not yet answered:
   `rtl/dmc_class_arbiter.sv:63`, in 1.0 and in 1.1. One loads a register of
   the read lookup in every cycle, though it is read only in the cycle after
   a pop; the other boosts class 0, whose levels stay 0 after reset. No bench
-  test kills them, and the proofs from reset with the equivalence checker
-  ended without an answer (run v04), so neither is proved equal at the
-  ports.
+  test kills them. The proofs with the equivalence checker ended without an
+  answer (run v04); with Yosys and ABC both are proved equal at the ports
+  of a cut, from reset after a power-up of 0 (run v08). From a free
+  power-up neither proof ended, and the mutants check still counts both
+  as survivors.
 - Two review cases of the 1.1 change have no test: an event in the cycle
   that ends at the third edge of a core reset, and `starvation_limit` = 1
   with both lower classes waiting (cases E5 and E6 of the design review).
@@ -194,6 +196,7 @@ its inputs or scripts changes, not their dates.
 | `make scan-shift`, `make xprop`, `make random-start` | scan flush of the routed netlist; four-state reset and random-start RTL simulations |
 | `make trial` | placement trial of the hand-off folder in a stand-in parent (outside CI) |
 | `make prove-mutants` | equivalence proofs of the two surviving mutants (outside CI) |
+| `make prove-mutants-open`, `make prove-mutants-open-bad` | the same proofs at a cut with Yosys and ABC; the bad inputs they must reject (outside CI) |
 | `make model` | the Murphi models of the write buffer (outside CI) |
 | `make eco-sources`, `make eco-bench` | the 1.1 patches of `eco/` applied to a copy in build/eco/src; the bench on the patched RTL |
 | `make eco-finish` | the 1.1 ECO on the routed 1.0 layout: patched synthesis, plan, graft, incremental route, repair, final DEF, netlist, GDS and views |
