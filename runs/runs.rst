@@ -68,6 +68,8 @@ r17    release run of 1.1;     784c25d   +50.6        0.0       +4.1       0    
        in the 1.1 audits
 v07    bench of review cases   c5b0270   -            -         -          -         -      -
        E5 and E6 of 1.1
+v08    mutant proofs at a      670c5ba   -            -         -          -         -      -
+       cut, both equal
 v09    four-state bench of     2f30b7d   -            -         -          -         -      -
        1.0 and 1.1
 v10    three starved-grant     b35d1aa   -            -         -          -         -      -
