@@ -58,14 +58,14 @@ on both layouts. It wrote the figures of both configurations to
 ``runs/signoff.csv``.
 
 Release 1.1 is commit ``784c25d``, the commit that added this note,
-tagged ``v1.1``. Its release run r17 ran ``make signoff
+tagged ``v1.1``. Its release run r19 ran ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of it with an empty build
-folder. The 1.0 part printed ``SIGNOFF PASS`` with 29 checks passed, the
-release bars applied and the 19 recorded figures equal to r16's. It then
-rebuilt the same 1.1 layout, whose checks passed up to the timing audits,
-and was cut off before the audits, goals and record comparison of 1.1
-ended, so 1.1 has no release verdict; the record run r16 is the sign-off
-of 1.1 (``runs/r17_release.rst``).
+folder. It rebuilt both layouts with the same DEFs, and both configurations
+printed ``SIGNOFF PASS`` with the release bars applied, 1.0 with 29 checks
+and 1.1 with 30, each with the 19 recorded figures equal to r16's. The
+project's checks passed on both layouts (``runs/r19_release.rst``). An
+earlier release run, r17, was cut off in the 1.1 timing audits
+(``runs/r17_release.rst``).
 
 The main figures of r16 against those of release 1.0 (run r13) are given in
 the following table.

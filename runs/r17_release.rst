@@ -117,6 +117,9 @@ Project's checks
    random_start: PASS (14 runs)
    6 passed, 0 failed
 
+The release run r19 repeated this run at the same commit and ended, with
+``SIGNOFF PASS`` for both configurations (``runs/r19_release.rst``).
+
 Not run
 =======
 

@@ -38,7 +38,8 @@ release 1.0, from the record run r13 at `1312549` or the release run r14 at
 `472ced5` for the clock report's rows (r13 and r14 gave the same figures).
 r16 rebuilt the 1.0 layout from an empty build folder and judged it again
 with the same figures as r13; the 1.1 column is the ECO's layout in the same
-run. The commit of every run is listed in [runs/runs.rst](runs/runs.rst).
+run. The release run r19 at `784c25d` gave the same figures for both
+releases. The commit of every run is listed in [runs/runs.rst](runs/runs.rst).
 Figures that rest on the register-file macro's typical-only timing and
 power views are estimates.
 
@@ -83,14 +84,14 @@ frozen but for the listed cells, and goals on the cells added, removed and
 moved. The project's checks passed on both layouts (floorplan and pin order, clock report, crossing report with the skew tolerance, scan shift, four-state reset and random start, and for 1.1 also the input pin loads and the inputs' first registers). It wrote the
 figures of both configurations to [runs/signoff.csv](runs/signoff.csv).
 See [runs/r16_record_run.rst](runs/r16_record_run.rst). Release 1.1 is
-commit `784c25d`, tagged `v1.1`. Its release run r17 ran `make signoff
+commit `784c25d`, tagged `v1.1`. Its release run r19 ran `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of it with an empty build
-folder; the 1.0 part printed `SIGNOFF PASS` with 29 checks and the release
-bars applied, its 19 recorded figures equal to r16's. It rebuilt the same
-1.1 layout from the empty folder, and the 1.1 configuration passed every
-check up to the timing audits, but the run was cut off by the session's
-time limit before the audits, goals and record comparison of 1.1 ended, so
-**1.1 has no release verdict yet**
+folder in 3 h 27 min. It rebuilt both layouts with the same DEFs, and both
+configurations printed `SIGNOFF PASS` with the release bars applied, 1.0
+with 29 checks and 1.1 with 30, each with its 19 recorded figures equal to
+r16's; the project's checks passed 6 of 6 and 8 of 8
+([runs/r19_release.rst](runs/r19_release.rst)). An earlier release run,
+r17, was cut off by the session's time limit in the 1.1 timing audits
 ([runs/r17_release.rst](runs/r17_release.rst)). The pending list in
 [signoff/pending](signoff/pending) is empty. The sign-off command is the
 installed `signoff`, and only its `SIGNOFF PASS` counts as signed off.
@@ -106,9 +107,6 @@ releases in one run, 1.0 first.
 
 Not signed off by the command, or not run:
 
-- The 1.1 configuration has no release verdict: the release run r17 was
-  cut off in its timing audits, after its 1.0 part had passed with the
-  release bars (run r17). Release 1.1 rests on the record run r16.
 - The power and drop figures and the Liberty arcs through the macros rest on
   the register file's typical-only views, so they are estimates.
 - DRC does not cover the whole die in one run. Each sign-off DRC run judges
@@ -184,8 +182,9 @@ Known weaknesses, found by the runs and not yet answered:
   placement trials, because a stand-in register's hold time is longer than
   its abutted wire; the block's hold margin covers it (runs t02 to t04).
 - The timing audits of the whole sign-off run use one thread and took 37
-  minutes in r13 and 65 and 72 minutes in r16 (1.0 and 1.1), beside other runs in r16, the larger part of the sign-off
-  command.
+  minutes in r13, 65 and 72 minutes in r16 (1.0 and 1.1) and 61 and 57
+  minutes in r19, beside other runs in r16 and r19, the larger part of the
+  sign-off command.
 
 ## Building
 
@@ -235,8 +234,9 @@ at commit `788c4c0`, beside the release run r19, and 7 of 7 in 20 min 37 s
 at `4d29c31`, beside the release run r17.
 
 `make signoff` from an empty build folder took 4 h 11 min at commit
-`2da716d` (run r16): the 1.0 flow, its sign-off and checks, then the ECO,
-its sign-off and checks, beside other runs. `make signoff
+`2da716d` (run r16) and 3 h 27 min at `784c25d` with the release bars (run
+r19): the 1.0 flow, its sign-off and checks, then the ECO, its sign-off and
+checks, beside other runs. `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's main figures to
 [runs/signoff.csv](runs/signoff.csv); the sign-off command refuses
 `--record` together with `--release` (run r11).
