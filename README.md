@@ -92,7 +92,11 @@ with 29 checks and 1.1 with 30, each with its 19 recorded figures equal to
 r16's; the project's checks passed 6 of 6 and 8 of 8
 ([runs/r19_release.rst](runs/r19_release.rst)). An earlier release run,
 r17, was cut off by the session's time limit in the 1.1 timing audits
-([runs/r17_release.rst](runs/r17_release.rst)). The pending list in
+([runs/r17_release.rst](runs/r17_release.rst)). The commits after the
+release change the 1.1 bench, the project's checks and the documents, not
+the RTL, the flow or the ECO script. They were judged by the bench,
+coverage and mutant steps of the 1.1 configuration and the four-state bench
+(runs v09 and v10) and by CI, not by a whole sign-off run. The pending list in
 [signoff/pending](signoff/pending) is empty. The sign-off command is the
 installed `signoff`, and only its `SIGNOFF PASS` counts as signed off.
 
