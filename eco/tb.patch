@@ -159,7 +159,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2353,6 +2370,772 @@
+@@ -2353,6 +2370,869 @@
    endtask
  
    // ==========================================================================
@@ -169,6 +169,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +
 +  bit          display_stream;
 +  bit          cpu_stream;
++  int          cpu_reads_open;
 +  bit          csr_edge_next;
 +  longint      monitor_edge;
 +  bit          lite_aw_seen;
@@ -200,13 +201,17 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +
 +  open_read_t open_reads [$];
 +
-+  // Display or CPU reads that keep their queue full
++  // Display or CPU reads that keep their queue full. With both streams on,
++  // two CPU reads are kept open and display reads fill the rest.
 +  initial begin
 +    forever begin
 +      @(negedge core_clk);
 +      csr_edge_next = !csr_clk;
 +      if (bench_rst_n && u_master.ar_queue.size() < 2) begin
-+        if (display_stream)
++        if (display_stream && cpu_stream && cpu_reads_open < 2) begin
++          read_plain(random_burst(), 8);
++          cpu_reads_open++;
++        end else if (display_stream)
 +          read_plain(random_burst(), 15);
 +        else if (cpu_stream)
 +          read_plain(random_burst(), 8);
@@ -280,8 +285,11 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +                             class_code: class_of(s_axi_arqos, DEFAULT_QOS), issued: 1'b0,
 +                             accepted_edge: monitor_edge});
 +    if (core_rst_n && be_cmd_valid && be_cmd_ready && !be_cmd_write) begin
-+      if (be_cmd_class == 2'd1)
++      if (be_cmd_class == 2'd1) begin
 +        cpu_command_edge = monitor_edge;
++        if (cpu_reads_open > 0)
++          cpu_reads_open--;
++      end
 +      if (be_cmd_class != 2'd0) begin
 +        lower_commands++;
 +        waiting_display_edge = monitor_edge;
@@ -701,6 +709,94 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +    wait_quiet(1500, what);
 +  endtask
 +
++  task automatic wait_cpu_command(int limit, string what);
++    longint previous;
++    longint start;
++    previous = cpu_command_edge;
++    start    = monitor_edge;
++    while (cpu_command_edge == previous && monitor_edge < start + limit)
++      cycles(1);
++    check(cpu_command_edge != previous,
++          $sformatf("%s: no CPU command in %0d cycles from edge %0d", what, limit, start));
++  endtask
++
++  // A best-effort read starved beside both streams. Class 1 is granted here
++  // only by starvation, and each CPU grant sets EVENTS itself. The bit is
++  // therefore cleared after one CPU grant, and the best-effort grant and the
++  // read-back must both come before the next.
++  task automatic display_and_cpu_round();
++    localparam int LIMIT = 64;
++    string       what;
++    logic [31:0] value;
++    longint      cpu_grant;
++    longint      grant;
++    int          commands_at_grant;
++
++    what = "best effort over display and CPU reads";
++    reg_write(REG_STARVE, 32'(LIMIT));
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    cpu_reads_open = 0;
++    display_stream = 1'b1;
++    cpu_stream     = 1'b1;
++    cycles(300);
++
++    // CPU grants beside display reads are starved grants
++    wait_cpu_command(3 * LIMIT, what);
++    cpu_grant = cpu_command_edge - 1;
++    cycles(6);
++    expect_register(REG_EVENTS, STARVED_GRANT, STARVED_GRANT, {what, ": set by CPU grants"});
++
++    // Best-effort grant about 40 cycles after the next CPU grant
++    wait (monitor_edge >= cpu_grant + LIMIT / 2);
++    send_tracked(what);
++    wait_cpu_command(3 * LIMIT, what);
++    cpu_grant = cpu_command_edge - 1;
++    cycles(6);
++    reg_write(REG_EVENTS, STARVED_GRANT);
++    expect_register(REG_EVENTS, 32'h0, STARVED_GRANT, {what, ": after the clear"});
++    check(tracked_command_edge < 0,
++          $sformatf("%s: best-effort command at edge %0d before the clear was read back", what,
++                    tracked_command_edge));
++
++    wait_tracked_command(3 * LIMIT);
++    check(tracked_command_edge >= 0, {what, ": no best-effort command"});
++    grant             = tracked_command_edge - 1;
++    commands_at_grant = lower_commands;
++
++    // Both higher classes eligible, class 1 not starved
++    check(tracked_oldest[0] >= 0 && tracked_oldest[0] + 8 <= grant,
++          $sformatf("%s: no display read accepted 8 cycles before the grant waits", what));
++    check(tracked_oldest[1] >= 0 && tracked_oldest[1] + 8 <= grant,
++          $sformatf("%s: no CPU read accepted 8 cycles before the grant waits", what));
++    check(cpu_command_edge - 1 == cpu_grant && grant - cpu_grant < LIMIT,
++          $sformatf("%s: last CPU grant at edge %0d, %0d edges before the grant at %0d, limit %0d",
++                    what, cpu_command_edge - 1, grant - (cpu_command_edge - 1), grant, LIMIT));
++
++    // Clear after the CPU event and before the best-effort one
++    check(events_clear_edge > cpu_grant + 4 && events_clear_edge <= grant,
++          $sformatf("%s: clear at edge %0d, CPU grant at %0d, best-effort grant at %0d", what,
++                    events_clear_edge, cpu_grant, grant));
++
++    // Read back before the next CPU grant can set the bit
++    report_tracked_grant();
++    cycles(6);
++    reg_read(REG_EVENTS, value);
++    note($sformatf("%s: AR at edge %0d, CPU grant at %0d, clear at %0d, grant at %0d, %s %0d",
++                   what, tracked_ar_edge, cpu_grant, events_clear_edge, grant, "read back by",
++                   monitor_edge));
++    check(lower_commands == commands_at_grant,
++          $sformatf("%s: CPU command at edge %0d before EVENTS was read back", what,
++                    cpu_command_edge));
++    check(value[EVENT_STARVED_GRANT],
++          $sformatf("%s: EVENTS %08h misses the starved grant due at edge %0d", what, value,
++                    tracked_event_edge()));
++
++    display_stream = 1'b0;
++    cpu_stream     = 1'b0;
++    wait_quiet(1500, what);
++    reg_write(REG_STARVE, 32'(STARVE_TEST_LIMIT));
++  endtask
++
 +  // A starved grant well inside a register reset, beside the display stream.
 +  // The limit is at its reset value, so that the reset leaves the grant where
 +  // it was.
@@ -840,6 +936,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
 +
 +    // Best effort against CPU reads
 +    cpu_stream_round();
++    display_and_cpu_round();
 +
 +    // Grants against the display stream
 +    display_stream = 1'b1;
@@ -932,7 +1029,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    // Run: constrained random
    // ==========================================================================
    task automatic run_random();
-@@ -2440,7 +3223,8 @@
+@@ -2440,7 +3320,8 @@
      RUN_EXTREMES,
      RUN_ILLEGAL,
      RUN_RANDOM,
@@ -942,12 +1039,13 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
    } run_t;
  
    run_t selected;
-@@ -2458,6 +3242,12 @@
+@@ -2458,6 +3339,13 @@
      watchdog_cycles = 20000;
      traffic_on      = 1'b0;
      polling         = 1'b0;
 +    display_stream  = 1'b0;
 +    cpu_stream      = 1'b0;
++    cpu_reads_open  = 0;
 +    late_reset      = 1'b0;
 +    tracking        = 1'b0;
 +    monitor_edge    = 0;
@@ -955,7 +1053,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
      workload_on     = 1'b0;
      workload_reads  = 0;
      workload_writes = 0;
-@@ -2487,6 +3277,7 @@
+@@ -2487,6 +3375,7 @@
        "illegal":      selected = RUN_ILLEGAL;
        "random":       selected = RUN_RANDOM;
        "model":        selected = RUN_MODEL;
@@ -963,7 +1061,7 @@ diff -ruN a/tb/secchiara_dmc_tb.sv b/tb/secchiara_dmc_tb.sv
        default: begin
          check(1'b0, $sformatf("unknown test %s", test));
          finish_run();
-@@ -2568,4 +3359,11 @@
+@@ -2568,4 +3457,11 @@
      end_run();
    end
  
