@@ -156,6 +156,99 @@ lock,design,bench,coverage,mutants -j 2``) printed:
 Lines were covered at 100% and branches at 99.7%, and the mutants were
 caught 28 of 30 and 20 of 20 in control, as in v06 and v09.
 
+Fourth round
+============
+
+A fourth round, at commit ``160f100``, grants a best-effort read by
+starvation while display and CPU reads are both eligible and class 1 is not
+starved. It runs after the first round with both streams on, the CPU reads
+kept two deep and the display queue full, at ``starvation_limit`` = 64.
+Class 0 has an eligible read in every cycle, so the arbiter grants class 1
+only when it is starved, and every CPU grant of the round is itself a
+starved grant. Class 2 still reaches its limit, because a count is cleared
+only by a grant to its own queue or by the queue having no eligible read,
+and a class-2 queue that is starved while class 1 is not gets the next
+grant. A read of EVENTS after a grant could therefore not tell the two
+events apart without a clear between them.
+
+The round first reads bit 4 set after a CPU grant. The best-effort read is
+sent so that its grant falls about 40 cycles after the next CPU grant.
+EVENTS is cleared 6 cycles after that CPU grant and must read 0 before the
+best-effort command. At the grant the bench requires that a display read and
+a CPU read accepted 8 cycles earlier were both still waiting, that the last
+CPU grant came fewer than 64 edges before (so that the CPU queue's count was
+below the limit), and that the clear landed more than 4 edges after the CPU
+grant and no later than the best-effort grant. The 4 edges are the two
+``csr_clk`` cycles within which the EVENTS field text sets a bit. EVENTS is
+read 6 cycles after the command, and no lower-class command may be taken
+before the read completes. Bit 4 must then be set, and the model is told of
+the grant as in the other rounds. This follows the sentence of the Class
+arbiter section that a starved grant is a grant to a class-1 or class-2
+queue that is starved while a queue of a higher class has an eligible read
+in the same cycle, and the EVENTS field text that every starved grant sets
+the bit.
+
+The first round accepts a CPU command up to ``starvation_limit`` edges
+before the grant, which admits a CPU queue that has just reached the limit.
+The fourth round asks for fewer than 64 edges between the two grant cycles.
+
+The four-state simulator passed ``+test=extremes`` with seeds 1, 2 and 3.
+The round printed the lines below, shown here without the round's name.
+
+.. code-block:: text
+
+   seed 1: AR at edge 5463, CPU grant at 5491, clear at 5501, grant at 5531,
+           read back by 5543
+   seed 2: AR at edge 5535, CPU grant at 5563, clear at 5573, grant at 5603,
+           read back by 5615
+   seed 3: AR at edge 5517, CPU grant at 5545, clear at 5555, grant at 5585,
+           read back by 5597
+
+``make eco-bench-four-state`` passed 12 of 12 runs in 17 s. The bench step
+of the sign-off command (``signoff run signoff/secchiara_dmc_eco.toml
+--only lock,design,bench -j 1``) printed the first line below, and its
+``extremes`` log ends with the other lines.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 180 s
+   best effort over display and CPU reads: AR at edge 5483, CPU grant at
+     5511, clear at 5521, grant at 5551, read back by 5563
+   SUMMARY extremes: 38647 checks, 0 errors, 3755 reads, 266 writes, 12275 core cycles
+   BENCH PASS
+
+The round added the figures of the following table to ``extremes``. The
+first column is a four-state run of the parent commit ``aa0c7df``.
+
+==========  ==================  ==================  ==================
+Figure      Four-state,         Four-state,         Sign-off bench,
+            seed 1, aa0c7df     seed 1, 160f100     160f100
+==========  ==================  ==================  ==================
+Checks      36,202              38,615              38,647
+Cycles      11,641              12,255              12,275
+Reads       3,461               3,755               3,755
+==========  ==================  ==================  ==================
+
+The new check was seen to fail on a bad input. The patch in
+``tests/cases/`` sets the flag for class 2 only when exactly one of classes
+0 and 1 has an eligible read. It was applied by hand to a copy of the
+patched sources at ``160f100``, and the four-state simulator ran
+``+test=extremes`` with seed 1 on the copy, with the result of the
+following table.
+
+==============================================  ======  ====================================
+Input                                           Errors  Failing line
+==============================================  ======  ====================================
+``eco_starved_grant_one_higher_class.patch``    1       best effort over display and CPU
+                                                        reads: EVENTS 00000008 misses the
+                                                        starved grant due at edge 5533
+==============================================  ======  ====================================
+
+No other check failed. The round at limit 1 also grants class 2 while
+display and CPU reads wait, but its CPU grants set the bit as well. The
+model's check did not fire either, because the model judges a bit only from
+16 cycles after its event, and the read is issued sooner than that.
+
 Not run
 =======
 
@@ -167,6 +260,3 @@ Not run
   of the second round lies well inside the reset.
 - A starvation count that only the core reset fails to clear cannot be seen
   at the ports.
-- The first round has class 0 idle throughout. No round grants class 2 by
-  starvation while class 0 and class 1 both have eligible reads and class 1
-  is not starved.
