@@ -164,8 +164,7 @@ Known weaknesses, found by the runs and not yet answered:
   v10): the bench at tag `v1.1` lacks those rounds. The rounds rest on a
   command being offered one edge after its grant, which holds with a back
   end that never stalls. A starvation count that only the core reset fails
-  to clear cannot be seen at the ports, and no round grants class 2 by
-  starvation while class 0 and class 1 both have eligible reads.
+  to clear cannot be seen at the ports.
 - The block holds no spare cells, so a change after masks needs every layer;
   the integration notes give the free sites per region.
 - The RTL's assertions are judged only after the core reset has been low on
