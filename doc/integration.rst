@@ -588,7 +588,7 @@ The following weaknesses are known from the runs and are not answered.
 * Two cases of the release 1.1 review, the event of the cycle that ends at
   the third edge of a core reset and ``starvation_limit`` = 1 with both
   lower classes waiting, gained bench rounds after the release commit (run
-  v07), as did three more rules of ``starved_grant`` (run v10). The bench
+  v07), as did four more rules of ``starved_grant`` (run v10). The bench
   of the tag ``v1.1`` does not hold them.
 * The 1.0 bench fails two runs under the four-state simulator, because one
   check compares write-data bytes without a strobe, which read X, with

@@ -157,14 +157,15 @@ Known weaknesses, found by the runs and not yet answered:
   compares unstrobed bytes, which read X, with `==`. The design is not at
   fault. The 1.1 bench patch compares with `===` and passes all 12 runs
   four-state; the 1.0 bench is frozen with its release (run v09).
-- The review cases E5 and E6 of the 1.1 change, and three more rules of
+- The review cases E5 and E6 of the 1.1 change, and four more rules of
   `starved_grant` (a class-2 grant beside a CPU read that is not starved,
-  an event during a register-file reset, and the starvation counts after a
-  core reset), were tested only after the release commit (runs v07 and
-  v10): the bench at tag `v1.1` lacks those rounds. The rounds rest on a
-  command being offered one edge after its grant, which holds with a back
-  end that never stalls. A starvation count that only the core reset fails
-  to clear cannot be seen at the ports.
+  with and without a waiting display read, an event during a register-file
+  reset, and the starvation counts after a core reset), were tested only
+  after the release commit (runs v07 and v10): the bench at tag `v1.1`
+  lacks those rounds. The rounds rest on a command being offered one edge
+  after its grant, which holds with a back end that never stalls. A
+  starvation count that only the core reset fails to clear cannot be seen
+  at the ports.
 - The block holds no spare cells, so a change after masks needs every layer;
   the integration notes give the free sites per region.
 - The RTL's assertions are judged only after the core reset has been low on
