@@ -72,8 +72,9 @@ v08    mutant proofs at a      670c5ba   -            -         -          -    
        cut, both equal
 v09    four-state bench of     2f30b7d   -            -         -          -         -      -
        1.0 and 1.1
-v10    three starved-grant     b35d1aa   -            -         -          -         -      -
-       rounds of 1.1
+v10    four starved-grant      b35d1aa   -            -         -          -         -      -
+       rounds of 1.1, the
+       fourth at 160f100
 r19    release run of 1.0 and  784c25d   +41.7        0.0       +4.1       0         0      13,764
        1.1, both PASS
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
