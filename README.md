@@ -233,9 +233,10 @@ project's sign-off and is needed for `make bench`, `make verify`,
 `make eco-bench`, `make early`, `make ci` and `make signoff`. The test
 command is `make ci`, which `.ci/run` starts; it runs the 1.0 checks and the
 bench on the patched 1.1 RTL, two-state and four-state. From an empty build
-folder and an empty home folder, `.ci/run` passed 8 of 8 steps in 14 min 51 s
-at commit `788c4c0`, beside the release run r19, and 7 of 7 in 20 min 37 s
-at `4d29c31`, beside the release run r17.
+folder and an empty home folder, `.ci/run` passed 8 of 8 steps in 13 min 00 s
+at commit `ddb38fa` on a quiet machine, in 14 min 51 s at `788c4c0`,
+beside the release run r19, and 7 of 7 in 20 min 37 s at `4d29c31`, beside
+the release run r17.
 
 `make signoff` from an empty build folder took 4 h 11 min at commit
 `2da716d` (run r16) and 3 h 27 min at `784c25d` with the release bars (run
