@@ -109,6 +109,8 @@ include tools/tools.mk
 -include flow/changed_windows.mk
 -include flow/compare_views.mk
 -include flow/prove_mutant_open.mk
+-include flow/view_corners.mk
+-include flow/clock_pin_transition.mk
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -183,7 +185,8 @@ drc-full-bad:
 	    --judged tests/cases/drc_full/judged --top $(TOP)
 
 # The project's own checks of what the sign-off command does not measure
-PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop random-start
+PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop random-start \
+                  view-corners clock-pin-transition
 
 project-checks:
 	@mkdir -p $(BUILD_DIR)/project
@@ -221,7 +224,8 @@ signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. The closing line
 # is also kept in build/ci for the CI script to repeat last.
-CI_STEPS := verify eco-bench eco-bench-four-state synth place equiv-placed early check-floorplan
+CI_STEPS := verify eco-bench eco-bench-four-state view-corners-test synth place equiv-placed early \
+            check-floorplan
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci

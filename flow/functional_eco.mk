@@ -180,7 +180,7 @@ $(ECO_PICTURE): $(ECO_ROUTE_DIR)/floorplan_picture.sha256 $(ECO_FINAL_DEF)
 # extraction, netlist and chain table.
 ECO_PROJECT_CHECKS := eco-check-floorplan eco-clock-report eco-crossing-report eco-scan-shift \
                       eco-xprop eco-random-start eco-bench-four-state eco-pin-loads \
-                      eco-input-registers
+                      eco-input-registers eco-view-corners eco-clock-pin-transition
 
 .PHONY: eco-project-checks $(ECO_PROJECT_CHECKS)
 
