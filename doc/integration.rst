@@ -268,6 +268,20 @@ standard-cell area (the specification's limit is 10%), by the source of the
 hold miss that each repairs: macro inputs 0.16%, scan shift 2.87%, ports
 0.26% and other paths 0.06% (clock report of run r14).
 
+Clock pin transition
+--------------------
+
+The constraints drive each clock pin with the kit's BUFx4 cell, which gives
+19.6 ps of transition at the first clock buffer at SS and 10.1 ps at FF. The
+block's slack hardly depends on it: with ideal transitions of 5 to 160 ps at
+both clock pins, no worst setup slack at SS moved by more than 2.6 ps and no
+worst hold slack at FF by more than 1.1 ps, and every figure stayed
+positive, on the 1.0 and the 1.1 layout (run v11, ``make
+clock-pin-transition``, a project check of ``make signoff``). The worst hold
+inside core_clk did not move, since launch and capture share the pin. The
+parent's tree may therefore drive each clock pin with up to 160 ps of
+transition.
+
 Resets
 ------
 
@@ -472,7 +486,8 @@ with what each holds and what it leaves out.
        the hand-off SPEF, with the port arcs and the insertion of each clock
        pin. The clock-to-output and clock tree arcs carry the constraints'
        5% derates. The macro's arcs rest on its typical-only view, so they
-       are estimates
+       are estimates. ``make view-corners`` checks that every delay and
+       minimum period lies in the order FF <= TT <= SS (run v11)
      - the shift mode, and the input driver of the constraints, so that the
        parent's own drivers apply
    * - secchiara_dmc.v
@@ -585,6 +600,13 @@ The following weaknesses are known from the runs and are not answered.
   minutes in r07, 93 in r08 and 37 in r13, the larger part of the sign-off
   command.
 * Release 1.1 has no spare cells, as release 1.0 has none (subsection 1.2).
+* The worst hold slack inside the block is +4.1 ps at FF in sign-off (run
+  r19), on top of 8 ps of hold uncertainty. The sign-off command's notes on
+  closing (section "asap7, at 20,000 cells and more") report hold inside a
+  block 4 to 6 ps worse in a parent's flat timing than in the block alone.
+  The transition at the clock pins does not move it (run v11), but no flat
+  timing of the block inside a parent was run: a parent that times the
+  block flat should check hold inside it.
 * Two cases of the release 1.1 review, the event of the cycle that ends at
   the third edge of a core reset and ``starvation_limit`` = 1 with both
   lower classes waiting, gained bench rounds after the release commit (run

@@ -77,6 +77,9 @@ v10    four starved-grant      b35d1aa   -            -         -          -    
        fourth at 160f100
 r19    release run of 1.0 and  784c25d   +41.7        0.0       +4.1       0         0      13,764
        1.1, both PASS
+v11    corner order of the     0db8942   -            -         -          -         -      -
+       views, clock pin
+       transition
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r16 and r19

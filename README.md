@@ -96,7 +96,13 @@ r17, was cut off by the session's time limit in the 1.1 timing audits
 release change the 1.1 bench, the project's checks and the documents, not
 the RTL, the flow or the ECO script. They were judged by the bench,
 coverage and mutant steps of the 1.1 configuration and the four-state bench
-(runs v09 and v10) and by CI, not by a whole sign-off run. The pending list in
+(runs v09 and v10) and by CI, not by a whole sign-off run. Two project
+checks were added after the release (run v11, commit `0db8942`): the timing
+views of both releases carry each corner's own delays, every delay and
+minimum period in the order FF <= TT <= SS, and the block's slacks move by
+at most 2.6 ps with 5 to 160 ps of transition at the clock pins. With them
+the project's checks passed 8 of 8 on 1.0 and 11 of 11 on 1.1, on layouts
+equal to r19's. The pending list in
 [signoff/pending](signoff/pending) is empty. The sign-off command is the
 installed `signoff`, and only its `SIGNOFF PASS` counts as signed off.
 
@@ -123,6 +129,10 @@ Not signed off by the command, or not run:
   finish: it stayed on the latch-up rule for over an hour (run r10).
 - The macros are black boxes with their LEF pins for DRC and LVS, and LVS
   traces metal to the cells' pins without extracting devices.
+- The worst hold slack inside the block, +4.1 ps at FF (r19), is smaller
+  than the 4 to 6 ps that the sign-off command's notes on closing report
+  lost to a parent's flat timing elsewhere; no flat timing inside a parent
+  was run (run v11).
 - The placement trials (t02 to t04), the DRC draws and clips (r10, r18), the
   Murphi models and the mutant proofs run outside CI and outside
   `make signoff`.
@@ -218,6 +228,8 @@ its inputs or scripts changes, not their dates.
 | `make eco-project-checks` | the project's checks on the 1.1 layout, with the four-state bench, the input pin loads and the inputs' first registers |
 | `make eco-handoff RUN=name`, `make eco-trial` | the 1.1 hand-off folder build/eco/handoff; its placement trial (outside CI) |
 | `make compare-views` | the differences between the 1.0 and 1.1 hand-off views |
+| `make view-corners`, `make eco-view-corners` | the corner order of the 1.0 and 1.1 timing views; `make view-corners-test` and `make view-corners-session` fail it on faulty views |
+| `make clock-pin-transition`, `make eco-clock-pin-transition` | the worst slacks with 5 to 160 ps at the clock pins; `make clock-pin-transition-bad` fails it |
 | `make eco-picture` | the 1.1 floorplan picture with the added cells ringed |
 | `make changed-windows`, `make drc-clips` | the DRC windows that the ECO changed; the kit's deck on clips of chosen windows (outside CI) |
 | `make pin-loads`, `make input-registers` | the largest pin capacitance of each north input group; the cells between each north input and its first registers |
