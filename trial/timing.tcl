@@ -25,18 +25,43 @@ if {![dict exists $corners $corner]} {
     fail "no corner $corner, only [dict keys $corners]"
 }
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-    read_lef $lef
+# The block is its model by default. With TRIAL_DESIGN=flat it is the
+# hand-off netlist with the hand-off parasitics, linked into the parent's
+# netlist, so that the parent is timed flat; the block's own derates,
+# crossing margins and functional mode are then added (flat.sdc).
+set design_view model
+if {[info exists ::env(TRIAL_DESIGN)] && $::env(TRIAL_DESIGN) ne ""} {
+    set design_view $::env(TRIAL_DESIGN)
 }
-read_lef $handoff_dir/$design.lef
-foreach liberty $::env([dict get $corners $corner kit]) {
-    read_liberty $liberty
+if {$design_view eq "model"} {
+    set suffix ""
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+    read_lef $handoff_dir/$design.lef
+    foreach liberty $::env([dict get $corners $corner kit]) {
+        read_liberty $liberty
+    }
+    read_liberty $handoff_dir/${design}_$corner.lib
+    read_def $trial_dir/parent.def
+    read_spef $trial_dir/parent.spef
+    read_sdc [file join [file dirname [info script]] trial.sdc]
+} elseif {$design_view eq "flat"} {
+    set suffix "_flat"
+    foreach liberty [list {*}$::env([dict get $corners $corner kit]) $::env(MACRO_LIB)] {
+        read_liberty $liberty
+    }
+    read_verilog $trial_dir/parent.v
+    read_verilog $handoff_dir/$design.v
+    link_design ${design}_trial
+    read_spef $trial_dir/parent.spef
+    read_spef -path u_block $handoff_dir/$design.spef
+    read_sdc [file join [file dirname [info script]] trial.sdc]
+    read_sdc [file join [file dirname [info script]] flat.sdc]
+} else {
+    fail "no design view $design_view, only model or flat"
 }
-read_liberty $handoff_dir/${design}_$corner.lib
-read_def $trial_dir/parent.def
-read_spef $trial_dir/parent.spef
-read_sdc [file join [file dirname [info script]] trial.sdc]
 
 # ----------------------------------------------------------------------------
 # Stand-in clock latency
@@ -87,8 +112,21 @@ proc shown {value} {
     return [format %.2f $value]
 }
 
-set output [open $trial_dir/timing_$corner.tsv w]
-puts $output "# timing_$corner.tsv  Interface paths of the parent, median insertion $median ps"
+# worst_slack DELAY ARGS: the smallest slack of the paths that the query
+# finds, or "" if it finds none
+proc worst_slack {delay args} {
+    set slack ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
+set output [open $trial_dir/timing${suffix}_$corner.tsv w]
+puts $output "# timing${suffix}_$corner.tsv  Interface paths of the parent, $design_view block, median insertion $median ps"
 puts $output "net\tinterface\tdirection\tneighbour\tsetup_slack\thold_slack\tparent_max\tparent_min"
 set table [open $trial_dir/standins.tsv]
 set paths 0
@@ -103,7 +141,21 @@ foreach line [split [read $table] \n] {
         fail "no pin u_block/$pin or $instance/D"
     }
 
-    # A launch ends at the block pin, a capture at the stand-in's D.
+    # A launch ends at the block pin, a capture at the stand-in's D. In
+    # the flat parent a launch ends at the block's registers, and its
+    # parent delay is not split off.
+    if {$design_view eq "flat"} {
+        if {$direction eq "in"} {
+            set setup_slack [worst_slack max -from [get_pins $instance/CLK] -through $block_pin]
+            set hold_slack  [worst_slack min -from [get_pins $instance/CLK] -through $block_pin]
+        } else {
+            set setup_slack [figure $data_pin slack_max]
+            set hold_slack  [figure $data_pin slack_min]
+        }
+        puts $output [join [list $net $interface $direction $neighbour [shown $setup_slack] [shown $hold_slack] - -] \t]
+        incr paths
+        continue
+    }
     if {$direction eq "in"} {
         set end $block_pin
     } else {
@@ -140,9 +192,36 @@ close $output
 # Worst paths
 # ----------------------------------------------------------------------------
 report_checks -path_delay max -through [get_pins u_block/*] -group_path_count 3 \
-    -fields {slew cap} -digits 2 > $trial_dir/paths_${corner}_setup.rpt
+    -fields {slew cap} -digits 2 > $trial_dir/paths${suffix}_${corner}_setup.rpt
 report_checks -path_delay min -through [get_pins u_block/*] -group_path_count 3 \
-    -fields {slew cap} -digits 2 > $trial_dir/paths_${corner}_hold.rpt
+    -fields {slew cap} -digits 2 > $trial_dir/paths${suffix}_${corner}_hold.rpt
+
+# Paths inside the flat block, from its registers to its registers, with
+# the block's own clock tree fed by the parent's clock wires
+if {$design_view eq "flat"} {
+    set block_clocks {}
+    set block_data {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match u_block/* [get_full_name $pin]]} {
+            lappend block_clocks $pin
+        }
+    }
+    foreach pin [all_registers -data_pins] {
+        if {[string match u_block/* [get_full_name $pin]]} {
+            lappend block_data $pin
+        }
+    }
+    foreach {label delay} {setup max hold min} {
+        set slack [worst_slack $delay -from $block_clocks -to $block_data]
+        if {$slack eq ""} {
+            fail "no $label path inside the flat block"
+        }
+        puts [format "trial: worst %s inside the flat block at %s %+.2f ps, %d register clock pins" \
+            $label $corner $slack [llength $block_clocks]]
+    }
+    report_checks -path_delay min -from $block_clocks -to $block_data -digits 2 \
+        > $trial_dir/paths_flat_${corner}_inside_hold.rpt
+}
 
 puts [format "trial: %d interface paths at %s, stand-in latency %.1f ps late, %.1f ps early" \
     $paths $corner $latency_late $latency_early]

@@ -88,6 +88,11 @@ $(TRIAL_DIR)/model_$(1).tsv: trial/ports.tcl $(TRIAL_DIR)/shell.v $(TRIAL_DIR)/h
 
 $(TRIAL_DIR)/flat_$(1).tsv: trial/ports.tcl $(TRIAL_DIR)/flat.sha256
 	$$(call trial_session,TRIAL_CORNER=$(1) TRIAL_VIEW=flat,trial/ports.tcl,$(TRIAL_DIR)/flat_$(1).log)
+
+$(TRIAL_DIR)/timing_flat_$(1).tsv: trial/timing.tcl trial/trial.sdc trial/flat.sdc $(TRIAL_DIR)/parent.v \
+        $(TRIAL_DIR)/parent.spef $(TRIAL_DIR)/standins.tsv $(TRIAL_DIR)/handoff.sha256 \
+        $(TRIAL_DIR)/flat_handoff.sha256
+	$$(call trial_session,TRIAL_CORNER=$(1) TRIAL_DESIGN=flat,trial/timing.tcl,$(TRIAL_DIR)/timing_flat_$(1).log)
 endef
 
 $(foreach corner,$(TRIAL_CORNERS),$(eval $(call corner_rules,$(corner))))
@@ -102,3 +107,20 @@ TRIAL_RESULTS := $(TRIAL_DIR)/layout.rpt $(TRIAL_DIR)/connectivity.tsv \
 trial: trial/report.py $(TRIAL_RESULTS)
 	python3 trial/report.py --trial $(TRIAL_DIR) --handoff $(HANDOFF_DIR) --top $(TOP) \
 	    | tee $(TRIAL_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Flat parent
+# ----------------------------------------------------------------------------
+# The parent timed flat, with the hand-off netlist and parasitics in place of
+# the model, against the model's parent timing and the block timed alone.
+.PHONY: trial-flat
+
+TRIAL_FLAT_HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(TOP).v $(TOP).spef)
+
+$(TRIAL_DIR)/flat_handoff.sha256: FORCE
+	$(call input_stamp,$(TRIAL_FLAT_HANDOFF_FILES))
+
+trial-flat: trial/compare_flat.py $(TRIAL_RESULTS) \
+        $(foreach corner,$(TRIAL_CORNERS),$(TRIAL_DIR)/timing_flat_$(corner).tsv)
+	python3 trial/compare_flat.py --trial $(TRIAL_DIR) | tee $(TRIAL_DIR)/flat_summary.txt
+
