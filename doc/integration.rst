@@ -358,6 +358,10 @@ setup and hold and its budget, and the models agreed with the flat layout within
 worst parent-side delays were 149.0 ps against the 625 ps of an AXI4 input,
 55.2 ps against the 560 ps of an AXI4 output, and 64.3 ps against the 450 ps
 of a back-end input.
+With the same parent timed flat, the hand-off netlist and SPEF in place of
+the model (``make trial-flat``, run t05), no interface path of either
+release differed from its model figure by more than 1.43 ps at SS and 0.90
+ps at FF, the flat figure being the better but for at most 0.03 ps.
 
 =================
 Back-end contract
@@ -601,12 +605,14 @@ The following weaknesses are known from the runs and are not answered.
   command.
 * Release 1.1 has no spare cells, as release 1.0 has none (subsection 1.2).
 * The worst hold slack inside the block is +4.1 ps at FF in sign-off (run
-  r19), on top of 8 ps of hold uncertainty. The sign-off command's notes on
-  closing (section "asap7, at 20,000 cells and more") report hold inside a
-  block 4 to 6 ps worse in a parent's flat timing than in the block alone.
-  The transition at the clock pins does not move it (run v11), but no flat
-  timing of the block inside a parent was run: a parent that times the
-  block flat should check hold inside it.
+  r19), on top of 8 ps of hold uncertainty; it is a scan shift link. The
+  sign-off command's notes on closing (section "asap7, at 20,000 cells and
+  more") report hold inside a block 4 to 6 ps worse in a parent's flat
+  timing than in the block alone. In the trial's stand-in parent timed flat
+  it was the same as alone, +4.05 ps in the layout tool (run t05), and the
+  transition at the clock pins does not move it (run v11); a parent with
+  its own clock tree and extraction was not timed flat. A parent that times
+  the block flat should check hold inside it.
 * Two cases of the release 1.1 review, the event of the cycle that ends at
   the third edge of a core reset and ``starvation_limit`` = 1 with both
   lower classes waiting, gained bench rounds after the release commit (run

@@ -80,6 +80,9 @@ r19    release run of 1.0 and  784c25d   +41.7        0.0       +4.1       0    
 v11    corner order of the     0db8942   -            -         -          -         -      -
        views, clock pin
        transition
+t05    trials of r19's         eb108fd   -            -         -          -         0      -
+       layouts, parent also
+       timed flat
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r16 and r19

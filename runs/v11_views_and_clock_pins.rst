@@ -129,7 +129,7 @@ clock pin and the timer removes the common part of their paths. A parent's
 clock tree can therefore drive each pin with any transition up to 160 ps.
 The hold figure inside the block is smaller than the 4 to 6 ps that the
 notes found lost at a parent's flat timing elsewhere; the integration notes
-list this.
+list this, and run t05 times the trial's parent flat.
 
 ``make clock-pin-transition-bad`` read ``tests/cases/clock_pin_transition/
 hold_uncertainty.sdc`` after the constraints, which raises the hold
@@ -139,7 +139,7 @@ layout failed (core_clk -8.0 ps) and all 7 setup rows passed.
 Not run
 =======
 
-* No flat timing of the block inside a parent: the placement trials compare
-  the views with the block's own timing at its ports only.
+* No flat timing of the block inside a parent in this run; run t05 timed
+  the trial's parent flat afterwards.
 * The transition at the clock pins was varied for both clocks together, not
   for each alone, and not in the shift mode.

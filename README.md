@@ -131,8 +131,9 @@ Not signed off by the command, or not run:
   traces metal to the cells' pins without extracting devices.
 - The worst hold slack inside the block, +4.1 ps at FF (r19), is smaller
   than the 4 to 6 ps that the sign-off command's notes on closing report
-  lost to a parent's flat timing elsewhere; no flat timing inside a parent
-  was run (run v11).
+  lost to a parent's flat timing elsewhere. The trial's stand-in parent timed
+  flat kept it (+4.05 ps in the layout tool, run t05), but a parent with its
+  own clock tree and extraction was not timed.
 - The placement trials (t02 to t04), the DRC draws and clips (r10, r18), the
   Murphi models and the mutant proofs run outside CI and outside
   `make signoff`.
@@ -230,6 +231,7 @@ its inputs or scripts changes, not their dates.
 | `make compare-views` | the differences between the 1.0 and 1.1 hand-off views |
 | `make view-corners`, `make eco-view-corners` | the corner order of the 1.0 and 1.1 timing views; `make view-corners-test` and `make view-corners-session` fail it on faulty views |
 | `make clock-pin-transition`, `make eco-clock-pin-transition` | the worst slacks with 5 to 160 ps at the clock pins; `make clock-pin-transition-bad` fails it |
+| `make trial-flat` | the placement trial's parent timed flat with the hand-off netlist, against the model (outside CI) |
 | `make eco-picture` | the 1.1 floorplan picture with the added cells ringed |
 | `make changed-windows`, `make drc-clips` | the DRC windows that the ECO changed; the kit's deck on clips of chosen windows (outside CI) |
 | `make pin-loads`, `make input-registers` | the largest pin capacitance of each north input group; the cells between each north input and its first registers |
