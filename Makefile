@@ -111,6 +111,7 @@ include tools/tools.mk
 -include flow/prove_mutant_open.mk
 -include flow/view_corners.mk
 -include flow/clock_pin_transition.mk
+-include flow/leakage.mk
 
 # ----------------------------------------------------------------------------
 # Targets
