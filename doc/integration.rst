@@ -418,6 +418,23 @@ Static drop, VDD                              1.18% (8.26 mV)           r13
 Static drop, VSS                              1.19% (8.30 mV)           r13
 ============================================  ========================  =====
 
+The sign-off power check reads TT only. The leakage of each corner, each
+read in a session of its own (``make leakage`` and ``make eco-leakage``,
+run v11), is given in the following table; the two layouts gave the same
+figures. Leakage is independent of the activity. The register file's
+figure comes from its typical-only view at every corner, so it is an
+estimate.
+
+=================================  ==========  ==========  ==========  =====
+Leakage                            SS          TT          FF          Run
+=================================  ==========  ==========  ==========  =====
+Library conditions                 0.63 V,     0.70 V,     0.77 V,     \-
+                                   100 C       25 C        0 C
+Standard cells                     0.971 mW    0.115 mW    0.067 mW    v11
+Register file macros (estimate)    2.580 mW    2.580 mW    2.580 mW    v11
+In all                             3.550 mW    2.690 mW    2.650 mW    v11
+=================================  ==========  ==========  ==========  =====
+
 The macro part holds two terms. The internal power tables of the register
 file's typical-only view give 89.5 mW at the workload's activity. The sign-off
 configuration then adds the specification's 2 mW at full load to every

@@ -79,7 +79,7 @@ r19    release run of 1.0 and  784c25d   +41.7        0.0       +4.1       0    
        1.1, both PASS
 v11    corner order of the     0db8942   -            -         -          -         -      -
        views, clock pin
-       transition
+       transition, leakage
 t05    trials of r19's         eb108fd   -            -         -          -         0      -
        layouts, parent also
        timed flat

@@ -13,7 +13,8 @@ hides hold misses at a parent, and that a parent's flat timing found hold
 inside a block 4 to 6 ps worse than the block alone. This run checks the
 first on both releases' views and measures how the block's slack depends on
 the one figure of a parent's clock tree that the block's constraints fix,
-the transition at its clock pins.
+the transition at its clock pins. It also gives the leakage at each corner,
+which the notes say sign-off reads at TT only.
 
 Commit ``0db8942`` added both checks. They ran in the build folder of the
 main checkout at that commit, with four threads, on the layouts whose final
@@ -135,6 +136,27 @@ list this, and run t05 times the trial's parent flat.
 hold_uncertainty.sdc`` after the constraints, which raises the hold
 uncertainty inside core_clk from 8 to 20 ps. All 7 hold rows of the 1.1
 layout failed (core_clk -8.0 ps) and all 7 setup rows passed.
+
+Leakage by corner
+=================
+
+The sign-off power check reads TT only, and the closing notes give leakage
+at SS as about 7 times that at TT. ``make leakage`` and ``make
+eco-leakage`` (commit ``ef8f9ae``) read each corner in a session of its
+own, with the layout's extraction and no activity, and print the leakage
+column of the power report by group. Both layouts gave the same lines:
+
+.. code-block:: text
+
+   slow     cells   0.971 mW (sequential 0.511, combinational 0.125, clock 0.335)  macros   2.580 mW  total   3.550 mW
+   typical  cells   0.115 mW (sequential 0.053, combinational 0.013, clock 0.049)  macros   2.580 mW  total   2.690 mW
+   fast     cells   0.067 mW (sequential 0.029, combinational 0.008, clock 0.030)  macros   2.580 mW  total   2.650 mW
+
+The standard cells leak 8.4 times as much at SS (100 C, 0.63 V) as at TT.
+The total at TT equals the 2.7 mW of sign-off run r13. The macros' figure
+comes from the register file's typical-only view at every corner, so it is
+an estimate. The report has no limit; it fails only if the power report
+lacks a group.
 
 Not run
 =======

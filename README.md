@@ -231,6 +231,7 @@ its inputs or scripts changes, not their dates.
 | `make compare-views` | the differences between the 1.0 and 1.1 hand-off views |
 | `make view-corners`, `make eco-view-corners` | the corner order of the 1.0 and 1.1 timing views; `make view-corners-test` and `make view-corners-session` fail it on faulty views |
 | `make clock-pin-transition`, `make eco-clock-pin-transition` | the worst slacks with 5 to 160 ps at the clock pins; `make clock-pin-transition-bad` fails it |
+| `make leakage`, `make eco-leakage` | the leakage of the 1.0 and 1.1 layouts at SS, TT and FF |
 | `make trial-flat` | the placement trial's parent timed flat with the hand-off netlist, against the model (outside CI) |
 | `make eco-picture` | the 1.1 floorplan picture with the added cells ringed |
 | `make changed-windows`, `make drc-clips` | the DRC windows that the ECO changed; the kit's deck on clips of chosen windows (outside CI) |
