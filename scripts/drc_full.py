@@ -8,7 +8,7 @@
 # break. A new marker of a rule that those runs list is not told apart, as
 # in sign-off's own check.
 #
-#   drc_full.py --report FULL.lyrdb --judged SIGNOFF_FOLDER... --top NAME
+#   drc_full.py --report FULL.lyrdb... --judged SIGNOFF_FOLDER... --top NAME
 #
 # It prints one line per rule with markers and a closing PASS or FAIL line,
 # and fails on a report that it cannot read in full.
@@ -141,7 +141,8 @@ def read_report(path, top):
 
 def main():
     parser = argparse.ArgumentParser(description="Markers of the kit's DRC deck on the whole die")
-    parser.add_argument("--report", required=True, help="marker database of the deck's run on the whole GDS")
+    parser.add_argument("--report", required=True, nargs="+",
+                        help="marker databases of the deck's runs on the whole GDS, whose rules are joined")
     parser.add_argument("--judged", required=True, nargs="+",
                         help="output folders of sign-off runs whose drc check passed")
     parser.add_argument("--top", required=True, help="top cell of the design")
@@ -149,7 +150,11 @@ def main():
 
     try:
         judged, windows = read_judged(arguments.judged, arguments.top)
-        categories, markers = read_report(arguments.report, arguments.top)
+        categories, markers = [], collections.Counter()
+        for report in arguments.report:
+            report_categories, report_markers = read_report(report, arguments.top)
+            categories += [name for name in report_categories if name not in categories]
+            markers.update(report_markers)
     except (Unread, OSError) as error:
         print("FAIL  drc_full: %s" % error)
         return 1
