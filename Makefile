@@ -225,8 +225,8 @@ signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. The closing line
 # is also kept in build/ci for the CI script to repeat last.
-CI_STEPS := verify eco-bench eco-bench-four-state view-corners-test synth place equiv-placed early \
-            check-floorplan
+CI_STEPS := verify eco-bench eco-bench-four-state view-corners-test drc-latchup-bad synth place \
+            equiv-placed early check-floorplan
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
