@@ -54,7 +54,7 @@ DRC_DIE_GDS    ?= $(ECO_GDS)
 DRC_DIE_JUDGED ?= $(BUILD_DIR)/signoff/$(TOP)-eco
 DRC_DIE_DIR    ?= $(ECO_BUILD)/drc_die
 
-.PHONY: drc-die drc-latchup-bad
+.PHONY: drc-die drc-latchup drc-latchup-bad
 
 $(DRC_DIE_DIR)/deck.lydrc: $(DRC_DECK)
 	@mkdir -p $(@D)
@@ -62,14 +62,20 @@ $(DRC_DIE_DIR)/deck.lydrc: $(DRC_DECK)
 	test "$$(( $$(grep -c '' $(DRC_DECK)) - $$(grep -c '' $@.new) ))" = 2
 	mv -f $@.new $@
 
-drc-die: $(DRC_DIE_DIR)/deck.lydrc
-	klayout -b -r $(DRC_DIE_DIR)/deck.lydrc -rd in_gds=$(abspath $(DRC_DIE_GDS)) \
-	    -rd report_file=$(abspath $(DRC_DIE_DIR))/deck.lyrdb > $(DRC_DIE_DIR)/deck.log 2>&1 \
-	    || { tail -n 30 $(DRC_DIE_DIR)/deck.log; exit 1; }
+# The latch-up rule alone, in minutes
+drc-latchup:
+	@mkdir -p $(DRC_DIE_DIR)
 	klayout -b -r scripts/drc_latchup.drc -rd in_gds=$(abspath $(DRC_DIE_GDS)) \
 	    -rd report_file=$(abspath $(DRC_DIE_DIR))/latchup.lyrdb > $(DRC_DIE_DIR)/latchup.log 2>&1 \
 	    || { tail -n 30 $(DRC_DIE_DIR)/latchup.log; exit 1; }
 	@grep -h '^latch-up:' $(DRC_DIE_DIR)/latchup.log
+	python3 scripts/drc_full.py --report $(DRC_DIE_DIR)/latchup.lyrdb \
+	    --judged $(DRC_DIE_JUDGED) --top $(TOP) | tee $(DRC_DIE_DIR)/latchup.txt
+
+drc-die: $(DRC_DIE_DIR)/deck.lydrc drc-latchup
+	klayout -b -r $(DRC_DIE_DIR)/deck.lydrc -rd in_gds=$(abspath $(DRC_DIE_GDS)) \
+	    -rd report_file=$(abspath $(DRC_DIE_DIR))/deck.lyrdb > $(DRC_DIE_DIR)/deck.log 2>&1 \
+	    || { tail -n 30 $(DRC_DIE_DIR)/deck.log; exit 1; }
 	python3 scripts/drc_full.py --report $(DRC_DIE_DIR)/deck.lyrdb $(DRC_DIE_DIR)/latchup.lyrdb \
 	    --judged $(DRC_DIE_JUDGED) --top $(TOP) | tee $(DRC_DIE_DIR)/result.txt
 
