@@ -74,6 +74,10 @@ def parse_windows(texts, grid):
     windows = []
     for text in texts:
         for item in text.replace(",", " ").split():
+            if item == "all":
+                windows += [(column, row) for row in range(rows) for column in range(columns)
+                            if (column, row) not in windows]
+                continue
             match = re.fullmatch(r"(\d+)\.(\d+)", item)
             if not match:
                 raise Unjudged("window %r is not COLUMN.ROW" % item)
@@ -337,7 +341,7 @@ def main():
     die = parser.add_mutually_exclusive_group(required=True)
     die.add_argument("--def", dest="def_file", help="DEF whose DIEAREA gives the die")
     die.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die size in um")
-    parser.add_argument("--windows", required=True, nargs="+", help="windows as COLUMN.ROW")
+    parser.add_argument("--windows", required=True, nargs="+", help="windows as COLUMN.ROW, or all")
     parser.add_argument("--judged", required=True, nargs="+",
                         help="output folders of sign-off runs whose drc check passed, whose rules are left out")
     parser.add_argument("--out", required=True, help="folder for the clips, logs and marker databases")
