@@ -589,7 +589,11 @@ The following weaknesses are known from the runs and are not answered.
   judged the other 21 with no marker (run r18). On the 1.1 layout the
   windows that the ECO changed and those that no draw took were judged by
   draws and clips as run r18 gives. The kit's deck on the whole die did not
-  run to its end (run r10), so the die has never been judged in one piece.
+  run to its end (run r10), so the die has never been judged in one piece
+  by the whole deck. Its latch-up rule, on which those runs stayed, was
+  judged on the whole of both dies in a stricter flat form with no marker;
+  the rest of the deck on the whole die did not finish in 2 h 30 min (run
+  r20).
   The macros were taken as their LEF pins for
   DRC and LVS, and LVS traced metal to the cells' pins without extracting
   devices, because the kit has no LVS deck.

@@ -83,6 +83,10 @@ v11    corner order of the     0db8942   -            -         -          -    
 t05    trials of r19's         eb108fd   -            -         -          -         0      -
        layouts, parent also
        timed flat
+r20    DRC of the whole die:   7d20190   -            -         -          -         -      -
+       latch-up rule, 0
+       markers; rest of the
+       deck unfinished
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r16 and r19

@@ -65,7 +65,7 @@ power views are estimates.
 | Static IR drop per rail | under 3% | 1.18% VDD, 1.19% VSS (estimate) | 1.18% VDD, 1.19% VSS (estimate) | r16, r13 |
 | Signal layers | M1 to M7 | wires on M2 to M7, none on M1, no router marker | wires on M2 to M7, none on M1, no router marker | r16, r13 |
 | LVS | clean | clean (metal traced to the cells' pins) | clean | r16, r13 |
-| DRC | no class of error beyond a stock block's | none in the 71 windows of the run; the 39 windows that the ECO changed and the 21 that no 1.0 draw took judged by two draws and by clips, none | none in 331 windows over 34 draws and in the other 21 by clips | r16, r18, r10 |
+| DRC | no class of error beyond a stock block's | none in the 71 windows of the run; the 39 windows that the ECO changed and the 21 that no 1.0 draw took judged by two draws and by clips, none; latch-up rule on the whole die, none | none in 331 windows over 34 draws and in the other 21 by clips; latch-up rule on the whole die, none | r16, r18, r10, r20 |
 | Scan shift through 16 chains of the routed netlist, four-state reset, random-start RTL simulation | pass | pass (chain 0 of 156) | pass | r16, r13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | r16, r13 |
 | Line and branch coverage | 90% each | 100% and 99.7% | 100% and 99.7% | r16, r13 |
@@ -126,7 +126,11 @@ Not signed off by the command, or not run:
   (runs r10 and r18). On the 1.1 layout the windows that the ECO changed and
   those that no draw had taken were judged by two draws and 46 clips, with no
   marker (run r18). The kit's deck on the whole die, `make drc-full`, did not
-  finish: it stayed on the latch-up rule for over an hour (run r10).
+  finish: it stayed on the latch-up rule for over an hour (run r10). That
+  rule alone, in a stricter flat form (`make drc-latchup`), judged the whole
+  of both dies with no marker in under three minutes; the rest of the deck
+  on the whole die (`make drc-die`) stopped on GCUT.GATE.EX.1 and had not
+  finished after 2 h 30 min (run r20).
 - The macros are black boxes with their LEF pins for DRC and LVS, and LVS
   traces metal to the cells' pins without extracting devices.
 - The worst hold slack inside the block, +4.1 ps at FF (r19), is smaller
@@ -234,6 +238,7 @@ its inputs or scripts changes, not their dates.
 | `make leakage`, `make eco-leakage` | the leakage of the 1.0 and 1.1 layouts at SS, TT and FF |
 | `make trial-flat` | the placement trial's parent timed flat with the hand-off netlist, against the model (outside CI) |
 | `make eco-picture` | the 1.1 floorplan picture with the added cells ringed |
+| `make drc-latchup`, `make drc-die` | the latch-up rule on the whole die, flat; the kit's deck without it on the whole die (outside CI) |
 | `make changed-windows`, `make drc-clips` | the DRC windows that the ECO changed; the kit's deck on clips of chosen windows (outside CI) |
 | `make pin-loads`, `make input-registers` | the largest pin capacitance of each north input group; the cells between each north input and its first registers |
 | `make ci` | the test command of CI |
