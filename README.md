@@ -255,7 +255,8 @@ command is `make ci`, which `.ci/run` starts; it runs the 1.0 checks and the
 bench on the patched 1.1 RTL, two-state and four-state, and the test of
 the tests of the view corner check and of the whole-die latch-up rule. From
 an empty build folder and an empty home folder, `.ci/run` passed 10 of 10
-steps in 13 min 48 s at commit `256290a`, beside two whole-die DRC runs, 9 of
+steps in 17 min 07 s at commit `42a5953` on a quiet machine, in 13 min 48 s
+at `256290a`, beside two whole-die DRC runs, 9 of
 9 in 13 min 18 s at `0db8942`, beside the project's checks of run v11, and 8
 of 8 steps in 13 min 00 s
 at commit `ddb38fa` on a quiet machine, in 14 min 51 s at `788c4c0`,
