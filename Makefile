@@ -112,6 +112,8 @@ include tools/tools.mk
 -include flow/view_corners.mk
 -include flow/clock_pin_transition.mk
 -include flow/leakage.mk
+-include flow/spares.mk
+-include flow/spare_check.mk
 
 # ----------------------------------------------------------------------------
 # Targets

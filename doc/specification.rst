@@ -909,6 +909,101 @@ A soft placement blockage covers each channel and its mouth, 4.32 um above the
 macro row, so that global placement leaves that area to buffers and to the 416
 wires of the pair where they turn north.
 
+Spare cells
+-----------
+
+From release 1.2 the block holds spare cells, so that a later fix can be made
+in metal alone. They are placed as clusters, each a complete set of the cells
+in the following table, with two tie cells shared by its inputs. The gates are
+RVT, the kit's middle threshold, and the flops are the scan twin of the
+block's flops, LVT as all of them.
+
+===================  =====  ==========  =====================================
+Cell                 Count  Area (um2)  Use in a fix
+===================  =====  ==========  =====================================
+INVx2_ASAP7_75t_R    4      0.2333      polarity, the second input of a gate
+INVx4_ASAP7_75t_R    1      0.0875      driving a split net
+BUFx2_ASAP7_75t_R    3      0.2187      a tap, a repeater or a hold delay
+BUFx4_ASAP7_75t_R    1      0.1021      a long rerouted wire
+NAND2x1_ASAP7_75t_R  3      0.2624      any two-input function with inverters
+NOR2x1_ASAP7_75t_R   3      0.2624      any two-input function with inverters
+AND2x2_ASAP7_75t_R   1      0.0875      an enable or a synchronous reset term
+OR2x2_ASAP7_75t_R    1      0.0875      a set term or a merged request
+AOI21x1_ASAP7_75t_R  1      0.1166      a qualified clear of a held bit
+OAI21x1_ASAP7_75t_R  1      0.1166      a qualified set of a held bit
+AO22x1_ASAP7_75t_R   1      0.1312      a 2:1 select with one inverter
+AOI22x1_ASAP7_75t_R  1      0.1458      an inverted 2:1 select
+XOR2x2_ASAP7_75t_R   1      0.1604      a compare or parity bit
+SDFHx1_ASAP7_75t_L   3      1.0935      a new register
+TIELOx1_ASAP7_75t_R  2      0.0875      input ties, 25 inputs each
+===================  =====  ==========  =====================================
+
+The kit has no mux cell, so the AO22 with an inverter on its select serves as
+one. A cluster holds 25 spare cells of 3.106 um2 and two ties of 0.087 um2.
+Every spare and tie is named with the prefix ``spare_``, as
+``spare_c07_nand2_2`` and ``spare_c07_tielo_0`` for cluster 7, and its tie
+nets as ``spare_c07_tie_0``. The composition is kept as a table in the flow,
+which the layout script and the spare-cell check both read.
+
+Every standard cell outside the macro row must lie within 30 um of the centre
+of a complete cluster, Manhattan and centre to centre. The clusters stand at
+the centres of an even grid of three rows and twelve columns over the band
+above the macros (76.76 um by 314.01 um), at pitches of 26.17 um east to west
+and 25.59 um south to north. No point of the band is then farther than
+25.7 um from a grid point, which leaves 4.3 um for each cluster to spread
+over the free sites around its point. A grid of eleven columns would leave
+only 3.1 um. The north band of port registers lies within the reach of the
+third row, whose points stand 12.8 um below the core's north edge.
+
+The 36 clusters hold 900 spare cells and 72 ties, 1.0% of the 88,837 cells of
+the routed 1.1 layout. Their 115.0 um2 are 0.84% of its 13,764 um2 of
+standard cells, within the 3% that the block allows for spares. Each logic
+column of the free-site table in the integration notes has 2,098 to
+2,306 um2 free and takes nine clusters (29 um2). The densest logic, the class
+queues in the west, still has 10 to 18 um2 free within 3 um of each grid
+point, against the 3.2 um2 of a cluster, so no cluster is pushed far from its
+point.
+
+A spare's inputs, with the flops' D, SI and SE, are tied low, and its outputs
+are left open. A spare takes no part in timing or function until a fix uses
+it, and every stage after the spares are placed (repair, fill and a later ECO)
+holds them with a don't-touch setting, released only for the cells that a fix
+uses. The database carries the don't-touch flag, and the prefix selects them
+in every tool.
+
+Each spare flop is clocked now, on the leaf net of the nearest register of its
+clock, so that a fix adds no clock wire beyond the cluster and the tree keeps
+the insertion and skew measured on 1.2. The flops of the three clusters within
+30 um of a ``csr_clk`` register take one flop on that clock, and the other 105
+are on ``core_clk``. The block's registers reset synchronously, through their
+D logic, so a spare flop takes its reset from the unit's synchronized reset
+through a spare AND2 or NOR2 in front of D. The spare flops stay off the scan
+chains, so that the chain table and the patterns of 1.1 still hold. A fix
+that uses a flop also moves one chain link in metal: SI from the previous
+link's net, its QN to the next SI and SE from the nearest scan-enable net, as
+the 1.1 ECO joined its three registers.
+
+The cells' pins are on M1, and the router lays signals on M2 to M7 only, so
+the block has no M1 signal wire. A metal-only fix may therefore change V1 to
+M7 with their vias (V1 to V6). Fin, active, gate, the local interconnect, V0
+and M1 stay as they are, with the power grid on M8 and M9. A spare's input
+is cut from its tie and joined to its new net at a V1 over its M1 pin.
+
+Hold margin for the parent
+--------------------------
+
+A parent that times the block flat, with its own tree and extraction, reads
+hold inside the block 4 to 6 ps worse than the block alone. Release 1.2
+therefore keeps every hold slack at FF at least +6 ps in both modes, against
++4.0 ps in 1.1 (a scan-shift link, and a path inside ``core_clk`` in the
+functional mode). The margin is added as hold buffers in the free sites beside
+their sinks, in rounds timed on the sign-off extraction, with every cell of
+1.1 and every spare held. Repair aims at +8 ps, so that one round reaches the
+target with room for the difference between extractions. Hold buffers must
+stay under 10% of the standard-cell area, and setup at SS, the crossing slacks
+and the tolerance of at least 20 ps on the clock pins are compared before and
+after.
+
 =================
 Clock tree
 =================
