@@ -645,3 +645,277 @@ The following weaknesses are known from the runs and are not answered.
   four-state (run v09).
 * The release 1.1 bench leaves the same two mutants alive as release 1.0
   (run v06).
+* The two surviving mutants are ``rtl/dmc_read_lookup.sv:158`` and
+  ``rtl/dmc_class_arbiter.sv:63``. At a cut of the design, with Yosys and
+  ABC (``make prove-mutants-open``), both were proved equal to the RTL at
+  the ports of the cut from reset after a power-up of 0 (run v08). From a
+  free power-up neither proof ended, so the mutants check still counts both
+  as survivors.
+* The two runs of the 1.0 bench that fail four-state are ``backpressure``
+  and ``random +seed=1``, and the design is not at fault. The 1.0 bench
+  stays frozen with its release (run v09).
+* The four rules of ``starved_grant`` that gained rounds in run v10 are a
+  class-2 grant beside a CPU read that is not starved, with and without a
+  waiting display read, an event during a register-file reset, and the
+  starvation counts after a core reset. The rounds rest on a command being
+  offered one edge after its grant, which holds with a back end that never
+  stalls. A starvation count that only the core reset fails to clear cannot
+  be seen at the ports.
+* The parent-side minimum delay of -8.2 ps of the back-end outputs was the
+  same in the placement trials of runs t03 and t04.
+* The timing audits took 65 and 72 minutes in r16 (1.0 and 1.1) and 61 and
+  57 minutes in r19, each beside other runs.
+
+DRC coverage
+------------
+
+The sign-off DRC check runs the kit's deck on a draw of 71 of the die's 352
+windows of 10 um (32 columns by 11 rows), so the rest of each die was judged
+by the runs of the following table. Rows 0 to 2 of the grid lie over the
+macro row. The runs judged the final DEFs of release 1.0 (md5 ``838dd6fd``)
+and 1.1 (md5 ``3c7e429e``), and a marker counts only in a rule that the
+sign-off command judges. None of these runs is part of CI or of ``make
+signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 11 8 33 40
+
+   * - Run
+     - Commit
+     - Die
+     - Judged by
+     - Result
+   * - r10
+     - ``1312549``
+     - 1.0
+     - 34 sign-off draws, r13's and 33 with other seeds
+     - 331 of the 352 windows, no marker. The 21 windows left lie over the
+       macro row
+   * - r10
+     - ``1312549``
+     - 1.0
+     - the kit's whole deck on the whole die (``make drc-full``), twice
+     - not finished, stopped after 78 and 103 minutes, both on the
+       latch-up rule ACTIVE.LUP.1 from about the twentieth minute
+   * - r18
+     - ``2f81f1a``
+     - 1.0
+     - the kit's deck on clips of single windows with a 2 um halo and the
+       taps within 30 um (``make drc-clips``)
+     - the 21 windows that no draw took, no marker
+   * - r18
+     - ``2da716d``
+     - 1.1
+     - two sign-off draws with other seeds
+     - 14 of the 60 windows to judge, no marker. These are the 39 windows
+       that the ECO changed (``make changed-windows``, 2 um halo) and the 21
+       that no 1.0 draw took
+   * - r18
+     - ``2f81f1a``
+     - 1.1
+     - clips, as above
+     - the other 46 of the 60 windows, no marker
+   * - r20
+     - ``7d20190``
+     - 1.0, 1.1
+     - ACTIVE.LUP.1 alone on the whole die, in a stricter flat form
+       (``make drc-latchup``)
+     - no marker on either die, in under three minutes each (138 s and
+       152 s)
+   * - r20
+     - ``a7655f6``
+     - 1.0, 1.1
+     - the rest of the kit's deck on the whole die (``make drc-die``)
+     - not finished, stopped after 2 h 30 min and 2 h 27 min on
+       GCUT.GATE.EX.1
+   * - r20
+     - ``9f0fb16``
+     - 1.1, 1.0
+     - clips of every window (``make drc-clips DRC_CLIP_WINDOWS=all``)
+     - stopped with 173 (1.1) and 53 (1.0) of the 352 clips run, before
+       any verdict
+
+So every window of the 1.0 die, and every window of the 1.1 die that the
+ECO changed or that no draw took, was judged with no marker. The other 292
+windows of the 1.1 die hold the same shapes as the 1.0 die, halo included.
+The latch-up rule was judged on the whole of both dies with no marker. The
+rest of the kit's deck has not run to its end on either die in one piece,
+and counts as failed, not as passed. ``scripts/drc_windows.py`` reads the
+output folders of sign-off DRC runs with different ``--seed`` values and
+reports which windows they judged (run r10).
+
+=============
+Build targets
+=============
+
+The Makefile builds every result from a clean checkout. The build folder
+(build/) may be a link to a folder outside the checkout. Each stage reruns
+when the content of its inputs or scripts changes, not when their dates do.
+The tool that runs each step, and its version, is given in the Tools
+document of the tools folder, sections 1 and 2.
+
+The targets are listed in the following table, with what each builds or
+checks and whether CI or ``make signoff`` runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Target
+     - Result
+     - Run by
+   * - ``make synth``
+     - synthesized netlist
+     - CI, ``make signoff``
+   * - ``make place``
+     - floorplan, pins, macros, grid, scan swap and stitching, placement
+     - CI, ``make signoff``
+   * - ``make equiv``
+     - equivalence of the synthesized and the placed netlist with the RTL
+     - CI (``equiv-placed``)
+   * - ``make early``, ``make early-synth``
+     - the sign-off command's early checks of the placed DEF or of the
+       synthesized netlist
+     - CI (``early``)
+   * - ``make check-floorplan``
+     - the placed floorplan, pins and scan against their targets and
+       doc/pin_order.tsv
+     - CI, ``make signoff``
+   * - ``make bench``, ``make verify``
+     - the bench through the sign-off command; the bench, coverage and
+       mutants
+     - CI (``verify``)
+   * - ``make gds views``
+     - clock tree, routing, ECO, final DEF, netlist, GDS and one Liberty
+       view per corner. ``make gds`` also draws the routing of M3 to M7 into
+       the build folder
+     - ``make signoff``
+   * - ``make signoff``
+     - the whole 1.0 flow, its sign-off and the project's checks, then the
+       1.1 ECO, its sign-off and checks
+     - \-
+   * - ``make project-checks``, ``make eco-project-checks``
+     - the project's checks of the 1.0 layout (floorplan, clock report,
+       crossing report, scan shift, four-state reset, random start, view
+       corners, clock pin transition), and of the 1.1 layout with the
+       four-state bench, the input pin loads and the inputs' first registers
+     - ``make signoff``
+   * - ``make handoff RUN=name``
+     - the hand-off folder build/handoff with every view and a manifest
+     - \-
+   * - ``make pin-order``
+     - the pin table of the pin stage, as committed in doc/pin_order.tsv
+     - \-
+   * - ``make picture``
+     - the floorplan picture of the routed 1.0 layout
+     - \-
+   * - ``make eco-picture``
+     - the 1.1 floorplan picture, drawn by flow/floorplan_picture.py from
+       the routed DEFs of 1.1 and 1.0, with the 30 cells that the ECO added
+       ringed. They lie in the west of the logic, among the class queues and
+       beside the register file. doc/layout.png is a copy of it
+     - \-
+   * - ``make clock-report``, ``make crossing-report``
+     - clock insertion, skew and hold-buffer share; crossing slacks and
+       skew tolerance
+     - ``make signoff``
+   * - ``make scan-shift``, ``make xprop``, ``make random-start``
+     - scan flush of the routed netlist; four-state reset and random-start
+       RTL simulations
+     - ``make signoff``
+   * - ``make view-corners``, ``make eco-view-corners``
+     - the corner order of the 1.0 and 1.1 timing views.
+       ``make view-corners-test`` and ``make view-corners-session`` fail it
+       on faulty views
+     - ``make signoff``, CI (``view-corners-test``)
+   * - ``make clock-pin-transition``, ``make eco-clock-pin-transition``
+     - the worst slacks with 5 to 160 ps at the clock pins.
+       ``make clock-pin-transition-bad`` fails it
+     - ``make signoff``
+   * - ``make pin-loads``, ``make input-registers``
+     - the largest pin capacitance of each north input group; the cells
+       between each north input and its first registers
+     - ``make signoff`` (1.1)
+   * - ``make leakage``, ``make eco-leakage``
+     - the leakage of the 1.0 and 1.1 layouts at SS, TT and FF
+     - \-
+   * - ``make eco-sources``, ``make eco-bench``
+     - the 1.1 patches of eco/ applied to a copy in build/eco/src; the
+       bench on the patched RTL
+     - CI (``eco-bench``), ``make signoff`` (``eco-sources``)
+   * - ``make eco-bench-four-state``
+     - every bench run of the patched RTL again in four-state simulation
+     - CI, ``make signoff``
+   * - ``make eco-finish``
+     - the 1.1 ECO on the routed 1.0 layout: patched synthesis, plan,
+       graft, incremental route, repair, final DEF, netlist, GDS and views
+     - ``make signoff``
+   * - ``make eco-handoff RUN=name``, ``make eco-trial``
+     - the 1.1 hand-off folder build/eco/handoff; its placement trial
+     - \-
+   * - ``make compare-views``
+     - the differences between the 1.0 and 1.1 hand-off views
+     - \-
+   * - ``make trial``, ``make trial-flat``
+     - the placement trial of the hand-off folder in a stand-in parent; the
+       same parent timed flat with the hand-off netlist, against the model
+     - \-
+   * - ``make prove-mutants``
+     - equivalence proofs of the two surviving mutants
+     - \-
+   * - ``make prove-mutants-open``, ``make prove-mutants-open-bad``
+     - the same proofs at a cut with Yosys and ABC; the bad inputs that
+       they must reject
+     - \-
+   * - ``make model``
+     - the Murphi models of the write buffer
+     - \-
+   * - ``make drc-full``
+     - the kit's whole deck on the whole die in one run.
+       ``make drc-full-bad`` fails its judgement
+     - \-
+   * - ``make drc-latchup``, ``make drc-die``
+     - the latch-up rule on the whole die, flat; the kit's deck without it
+       on the whole die. ``make drc-latchup-bad`` fails the first
+     - CI (``drc-latchup-bad``)
+   * - ``make changed-windows``, ``make drc-clips``
+     - the DRC windows that the ECO changed; the kit's deck on clips of
+       chosen windows
+     - \-
+   * - ``make ci``
+     - the test command of CI
+     - CI
+
+The placement trials (runs t02 to t04), the DRC draws and clips (runs r10,
+r18 and r20), the Murphi models and the mutant proofs run outside CI and
+outside ``make signoff``. The installed sign-off command is needed for
+``make bench``, ``make verify``, ``make eco-bench``, ``make early``, ``make
+ci`` and ``make signoff``, and only its ``SIGNOFF PASS`` counts as signed
+off.
+
+``make signoff`` from an empty build folder took 4 h 11 min at commit
+``2da716d`` (run r16) and 3 h 27 min at ``784c25d`` with the release bars
+(run r19), beside other runs. ``make signoff SIGNOFF_FLAGS=--record`` also
+writes the run's main figures to runs/signoff.csv. The sign-off command
+refuses ``--record`` together with ``--release`` (run r11).
+
+The CI script starts ``make ci``, which runs these steps in order and stops
+at the first failure: ``verify``, ``eco-bench``, ``eco-bench-four-state``,
+``view-corners-test``, ``drc-latchup-bad``, ``synth``, ``place``,
+``equiv-placed``, ``early`` and ``check-floorplan``. These are the 1.0
+checks, the bench on the patched 1.1 RTL in two-state and four-state
+simulation, and the tests of the view corner check and of the whole-die
+latch-up rule. From an empty build folder and an empty home folder, the CI
+script passed as the following table gives.
+
+===========  ========  ===========  ===============================
+Commit       Steps     Time         Beside
+===========  ========  ===========  ===============================
+``42a5953``  10 of 10  17 min 07 s  nothing, on a quiet machine
+``256290a``  10 of 10  13 min 48 s  two whole-die DRC runs
+``0db8942``  9 of 9    13 min 18 s  the project's checks of run v11
+``ddb38fa``  8 of 8    13 min 00 s  nothing, on a quiet machine
+``788c4c0``  8 of 8    14 min 51 s  the release run r19
+``4d29c31``  7 of 7    20 min 37 s  the release run r17
+===========  ========  ===========  ===============================
