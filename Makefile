@@ -209,17 +209,46 @@ project-checks:
 # The whole sign-off run, then the project's checks, whatever its verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 4
+SIGNOFF_LOGS  := $(BUILD_DIR)/signoff_logs
+SIGNOFF_NAMES := $(TOP) $(TOP)-eco $(TOP)-spares
 
-# Release 1.0 is judged first, then the release 1.1 ECO on its layout, each
-# by its own configuration and the project's checks.
+# judge CONFIGURATION LABEL starts one configuration's run in the background
+define judge
+	{ signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$(2).status; } &
+endef
+
+# Releases 1.0, 1.1 and 1.2 are built first, each on the layout before it.
+# Their three configurations are then judged side by side, while the
+# project's checks of the three layouts run one after another beside them,
+# because the checks share stages of the build folder. Every log is printed
+# once all are done.
 signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
-	@rm -f $(BUILD_DIR)/project/failed.txt
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory eco-sources eco-finish spares-finish
+	@date -u +"signoff: configurations started at %H:%M:%S"
+	$(call judge,$(SIGNOFF),release_1.0)
+	$(call judge,$(ECO_SIGNOFF),release_1.1)
+	$(call judge,$(SPARES_SIGNOFF),release_1.2)
+	for checks in project-checks eco-project-checks spares-project-checks; do \
+	    $(MAKE) --no-print-directory $$checks > $(SIGNOFF_LOGS)/$$checks.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$checks.status; \
+	done; \
+	wait
+	@date -u +"signoff: configurations ended at %H:%M:%S"
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
-	$(MAKE) --no-print-directory eco-sources eco-finish || status=1; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-project-checks || status=1; \
+	for label in release_1.0 project-checks release_1.1 eco-project-checks release_1.2 spares-project-checks; do \
+	    echo "=== $$label"; \
+	    cat $(SIGNOFF_LOGS)/$$label.log; \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$label.status)" = 0 || status=1; \
+	done; \
+	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
+	    for name in $(SIGNOFF_NAMES); do \
+	        grep -q "^$$name," runs/signoff.csv || { echo "signoff: runs/signoff.csv holds no row of $$name"; status=1; }; \
+	    done; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -227,7 +256,7 @@ signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. The closing line
 # is also kept in build/ci for the CI script to repeat last.
-CI_STEPS := verify eco-bench eco-bench-four-state view-corners-test drc-latchup-bad synth place \
+CI_STEPS := verify eco-bench eco-bench-four-state view-corners-test drc-latchup-bad spare-cells-test synth place \
             equiv-placed early check-floorplan
 
 ci:

@@ -178,3 +178,13 @@ spares-trial:
 spares-trial-flat:
 	$(MAKE) --no-print-directory trial-flat HANDOFF_DIR=$(SPARES_HANDOFF_DIR) TRIAL_DIR=$(SPARES_BUILD)/trial \
 	    TRIAL_FLAT_DEF=$(SPARES_FINAL_DEF) TRIAL_FLAT_PARASITICS=$(BUILD_DIR)/signoff/$(TOP)-spares/parasitics
+
+# A spare flop whose D is used must be stitched into a chain: the
+# floorplan check of a 1.2 layout with such a flop left off must fail.
+.PHONY: check-floorplan-spare-bad
+check-floorplan-spare-bad: $(SPARES_FINAL_DEF)
+	@mkdir -p $(SPARES_BUILD)/bad
+	python3 tests/cases/check_floorplan/used_spare.py $(SPARES_FINAL_DEF) $(SPARES_BUILD)/bad/used_spare.def
+	CHECK_DEF=$(SPARES_BUILD)/bad/used_spare.def CHECK_CHAINS=$(SPARES_CHAINS) $(PNR) scripts/check_floorplan.tcl \
+	    > $(SPARES_BUILD)/bad/used_spare.txt && exit 1 || test $$? = 1
+	grep '^FAIL  scan-chains .*spare_c00_flop_1 is in no chain' $(SPARES_BUILD)/bad/used_spare.txt

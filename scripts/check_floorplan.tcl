@@ -354,8 +354,20 @@ result macro-pairs $faults "[llength $macros] macros in mirrored pairs, banks we
 set faults {}
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set scan_flops {}
+set spare_flops {}
 set plain      0
 set enable_buffers [dict create]
+
+# A spare flop stays off the chains while its D, SI and SE are tied low. Once
+# a fix uses it, it must be stitched and enabled as every other scan flop.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [regexp {^TIELO} [[[$driver getInst] getMaster] getName]]}]
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DH|DL)} $master]} {
@@ -366,6 +378,11 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![regexp {^SDF} $master]} {
+        continue
+    }
+    if {[regexp {^spare_c\d+_flop_\d+$} [$inst getName]]
+            && [tied_low [$inst findITerm D]] && [tied_low [$inst findITerm SI]] && [tied_low [$inst findITerm SE]]} {
+        lappend spare_flops $inst
         continue
     }
     lappend scan_flops $inst
@@ -399,7 +416,8 @@ foreach inst [$block getInsts] {
 if {$plain != $unscanned_count} {
     lappend faults "$plain flops kept plain, $unscanned_count synchronizer stages expected"
 }
-result scan-flops $faults "[llength $scan_flops] scan flops, $plain synchronizer stages plain"
+result scan-flops $faults "[llength $scan_flops] scan flops, $plain synchronizer stages plain,\
+                           [llength $spare_flops] unused spare flops off the chains"
 
 set faults {}
 if {[dict size $enable_buffers] == 0} {
