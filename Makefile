@@ -114,6 +114,7 @@ include tools/tools.mk
 -include flow/leakage.mk
 -include flow/spares.mk
 -include flow/spare_check.mk
+-include flow/trace_path.mk
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -209,14 +210,24 @@ project-checks:
 # The whole sign-off run, then the project's checks, whatever its verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 4
-SIGNOFF_LOGS  := $(BUILD_DIR)/signoff_logs
-SIGNOFF_NAMES := $(TOP) $(TOP)-eco $(TOP)-spares
+SIGNOFF_CORES  ?= 3
+SIGNOFF_MEMORY ?= 20
+SIGNOFF_LOGS   := $(BUILD_DIR)/signoff_logs
+SIGNOFF_NAMES  := $(TOP) $(TOP)-eco $(TOP)-spares
 
-# judge CONFIGURATION LABEL starts one configuration's run in the background
+# judge CONFIGURATION LABEL starts one configuration's run in the background.
+# A whole run holds about 10 GB in the sign-off command and 2 to 3 GB in each
+# timing session, so a run starts only five minutes after the one before it
+# and once SIGNOFF_MEMORY GB are free, to keep the three within the machine.
 define judge
+	sleep 300; \
+	until test $$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -ge $(SIGNOFF_MEMORY); do \
+	    sleep 60; \
+	done; \
+	date -u +"signoff: $(2) started at %H:%M:%S"; \
 	{ signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/$(2).status; } &
+	  echo $$? > $(SIGNOFF_LOGS)/$(2).status; \
+	  date -u +"signoff: $(2) ended at %H:%M:%S"; } &
 endef
 
 # Releases 1.0, 1.1 and 1.2 are built first, each on the layout before it.
@@ -228,16 +239,16 @@ signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory eco-sources eco-finish spares-finish
-	@date -u +"signoff: configurations started at %H:%M:%S"
-	$(call judge,$(SIGNOFF),release_1.0)
-	$(call judge,$(ECO_SIGNOFF),release_1.1)
-	$(call judge,$(SPARES_SIGNOFF),release_1.2)
-	for checks in project-checks eco-project-checks spares-project-checks; do \
-	    $(MAKE) --no-print-directory $$checks > $(SIGNOFF_LOGS)/$$checks.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/$$checks.status; \
-	done; \
+	@date -u +"signoff: layouts built at %H:%M:%S"
+	{ for checks in project-checks eco-project-checks spares-project-checks; do \
+	      $(MAKE) --no-print-directory $$checks > $(SIGNOFF_LOGS)/$$checks.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$$checks.status; \
+	  done; } & \
+	$(call judge,$(SIGNOFF),release_1.0) \
+	$(call judge,$(ECO_SIGNOFF),release_1.1) \
+	$(call judge,$(SPARES_SIGNOFF),release_1.2) \
 	wait
-	@date -u +"signoff: configurations ended at %H:%M:%S"
+	@date -u +"signoff: every run ended at %H:%M:%S"
 	status=0; \
 	for label in release_1.0 project-checks release_1.1 eco-project-checks release_1.2 spares-project-checks; do \
 	    echo "=== $$label"; \

@@ -87,6 +87,8 @@ r20    DRC of the whole die:   7d20190   -            -         -          -    
        latch-up rule, 0
        markers; rest of the
        deck unfinished
+v12    stage trace of 1.1's    cda6f37   -            -         -          -         -      -
+       slower crossing path
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r16 and r19
