@@ -160,7 +160,8 @@ spares-leakage: $(SPARES_FINAL_DB) $(SPARES_SPEF)
 # ----------------------------------------------------------------------------
 # Hand-off and placement trial of the 1.2 layout
 # ----------------------------------------------------------------------------
-SPARES_HANDOFF_DIR := $(SPARES_BUILD)/handoff
+SPARES_HANDOFF_DIR      := $(SPARES_BUILD)/handoff
+SPARES_TRIAL_PARASITICS ?= $(BUILD_DIR)/signoff/$(TOP)-spares/parasitics
 
 .PHONY: spares-handoff spares-trial spares-trial-flat
 
@@ -173,11 +174,11 @@ spares-handoff: $(SPARES_FINAL_DEF) $(SPARES_VIEWS) $(SPARES_GDS) $(SPARES_SPEF)
 
 spares-trial:
 	$(MAKE) --no-print-directory trial HANDOFF_DIR=$(SPARES_HANDOFF_DIR) TRIAL_DIR=$(SPARES_BUILD)/trial \
-	    TRIAL_FLAT_DEF=$(SPARES_FINAL_DEF) TRIAL_FLAT_PARASITICS=$(BUILD_DIR)/signoff/$(TOP)-spares/parasitics
+	    TRIAL_FLAT_DEF=$(SPARES_FINAL_DEF) TRIAL_FLAT_PARASITICS=$(SPARES_TRIAL_PARASITICS)
 
 spares-trial-flat:
 	$(MAKE) --no-print-directory trial-flat HANDOFF_DIR=$(SPARES_HANDOFF_DIR) TRIAL_DIR=$(SPARES_BUILD)/trial \
-	    TRIAL_FLAT_DEF=$(SPARES_FINAL_DEF) TRIAL_FLAT_PARASITICS=$(BUILD_DIR)/signoff/$(TOP)-spares/parasitics
+	    TRIAL_FLAT_DEF=$(SPARES_FINAL_DEF) TRIAL_FLAT_PARASITICS=$(SPARES_TRIAL_PARASITICS)
 
 # A spare flop whose D is used must be stitched into a chain: the
 # floorplan check of a 1.2 layout with such a flop left off must fail.
