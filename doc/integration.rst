@@ -65,27 +65,86 @@ Flops                         19,114, of which 19,108 scan flops   r15
 Standard-cell area            13,764 um2 without taps              r16
 ============================  ===================================  =====
 
+Release 1.2
+-----------
+
+Release 1.2 is the tape-out database. It adds spare cells and a hold margin
+for the parent as a second ECO on the routed 1.1 layout, with every 1.1 cell
+where it stood and the outline, pins, pin order, supply pins and clock tree
+of 1.1 (run r21). A parent that placed release 1.1 places release 1.2
+unchanged.
+
+============================  ===================================  =====
+Figure                        Release 1.2                          Run
+============================  ===================================  =====
+Spare cells added             900 in 36 clusters, with 72 ties     r21
+Hold buffers added            2,220 HB1xp67 cells                  r21
+1.1 cells moved or removed    0                                    r21
+Standard cells after routing  92,029                               r21
+Standard-cell area            14,009 um2 without taps              r21
+Worst hold slack at FF        +9.5 ps in both modes                r21
+============================  ===================================  =====
+
 Spare cells and free sites
 --------------------------
 
-The block holds no spare cells, in release 1.0 or 1.1. A change after the
-masks have been made therefore needs new masks of every layer, base layers
-included; only a change before masks can be made as an ECO like that of
-release 1.1, in the sites that the fillers hold. With the fillers taken out,
-the 1.0 layout leaves the free area of the following table, in four columns
-of one bank each, from west to east, and three bands (run r15). The north
-band is the top 10 um of the core, where the port registers stand, and the
-macro row reaches the top of the macros.
+The 36 spare clusters of release 1.2 stand in three rows of twelve over the
+logic, with the cells of the cluster table in the specification's floorplan
+section. Cluster ``N`` is in row ``N / 12`` (south to north) and column
+``N mod 12`` (west to east), at the centres of the following table, within
+0.7 um of these figures for every cluster (run r21). ``make spare-cells``
+prints the exact centre of each.
+
+=======  ======================================================================
+Row      Centre y, and the centre x of columns 0 to 11 (um)
+=======  ======================================================================
+0        y 43.1, x 15.2, 41.2, 67.6, 93.8, 119.9, 146.1, 172.0, 198.6, 224.6,
+         250.8, 277.1, 303.1
+1        y 68.6, at the same x within 0.7 um
+2        y 94.2, at the same x within 0.7 um
+=======  ======================================================================
+
+Every standard cell above the macro row lies within 26.0 um of a complete
+cluster, Manhattan and centre to centre, against the 30 um of the plan. The
+cells in the macro channels, below the top of the macros, are not covered by
+that bound, and a fix among them takes the nearest cluster of row 0.
+
+A fix in metal alone is made as follows.
+
+1. The cells are taken from the nearest complete cluster, and only those
+   lose their don't-touch setting. The others stay tied and held.
+2. Each used input is cut from its tie net and joined to its new net. Its
+   output, which is open, is routed to its loads.
+3. A used flop keeps its clock leaf. Its reset goes through a spare AND2 or
+   NOR2 in front of D, as every register of the block resets synchronously,
+   and it joins the scan chain of its leaf by one link: SI from the previous
+   link's net and QN to the next SI, with SE on the nearest scan-enable net.
+   The chain table then gains the flop. While D, SI and SE stay tied, the
+   floorplan check allows a spare flop off the chains, and fails a used one
+   that is left off.
+4. The touched nets are routed again on M2 to M7. Fin, active, gate, the
+   local interconnect, V0 and M1 must not change, so only V1 to M7 and the
+   vias between them are remade.
+
+The spare flops are clocked in the database as delivered, so a fix adds no
+clock load and the tree keeps the insertion and skew of release 1.2.
+
+With the fillers taken out, the 1.1 layout leaves the free area of the
+following table, in four columns of one bank each, from west to east, and
+three bands (run r21, equal to r15 but for the 3.2 um2 that 1.1 took). The
+north band is the top 10 um of the core, where the port registers stand,
+and the macro row reaches the top of the macros.
 
 ============  ===========  ===========  ===========  ===========
 Band          Column 0     Column 1     Column 2     Column 3
 ============  ===========  ===========  ===========  ===========
 North band    325.9 um2    287.7 um2    318.4 um2    355.3 um2
-Logic         2,100.2 um2  2,197.8 um2  2,226.3 um2  2,305.5 um2
+Logic         2,097.9 um2  2,197.0 um2  2,226.3 um2  2,305.5 um2
 Macro row     828.4 um2    833.9 um2    848.6 um2    843.1 um2
 ============  ===========  ===========  ===========  ===========
 
-The 1.1 change took 3.2 um2 of the logic band of column 0.
+Release 1.2 took 245 um2 of this area: 115 um2 of spare clusters in the
+logic band and 129 um2 of hold buffers beside their sinks.
 
 =========
 Placement
