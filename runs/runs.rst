@@ -92,6 +92,9 @@ v12    stage trace of 1.1's    cda6f37   -            -         -          -    
 r21    layout of 1.2: spare    522723f   +32.8        0.0       +9.5       0         0      14,009
        clusters and hold
        margin (stage only)
+t06    trial of the 1.2        b5397ab   -            -         -          -         0      -
+       hand-off, 11/11,
+       parent also timed flat
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r21 the
