@@ -520,7 +520,12 @@ Chains                                  Clock     Flops per chain  Run
 
 Release 1.1 adds one scan flop to chain 0, which then holds 156, and one
 each to chains 5 and 7, which then hold 1,264 (run r15). The other chains
-are those of release 1.0.
+are those of release 1.0. Release 1.2 keeps the chains of 1.1. Its 108 spare
+flops (``spare_c00_flop_0`` to ``spare_c35_flop_2``) are left off the chains
+with D, SI and SE tied low, so that the chain table and the patterns of 1.1
+still hold. A fix that uses one stitches it into a chain, as section 1.3
+gives. A parent's optimization must keep every ``spare_*`` cell, tied and
+open as delivered, with a don't-touch setting.
 
 Each ``scan_out`` pin is driven through a buffer by the last flop of its chain.
 Shift is on the rising edge of ``scan_clk``. The scan flops have only an
@@ -632,6 +637,46 @@ comparison of run t04 found:
 
 Section 4 gives the port budgets that the trial of run t04 met with the 1.1
 models.
+
+Release 1.2 views
+-----------------
+
+``make spares-handoff`` builds the hand-off of release 1.2 into
+build/spares/handoff, with the same files, and ``make spares-compare-views``
+compares it with the 1.1 folder of the same build. The comparison of run t06
+found:
+
+* LEF and pin order: the same, byte for byte, so a parent that placed 1.1
+  places 1.2 unchanged.
+* Liberty models: the same ports, arcs and groups. The area grows by
+  244.4 um2. The hold buffers in front of input registers raise the setup
+  and lower the hold values of the inputs, by at most the figures of the
+  following table (ps, at SS, TT and FF), and the minimum period of
+  ``csr_clk`` by 30.3, 20.5 and 14.7 ps. Clock-to-output changes by 8.8 ps
+  at most (``be_cmd_addr[9]``, SS), and the largest pin capacitance of each
+  north input group by 0.001 fF at most.
+* Netlist and parasitics: changed by the 972 spare cells and ties and the
+  2,220 hold buffers. The chain table is the same, byte for byte.
+* Constraints: the same apart from the reference pins of the port budgets.
+* Skew schedule: the measured lines change by 1.9 ps at most.
+
+=========================  =====================  =====================
+Port group                 Setup rise (ps)        Hold fall (ps)
+=========================  =====================  =====================
+AXI4 write data            63.1, 40.2, 28.7       33.2, 21.0, 15.2
+Back-end read return       44.0, 28.9, 20.6       57.0, 36.7, 27.0
+AXI4 write address         35.0, 20.4, 14.3       30.6, 17.7, 12.4
+AXI4 read address          32.3, 21.0, 14.8       27.1, 17.6, 12.4
+AXI4-Lite                  35.3, 21.3, 16.1       31.8, 20.7, 14.6
+Scan inputs                31.0, 21.7, 13.9       27.7, 17.6, 12.6
+=========================  =====================  =====================
+
+The trial of run t06 met every port budget at SS and FF with the 1.2 models,
+and its parent, also timed flat with the hand-off netlist and SPEF, read the
+worst hold inside the block as +9.49 ps at FF, against +4.05 ps for 1.1 in
+t05. The flat part of the trial reads the build's final DEF and a sign-off
+run's parasitics of the same layout (``SPARES_TRIAL_PARASITICS``), so it
+runs in the build that wrote the hand-off, not from the hand-off alone.
 
 =================
 Known weaknesses
@@ -851,8 +896,9 @@ checks and whether CI or ``make signoff`` runs it.
        the build folder
      - ``make signoff``
    * - ``make signoff``
-     - the whole 1.0 flow, its sign-off and the project's checks, then the
-       1.1 ECO, its sign-off and checks
+     - the whole 1.0 flow, the 1.1 ECO and the 1.2 stage, then the three
+       sign-off configurations side by side and the project's checks of the
+       three layouts beside them
      - \-
    * - ``make project-checks``, ``make eco-project-checks``
      - the project's checks of the 1.0 layout (floorplan, clock report,
@@ -915,6 +961,28 @@ checks and whether CI or ``make signoff`` runs it.
      - \-
    * - ``make compare-views``
      - the differences between the 1.0 and 1.1 hand-off views
+     - \-
+   * - ``make spares-finish``
+     - the 1.2 stage on the routed 1.1 layout: spare clusters, hold rounds,
+       final DEF, netlist, GDS and views
+     - ``make signoff``
+   * - ``make spares-project-checks``, ``make spare-cells``
+     - the layout checks of 1.1 on the 1.2 layout, with the spare-cell check
+       of count, mix, area, reach, ties, open outputs and flop clocks.
+       ``make spare-cells-test`` and ``make check-floorplan-spare-bad`` fail
+       them on bad layouts
+     - ``make signoff``, CI (``spare-cells-test``)
+   * - ``make spares-handoff RUN=name``, ``make spares-trial``,
+       ``make spares-trial-flat``, ``make spares-compare-views``
+     - the 1.2 hand-off folder build/spares/handoff; its placement trial,
+       with the parent also timed flat; the differences from the 1.1 views
+     - \-
+   * - ``make spares-leakage``, ``make spares-picture``
+     - the leakage of the 1.2 layout at SS, TT and FF; its floorplan picture
+       with the added cells ringed
+     - \-
+   * - ``make trace-path``, ``make trace-path-bad``
+     - the worst crossing path of two layouts compared stage by stage
      - \-
    * - ``make trial``, ``make trial-flat``
      - the placement trial of the hand-off folder in a stand-in parent; the

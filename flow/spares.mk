@@ -189,3 +189,10 @@ check-floorplan-spare-bad: $(SPARES_FINAL_DEF)
 	CHECK_DEF=$(SPARES_BUILD)/bad/used_spare.def CHECK_CHAINS=$(SPARES_CHAINS) $(PNR) scripts/check_floorplan.tcl \
 	    > $(SPARES_BUILD)/bad/used_spare.txt && exit 1 || test $$? = 1
 	grep '^FAIL  scan-chains .*spare_c00_flop_1 is in no chain' $(SPARES_BUILD)/bad/used_spare.txt
+
+# Differences between the 1.1 and 1.2 hand-off folders
+.PHONY: spares-compare-views
+spares-compare-views:
+	python3 scripts/compare_views.py --old $(ECO_HANDOFF_DIR) --new $(SPARES_HANDOFF_DIR) \
+	    > $(SPARES_BUILD)/compare_views.txt || { cat $(SPARES_BUILD)/compare_views.txt; exit 1; }
+	@cat $(SPARES_BUILD)/compare_views.txt
