@@ -192,21 +192,51 @@ proc free_near {x y radius} {
 # ----------------------------------------------------------------------------
 # Clock leaves of the spare flops
 # ----------------------------------------------------------------------------
-# Each spare flop hangs on the leaf of the nearest register of its clock,
-# so a later fix needs no new clock wire beyond the cluster. One flop of a
-# cluster within reach of a csr_clk register is clocked by csr_clk.
-set leaf_pins [dict create]
+# Each spare flop hangs on the leaf of the nearest register of its clock
+# that no clock gate drives, so that a fix can use it for any register and
+# put the enable into D. One flop of a cluster within reach of a csr_clk
+# register is clocked by csr_clk.
+proc gated {net} {
+    global gated_nets
+    if {[dict exists $gated_nets [$net getName]]} {
+        return [dict get $gated_nets [$net getName]]
+    }
+    set result 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set result 1
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set input [[[$driver getInst] findITerm A] getNet]
+            set result [expr {$input ne "NULL" && [gated $input]}]
+        }
+    }
+    dict set gated_nets [$net getName] $result
+    return $result
+}
+
+set gated_nets [dict create]
+set leaf_pins  [dict create]
 foreach clock {core_clk csr_clk} {
     set pins {}
+    set gated_count 0
     foreach pin [all_registers -clock $clock -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
             continue
         }
+        if {[gated [$iterm getNet]]} {
+            incr gated_count
+            continue
+        }
         lappend pins $iterm
     }
+    if {[llength $pins] == 0} {
+        fail "every register of $clock is behind a clock gate"
+    }
     dict set leaf_pins $clock $pins
-    puts "spares: [llength $pins] register clock pins of $clock"
+    puts "spares: [llength $pins] register clock pins of $clock on ungated leaves, $gated_count behind clock gates"
 }
 
 proc nearest_clock_pin {clock x y} {
@@ -312,23 +342,30 @@ global_connect
 puts "spares: [llength $spares] spare cells and [llength $ties] ties in $cluster clusters,\
       $inputs_tied inputs tied"
 
-# Only the new cells may move in legalization.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
-        $inst setPlacementStatus LOCKED
+# Only the new cells may move in legalization. Every held cell gets its own
+# placement status back afterwards, so the fixed clock muxes stay fixed.
+proc hold_cells {names} {
+    global held_status
+    set held_status [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $names [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+            dict set held_status [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
+
+proc release_cells {} {
+    global held_status
+    dict for {name status} $held_status {
+        [[ord::get_db_block] findInst $name] setPlacementStatus $status
+    }
+}
+
+hold_cells $start_cells
 detailed_placement
 check_placement -verbose
-
-foreach inst [concat $spares $ties] {
-    $inst setDoNotTouch 1
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+release_cells
 
 foreach inst [concat $spares $ties] {
     lassign [$inst getLocation] x y
@@ -441,17 +478,9 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     unset_dont_use $hold_buffers
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
     set_dont_use $hold_buffers
-    foreach inst [$block getInsts] {
-        if {[dict exists $held [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
+    hold_cells $held
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
+    release_cells
     check_placement -verbose
     check_start_cells
 

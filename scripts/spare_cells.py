@@ -444,6 +444,25 @@ def check_outputs(nets, pin_net, outputs):
         len(outputs) - len(faults), len(outputs)), faults
 
 
+def clock_gate(components, nets, masters, pin_net, net):
+    """The clock gate that drives a net through buffers and inverters, if any."""
+    for _ in range(64):
+        drivers = [(owner, pin) for owner, pin in nets[net] if owner != "PIN"
+                   and masters[components[owner].master].pins[pin][0] == "OUTPUT"]
+        if not drivers:
+            return None
+        owner = drivers[0][0]
+        master = components[owner].master
+        if master.startswith("ICG"):
+            return owner
+        if not master.startswith(("BUF", "INV", "HB")):
+            return None
+        net = pin_net.get((owner, "A"))
+        if net is None:
+            return None
+    raise Unread("clock net %s is driven through more than 64 buffers" % net)
+
+
 def check_clocks(components, nets, masters, plan, pin_net, clocks):
     faults, leaves = [], set()
     for name, pin in clocks:
@@ -454,12 +473,15 @@ def check_clocks(components, nets, masters, plan, pin_net, clocks):
         flops = [owner for owner, other in nets[net] if owner != "PIN" and not owner.startswith(PREFIX)
                  and is_flop(masters[components[owner].master])
                  and other in clock_pins(masters[components[owner].master])]
-        if flops:
-            leaves.add(net)
-        else:
+        gate = clock_gate(components, nets, masters, pin_net, net)
+        if not flops:
             faults.append("%s %s is on net %s, which reaches no other flop's clock pin" % (name, pin, net))
+        elif gate is not None:
+            faults.append("%s %s is on net %s behind clock gate %s" % (name, pin, net, gate))
+        else:
+            leaves.add(net)
     expected = any(row.role == "flop" for row in plan.values())
-    return not faults and (bool(clocks) or not expected), "flop clocks: %d of %d spare flops on %d clock leaves" % (
+    return not faults and (bool(clocks) or not expected), "flop clocks: %d of %d spare flops on %d ungated clock leaves" % (
         len(clocks) - len(faults), len(clocks), len(leaves)), faults
 
 

@@ -140,6 +140,16 @@ def root_clock(layout):
     return components, nets
 
 
+def gated_clock(layout):
+    components, nets = layout
+    nets = dict(nets)
+    nets["clk"] = [pin for pin in nets["clk"] if pin != ("u_clock/leaf_buf_1", "A")] + [("u_clock/gate_1", "CLK")]
+    nets["clk_gated_1"] = [("u_clock/gate_1", "GCLK"), ("u_clock/leaf_buf_1", "A")]
+    nets["clock_enable_1"] = [("u_clock/enable_tie", "L"), ("u_clock/gate_1", "ENA"), ("u_clock/gate_1", "SE")]
+    return components + [("u_clock/gate_1", "ICGx1_ASAP7_75t_R", 75.0, snap(49.0), "PLACED"),
+                         ("u_clock/enable_tie", "TIELOx1_ASAP7_75t_R", 78.0, snap(49.0), "PLACED")], nets
+
+
 def stray_names(layout):
     components, nets = layout
     return components + [("spare_c02_inv_0", "INVx2_ASAP7_75t_R", 50.0, snap(39.0), "PLACED"),
@@ -188,6 +198,7 @@ write_def(os.path.join(out_folder, "floating_input.def"), floating_input(good))
 write_def(os.path.join(out_folder, "loaded_output.def"), loaded_output(good))
 write_def(os.path.join(out_folder, "root_clock.def"), root_clock(good))
 write_def(os.path.join(out_folder, "stray_names.def"), stray_names(good))
+write_def(os.path.join(out_folder, "gated_clock.def"), gated_clock(good))
 write_def(os.path.join(out_folder, "no_components.def"), good, sections=("NETS",))
 
 with open(plan_path) as text:
