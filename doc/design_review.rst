@@ -218,6 +218,134 @@ covering test passed.
      - passed in v01 (reset_csr)
 
 
+==================
+Release 1.2 review
+==================
+
+The spare cells and the hold margin of release 1.2 were worked through
+concrete fixes on the first 1.2 layout (run r21), by a review with no part in
+the plan: two gates and a flop among the class queues, one beside the north
+port registers, one in a macro channel, the cell farthest from a cluster, the
+spares' leakage at SS, taps and the power grid under a cluster, and the DRC
+windows that the stage touches. Cases P1 to P10 in the following table are
+the faults that this found, with the fix in the plan or the flow and the
+cover. Cases it found sound: every cluster complete and within reach of the
+north band (25.9 um worst), taps within 24.95 um of every spare, rails on
+both edges of every spare, no cluster under the straps over the macros, tie
+nets of 25 inputs over 5.8 to 13.1 um, and the sign-off structure,
+equivalence, frozen and placement checks passing with the unloaded spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Each spare flop hung on the leaf of the nearest register, which is
+       usually behind a clock gate (11,909 of 18,955 ``core_clk`` registers),
+       so 65 of the 108 spare flops were gated and 21 clusters held no
+       ungated flop. A fix for ``g_queue[1].u_queue.g_entry[10].slot_info[3]``
+       found the flops of cluster 1 behind the gate of entry 1, and would
+       have needed a cut and a new wire on a clock net.
+     - high
+     - Each spare flop hangs on the nearest leaf that no clock gate drives,
+       and a gated register is rebuilt with its enable in D. The
+       specification and the integration notes say so.
+     - ``make spare-cells`` fails a spare flop behind a clock gate (the
+       ``gated_clock`` case of ``make spare-cells-test``, and the r21 layout:
+       43 of 108 ungated)
+     - passed in r22
+   * - P2
+     - A used spare flop lies about 18 um from the chain link it joins and
+       12 um from the synchronized reset, and the plan gave no figure for
+       the link's wire, the chain's polarity or the patterns.
+     - low
+     - The specification gives the link's wire, the flip of the chain's
+       output polarity, the new chain table and patterns, and chain 0 for a
+       ``csr_clk`` spare.
+     - no fix was made in metal on a copy of the layout, so nothing covers
+       it
+     - open, listed
+   * - P3
+     - The 794 cells below the top of the macros are outside the 30 um rule,
+       and the plan did not say what a fix among them does. The farthest is
+       48.9 um from a cluster.
+     - medium
+     - The specification states that such a fix takes the nearest cluster of
+       the first row, up to 49 um away, and that the macro inputs it touches
+       are timed again. No cluster was added in the channels.
+     - the review's figures of r21; the spare-cell check measures only the
+       cells above the macros
+     - stated, not covered by a check
+   * - P4
+     - The reach figures did not add up: 25.9 um to a grid point, not 25.7,
+       leaves 4.1 um, not 4.3, and eleven columns 2.9 um, not 3.1. The 972
+       spares and ties are 1.1% of the cells, not 1.0%.
+     - low
+     - Corrected in the specification.
+     - ``make spare-cells`` (reach 25.96 um in r21)
+     - passed in r22
+   * - P5
+     - The hold round raised the scan-shift share from 2.86% to 3.67%, over
+       its 3% budget in the Hold budget section.
+     - medium
+     - The scan-shift budget is 4% and that of ports and the rest 4%, with
+       the parent's margin as the reason. The 10% limit is unchanged.
+     - ``make spares-clock-report`` (hold share by source)
+     - passed in r22
+   * - P6
+     - The metal-only paragraph put the power grid on M8 and M9. The grid
+       uses M1 and M2 rails, M5 to M7 mesh and M8 straps, and the block has
+       no M9. The scan flop's D, SI and SE reach M2 through V1 inside the
+       cell.
+     - medium
+     - The paragraph gives the grid's layers, keeps its shapes fixed in a
+       fix, and cuts a spare input on M2 beside the cell.
+     - a metal-only fix judged by the frozen check with the base layers
+       kept, which was not run
+     - text fixed, not covered
+   * - P7
+     - The stage changed 249 of the 352 DRC windows, every layer included,
+       and the plan did not say how they are judged.
+     - medium
+     - The kit's deck judges the changed windows, by the sign-off command's
+       draws with other seeds first and clips of the rest.
+     - the DRC record of release 1.2
+     - open, listed
+   * - P8
+     - The four clock-mux cells, fixed in 1.1, came out placed in r21,
+       because the hold round set every locked cell back to placed.
+     - low
+     - Every held cell gets its own placement status back after each
+       legalization.
+     - the r22 DEF, whose four clock-mux cells are fixed as in 1.1
+     - passed in r22
+   * - P9
+     - The don't-touch flag of the spares is in the database, but no flow
+       for a later metal fix exists, and the 1.1 ECO script clears every
+       start cell's flag at its end.
+     - medium
+     - The specification requires every later stage to hold ``spare_*``
+       cells and release only those a fix uses. The 1.1 ECO script is not
+       run on 1.2.
+     - a dry run of a metal fix on a copy of the layout, which was not made
+     - open, listed
+   * - P10
+     - The plan called a spare inert and gave no cost. The spare flops are
+       clock sinks with 53 fF of pin and 26 fF of wire load, about 85 uW of
+       clock power at TT, and the clusters leak 1.8 to 2.1 uW at SS.
+     - low
+     - The specification gives the leakage, the load and the clock power.
+     - ``make spares-leakage`` (0.975 mW of cells at SS against 0.971 mW in
+       1.1), ``make spares-clock-report``
+     - passed in r22
+
+
 ===========================
 Release 1.1 and 1.0 review
 ===========================

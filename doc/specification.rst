@@ -950,13 +950,13 @@ of a complete cluster, Manhattan and centre to centre. The clusters stand at
 the centres of an even grid of three rows and twelve columns over the band
 above the macros (76.76 um by 314.01 um), at pitches of 26.17 um east to west
 and 25.59 um south to north. No point of the band is then farther than
-25.7 um from a grid point, which leaves 4.3 um for each cluster to spread
-over the free sites around its point. A grid of eleven columns would leave
-only 3.1 um. The north band of port registers lies within the reach of the
+13.08 + 12.79 = 25.9 um from a grid point, which leaves 4.1 um for each
+cluster to spread over the free sites around its point. A grid of eleven
+columns would leave only 2.9 um. The north band of port registers lies within the reach of the
 third row, whose points stand 12.8 um below the core's north edge.
 
-The 36 clusters hold 900 spare cells and 72 ties, 1.0% of the 88,837 cells of
-the routed 1.1 layout. Their 115.0 um2 are 0.84% of its 13,764 um2 of
+The 36 clusters hold 900 spare cells and 72 ties, 1.0% and 1.1% of the
+88,837 cells of the routed 1.1 layout. Their 115.0 um2 are 0.84% of its 13,764 um2 of
 standard cells, within the 3% that the block allows for spares. Each logic
 column of the free-site table in the integration notes has 2,098 to
 2,306 um2 free and takes nine clusters (29 um2). The densest logic, the class
@@ -964,30 +964,53 @@ queues in the west, still has 10 to 18 um2 free within 3 um of each grid
 point, against the 3.2 um2 of a cluster, so no cluster is pushed far from its
 point.
 
+The cells below the top of the macros, the macro input and hold buffers of
+the channels, are outside the 30 um rule. A fix among them takes the nearest
+cluster of the first row, up to 49 um away, and the wire it adds enters the
+setup and hold of the macro inputs that it touches, which must be timed
+again. A cluster in each channel was not added, because the macro inputs are
+timed paths that a fix would rebuild anyway.
+
 A spare's inputs, with the flops' D, SI and SE, are tied low, and its outputs
-are left open. A spare takes no part in timing or function until a fix uses
-it, and every stage after the spares are placed (repair, fill and a later ECO)
+are left open. A spare takes no part in function until a fix uses it, and
+every stage after the spares are placed (repair, fill and a later ECO)
 holds them with a don't-touch setting, released only for the cells that a fix
 uses. The database carries the don't-touch flag, and the prefix selects them
 in every tool.
 
 Each spare flop is clocked now, on the leaf net of the nearest register of its
-clock, so that a fix adds no clock wire beyond the cluster and the tree keeps
-the insertion and skew measured on 1.2. The flops of the three clusters within
-30 um of a ``csr_clk`` register take one flop on that clock, and the other 105
-are on ``core_clk``. The block's registers reset synchronously, through their
+clock that no clock gate drives, so that a fix adds no clock wire beyond the
+cluster and the tree keeps the insertion and skew measured on 1.2. A register
+behind a gate is rebuilt on a spare flop with its enable in D, through the
+AO22 and the flop's own QN and an inverter. About 63% of the ``core_clk``
+registers are behind a clock gate, and a register on an ungated leaf stands
+within 27 um of every cluster point. The three clusters within 30 um of a
+``csr_clk`` register take one flop on that clock, and the other 105 flops are
+on ``core_clk``. The block's registers reset synchronously, through their
 D logic, so a spare flop takes its reset from the unit's synchronized reset
 through a spare AND2 or NOR2 in front of D. The spare flops stay off the scan
 chains, so that the chain table and the patterns of 1.1 still hold. A fix
 that uses a flop also moves one chain link in metal: SI from the previous
 link's net, its QN to the next SI and SE from the nearest scan-enable net, as
-the 1.1 ECO joined its three registers.
+the 1.1 ECO joined its three registers. The link costs about twice the
+distance from the cluster to its neighbour register in wire (about 36 um for
+a neighbour 18 um away), the chain's output polarity flips, and the chain
+table and that chain's patterns are written again. A ``csr_clk`` spare joins
+only chain 0.
 
-The cells' pins are on M1, and the router lays signals on M2 to M7 only, so
-the block has no M1 signal wire. A metal-only fix may therefore change V1 to
-M7 with their vias (V1 to V6). Fin, active, gate, the local interconnect, V0
-and M1 stay as they are, with the power grid on M8 and M9. A spare's input
-is cut from its tie and joined to its new net at a V1 over its M1 pin.
+The cells' pins are on M1, with the scan flop's D, SI and SE reaching M2
+through V1 inside the cell, and the router lays signals on M2 to M7 only, so
+the block has no M1 signal wire. A metal-only fix may therefore change the
+signal wires and vias of V1 to M7. Fin, active, gate, the local
+interconnect, V0 and M1 stay as they are, and so do the shapes of the power
+grid, which uses M1 and M2 rails, M5 to M7 mesh and M8 straps (the block has
+no M9). A spare's input is cut from its tie on M2 beside the cell and joined
+to its new net.
+
+The spares cost 1.8 to 2.1 uW of leakage at SS (0.2% of the block's cells,
+two thirds of it in the flops) and, as clock sinks, 53 fF of pin and 26 fF of
+wire load on their leaves, about 85 uW of clock power at TT if every leaf
+runs (1.6% of the clock network).
 
 Hold margin for the parent
 --------------------------
@@ -996,7 +1019,8 @@ A parent that times the block flat, with its own tree and extraction, reads
 hold inside the block 4 to 6 ps worse than the block alone. Release 1.2
 therefore keeps every hold slack at FF at least +6 ps in both modes, against
 +4.0 ps in 1.1 (a scan-shift link, and a path inside ``core_clk`` in the
-functional mode). The margin is added as hold buffers in the free sites beside
+functional mode). Every 1.1 cell keeps its place and its placement status.
+The margin is added as hold buffers in the free sites beside
 their sinks, in rounds timed on the sign-off extraction, with every cell of
 1.1 and every spare held. Repair aims at +8 ps, so that one round reaches the
 target with room for the difference between extractions. Hold buffers must
@@ -1112,11 +1136,16 @@ Macro inputs   2%      1.3%      the 2,840 macro inputs need about 63 ps (50 ps
                                  clock-to-output at FF. One delay cell goes on
                                  each shared stem (one per byte strobe for its
                                  eight mask pins), about 1,800 cells of 0.09 um2
-Scan shift     3%      2.5%      about a quarter of 19,750 shift paths need one
+Scan shift     4%      2.5%      about a quarter of 19,750 shift paths need one
                                  delay cell of 0.065 um2
-Ports, rest    5%      \-        mostly ports with 0 minimum delay and the timed
+Ports, rest    4%      \-        mostly ports with 0 minimum delay and the timed
                                  crossings
 =============  ======  ========  =================================================
+
+From release 1.2 the parent's hold margin of +6 ps adds a buffer to about
+2,050 shift links, so the scan-shift budget is 4% and that of ports and the
+rest 4%. The clock report measured 3.67% for scan shift and 4.22% in all on
+the layout of run r21.
 
 Five buffers on every macro input instead would cost about 625 um2, half the
 whole budget, and every 10 ps of late offset on macro clock pins about
