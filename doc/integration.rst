@@ -126,8 +126,10 @@ A fix in metal alone is made as follows.
    local interconnect, V0 and M1 must not change, so only V1 to M7 and the
    vias between them are remade.
 
-The spare flops are clocked in the database as delivered, so a fix adds no
-clock load and the tree keeps the insertion and skew of release 1.2.
+The spare flops are clocked in the database as delivered, on leaves that no
+clock gate drives, so a fix adds no clock load and the tree keeps the
+insertion and skew of release 1.2. A register behind a clock gate is rebuilt
+on a spare flop with its enable in D, through the cluster's AO22.
 
 With the fillers taken out, the 1.1 layout leaves the free area of the
 following table, in four columns of one bank each, from west to east, and

@@ -117,5 +117,12 @@ Skew at SS and FF                        22.7 and 24.8 ps    22.7 and 25.6 ps
 Insertion at SS, median and latest       278.4 and 317.6 ps  278.5 and 317.6 ps
 =======================================  ==================  ==================
 
-Not checked here: power, drop, DRC and the sign-off timing audits, which
-the record run and the DRC record judge.
+Not checked here: power, drop, DRC and the sign-off timing audits.
+
+The review of this layout (design review, case P1) found 65 of the 108
+spare flops on leaves behind a clock gate, where a fix could use them only
+for a register of the same gate. The spare-cell check now fails such a flop,
+and this layout fails it with 43 of 108 flops ungated. The stage was changed
+to clock the spare flops on ungated leaves, and run r22 rebuilt the layout.
+This layout is therefore not release 1.2, and its figures stand only as
+the first try.
