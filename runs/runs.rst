@@ -95,9 +95,12 @@ r21    layout of 1.2: spare    522723f   +32.8        0.0       +9.5       0    
 t06    trial of the 1.2        b5397ab   -            -         -          -         0      -
        hand-off, 11/11,
        parent also timed flat
+r22    layout of 1.2, spare    8ea309a   +32.8        0.0       +9.9       0         0      14,009
+       flops on ungated
+       leaves (stage only)
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
-The figures of r15 are the router's own extraction, those of r21 the
+The figures of r15 are the router's own extraction, those of r21 and r22 the
 sign-off extraction in the stage's own timing, those of r16 and r19
 the sign-off command's for the 1.1 layout, and those of r17 its 1.0 part's;
 the 1.0 figures of r16, r17 and r19 equal r13's. The
