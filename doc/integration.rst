@@ -494,7 +494,11 @@ Library conditions                 0.63 V,     0.70 V,     0.77 V,     \-
 Standard cells                     0.971 mW    0.115 mW    0.067 mW    v11
 Register file macros (estimate)    2.580 mW    2.580 mW    2.580 mW    v11
 In all                             3.550 mW    2.690 mW    2.650 mW    v11
+Standard cells, release 1.2        0.975 mW    0.116 mW    0.068 mW    r22
 =================================  ==========  ==========  ==========  =====
+
+Release 1.2 adds 4 uW at SS, in the spare clusters and the hold buffers
+(``make spares-leakage`` on the layout of run r22).
 
 The macro part holds two terms. The internal power tables of the register
 file's typical-only view give 89.5 mW at the workload's activity. The sign-off
@@ -730,9 +734,16 @@ The following weaknesses are known from the runs and are not answered.
 * The timing audits of the whole sign-off run use one thread and took 81
   minutes in r07, 93 in r08 and 37 in r13, the larger part of the sign-off
   command.
-* Release 1.1 has no spare cells, as release 1.0 has none (subsection 1.2).
-* The worst hold slack inside the block is +4.1 ps at FF in sign-off (run
-  r19), on top of 8 ps of hold uncertainty; it is a scan shift link. The
+* Releases 1.0 and 1.1 have no spare cells. Release 1.2 has 36 clusters
+  (subsection 1.3), but no fix has yet been made in metal on a copy of its
+  layout, so the procedure there, the cost of a used flop's chain link and
+  the don't-touch setting in a later stage are planned, not tried (design
+  review, cases P2, P6 and P9). The cells in the macro channels lie up to
+  49 um from a cluster, outside the 30 um rule (case P3).
+* In releases 1.0 and 1.1 the worst hold slack inside the block is +4.1 ps
+  at FF in sign-off (run r19), on top of 8 ps of hold uncertainty; it is a
+  scan shift link. Release 1.2 raises every hold slack at FF to at least
+  +9.9 ps in both modes (run r22) for the margin below. The
   sign-off command's notes on closing (section "asap7, at 20,000 cells and
   more") report hold inside a block 4 to 6 ps worse in a parent's flat
   timing than in the block alone. In the trial's stand-in parent timed flat
@@ -744,7 +755,7 @@ The following weaknesses are known from the runs and are not answered.
   the third edge of a core reset and ``starvation_limit`` = 1 with both
   lower classes waiting, gained bench rounds after the release commit (run
   v07), as did four more rules of ``starved_grant`` (run v10). The bench
-  of the tag ``v1.1`` does not hold them.
+  of the tag ``v1.1`` does not hold them; the 1.2 record run carries them.
 * The 1.0 bench fails two runs under the four-state simulator, because one
   check compares write-data bytes without a strobe, which read X, with
   ``==``. The 1.1 bench compares them with ``===`` and passes all 12 runs
