@@ -649,8 +649,8 @@ Release 1.2 views
 
 ``make spares-handoff`` builds the hand-off of release 1.2 into
 build/spares/handoff, with the same files, and ``make spares-compare-views``
-compares it with the 1.1 folder of the same build. The comparison of run t06
-found:
+compares it with the 1.1 folder of the same build. The comparison of runs
+t06 and t07 found:
 
 * LEF and pin order: the same, byte for byte, so a parent that placed 1.1
   places 1.2 unchanged.
@@ -677,9 +677,9 @@ AXI4-Lite                  35.3, 21.3, 16.1       31.8, 20.7, 14.6
 Scan inputs                31.0, 21.7, 13.9       27.7, 17.6, 12.6
 =========================  =====================  =====================
 
-The trial of run t06 met every port budget at SS and FF with the 1.2 models,
+The trial of run t07 met every port budget at SS and FF with the 1.2 models,
 and its parent, also timed flat with the hand-off netlist and SPEF, read the
-worst hold inside the block as +9.49 ps at FF, against +4.05 ps for 1.1 in
+worst hold inside the block as +9.87 ps at FF, against +4.05 ps for 1.1 in
 t05. The flat part of the trial reads the build's final DEF and a sign-off
 run's parasitics of the same layout (``SPARES_TRIAL_PARASITICS``), so it
 runs in the build that wrote the hand-off, not from the hand-off alone.

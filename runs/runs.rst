@@ -98,6 +98,9 @@ t06    trial of the 1.2        b5397ab   -            -         -          -    
 r22    layout of 1.2, spare    8ea309a   +32.8        0.0       +9.9       0         0      14,009
        flops on ungated
        leaves (stage only)
+t07    trial of the r22        75fc7dd   -            -         -          -         0      -
+       hand-off, 11/11, flat
+       hold inside +9.87 ps
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r21 and r22 the

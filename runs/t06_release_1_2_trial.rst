@@ -6,6 +6,9 @@
 t06: Placement trial of the release 1.2 hand-off
 ================================================
 
+This trial ran on the first 1.2 layout (run r21), which the review of the
+plan replaced by that of run r22; trial t07 repeats it on the r22 layout.
+
 Release 1.2 is the routed 1.1 layout with 36 spare clusters (900 spare
 cells and 72 ties) and 2,220 hold buffers that keep every hold slack at FF
 at +6 ps or more (Secchiara-DMC Specification, section Floorplan,
