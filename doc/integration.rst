@@ -652,7 +652,8 @@ build/spares/handoff, with the same files, and ``make spares-compare-views``
 compares it with the 1.1 folder of the same build. The comparison of runs
 t06 and t07 found:
 
-* LEF and pin order: the same, byte for byte, so a parent that placed 1.1
+* LEF: the same, byte for byte, and the pin order but for its comment line
+  naming the run, so a parent that placed 1.1
   places 1.2 unchanged.
 * Liberty models: the same ports, arcs and groups. The area grows by
   244.4 um2. The hold buffers in front of input registers raise the setup
