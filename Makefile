@@ -211,14 +211,15 @@ project-checks:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES  ?= 3
-SIGNOFF_MEMORY ?= 20
+SIGNOFF_MEMORY ?= 28
 SIGNOFF_LOGS   := $(BUILD_DIR)/signoff_logs
 SIGNOFF_NAMES  := $(TOP) $(TOP)-eco $(TOP)-spares
 
 # judge CONFIGURATION LABEL starts one configuration's run in the background.
-# A whole run holds about 10 GB in the sign-off command and 2 to 3 GB in each
-# timing session, so a run starts only five minutes after the one before it
-# and once SIGNOFF_MEMORY GB are free, to keep the three within the machine.
+# A whole run holds 10 to 13 GB in the sign-off command and 2.5 to 3.6 GB in
+# each timing session, and grew by about 26 GB in its first quarter hour in
+# run r23, so a run starts only five minutes after the one before it and
+# once SIGNOFF_MEMORY GB are free, to keep the three within the machine.
 define judge
 	sleep 300; \
 	until test $$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -ge $(SIGNOFF_MEMORY); do \
