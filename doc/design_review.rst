@@ -315,8 +315,10 @@ equivalence, frozen and placement checks passing with the unloaded spares.
      - medium
      - The kit's deck judges the changed windows, by the sign-off command's
        draws with other seeds first and clips of the rest.
-     - the DRC record of release 1.2
-     - open, listed
+     - three sign-off draws with other seeds (157 changed windows) and the
+       kit's deck on clips of the other 124, no marker of a judged rule; the
+       latch-up rule on the whole die, no marker
+     - passed in r24
    * - P8
      - The four clock-mux cells, fixed in 1.1, came out placed in r21,
        because the hold round set every locked cell back to placed.

@@ -101,6 +101,9 @@ r22    layout of 1.2, spare    8ea309a   +32.8        0.0       +9.9       0    
 t07    trial of the r22        75fc7dd   -            -         -          -         0      -
        hand-off, 11/11, flat
        hold inside +9.87 ps
+r24    DRC of the 281 windows  75fc7dd   -            -         -          -         -      -
+       that 1.2 changed
+       (r22), 0 markers
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r21 and r22 the
