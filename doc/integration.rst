@@ -853,10 +853,24 @@ signoff``.
      - clips of every window (``make drc-clips DRC_CLIP_WINDOWS=all``)
      - stopped with 173 (1.1) and 53 (1.0) of the 352 clips run, before
        any verdict
+   * - r24
+     - ``75fc7dd``
+     - 1.2
+     - three sign-off draws with other seeds, then clips of the rest
+     - the 281 windows that the 1.2 stage changed (final DEF md5
+       ``11981c66``, 2 um halo): 157 by the draws and 124 by clips, no
+       marker
+   * - r24
+     - ``75fc7dd``
+     - 1.2
+     - ACTIVE.LUP.1 alone on the whole die (``make drc-latchup``)
+     - no marker, in 163 s
 
 So every window of the 1.0 die, and every window of the 1.1 die that the
 ECO changed or that no draw took, was judged with no marker. The other 292
 windows of the 1.1 die hold the same shapes as the 1.0 die, halo included.
+Every window of the 1.2 die that the stage changed was judged with no
+marker, and its other 71 windows hold the shapes of the 1.1 die.
 The latch-up rule was judged on the whole of both dies with no marker. The
 rest of the kit's deck has not run to its end on either die in one piece,
 and counts as failed, not as passed. ``scripts/drc_windows.py`` reads the

@@ -27,31 +27,31 @@ that rest on the macro's typical-only views are estimates.
 
 | Target | Specification | 1.2 | 1.1 | 1.0 | Runs |
 |---|---|---|---|---|---|
-| Setup, functional mode, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.25 ns | pending | +41.7 ps | +50.6 ps | r16, r13 |
-| Hold, both modes, SS, TT and FF | slack >= 0 | pending | +4.1 ps (FF) | +4.1 ps (FF) | r16, r13 |
+| Setup, functional mode, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.25 ns | +32.8 ps (stage timing, r22) | +41.7 ps | +50.6 ps | r16, r13 |
+| Hold, both modes, SS, TT and FF | slack >= 0 | +9.9 ps (FF, stage timing, r22); goal at least +6 ps | +4.1 ps (FF) | +4.1 ps (FF) | r16, r13 |
 | Setup, scan shift at 10 ns, SS | slack >= 0 | pending | +4,846 ps | +4,855 ps | r16, r13 |
-| Pin-to-pin skew of `csr_clk` against `core_clk` | 20 ps either way | pending | 34.7 ps late, 42.3 ps early tolerated | 34.7 ps late, 42.3 ps early tolerated | r16, r13 |
+| Pin-to-pin skew of `csr_clk` against `core_clk` | 20 ps either way | 46.1 ps late, 42.3 ps early tolerated (r22) | 34.7 ps late, 42.3 ps early tolerated | 34.7 ps late, 42.3 ps early tolerated | r16, r13 |
 | Read and write throughput | 25.6 GB/s each way | pending | 25.6 and 25.6 GB/s | 25.6 and 25.6 GB/s | r16, r13 |
 | Forwarded read, AR to first R beat | at most 5 cycles | pending | met, asserted on every forwarded read | met | r16, r13 |
-| Cells | about 50,000 planned, at most 100,000 | pending | 72,550 synthesized, 88,837 routed | 72,033 synthesized, 88,810 routed | r16, r13 |
-| Cells changed by the ECO | at most 54 added, 3 removed, 0 moved (the ECO's goals) | pending | 30 added, 3 removed, 0 moved | \- | r15, r16 |
-| Die area of the frozen outline | at most 34,724 um2 | pending | 34,723 um2, the 1.0 outline | 34,723 um2 (318.330 x 109.080 um) | r16, r13 |
-| Clock insertion delay, SS | at most 350 ps | pending | 278.4 ps median, 317.6 ps latest | 278.4 ps median, 317.6 ps latest | r16, r14 |
-| Skew of unscheduled flops, SS and FF | within 80 ps | pending | 22.7 ps and 24.8 ps | 22.8 ps and 24.8 ps | r16, r14 |
-| Macro clock pins against the register median, SS and FF | within the skew limit of 80 ps | pending | -2.0 to +11.6 ps and +1.4 to +13.1 ps | -2.0 to +11.7 ps and +1.4 to +13.1 ps | r16, r14 |
-| Scheduled offsets | within 15 ps of schedule | pending | none scheduled | none scheduled | r16, r14 |
-| SLVT share of cells | at most 28% | pending | 1.7% | 1.7% | r16, r14 |
-| Hold buffers, share of cell area | under 10% | pending | 3.35%: macro inputs 0.16%, scan shift 2.86%, ports 0.26%, other 0.06% | 3.35% | r16, r14 |
-| Largest pin capacitance of a north input | at most 5 fF | pending | 1.514 fF (`be_rd_data[34]`, FF) | 1.514 fF | r16 |
+| Cells | about 50,000 planned, at most 100,000 | 92,033 routed: 900 spare cells, 72 ties and 2,224 hold buffers added to 1.1 (r22) | 72,550 synthesized, 88,837 routed | 72,033 synthesized, 88,810 routed | r16, r13 |
+| Cells changed by the ECO | at most 54 added, 3 removed, 0 moved (the ECO's goals); for 1.2 at most 3,636 added, none removed or moved | 3,196 added, 0 removed, 0 moved (r22) | 30 added, 3 removed, 0 moved | \- | r15, r16 |
+| Die area of the frozen outline | at most 34,724 um2 | 34,723 um2, the 1.0 outline | 34,723 um2, the 1.0 outline | 34,723 um2 (318.330 x 109.080 um) | r16, r13 |
+| Clock insertion delay, SS | at most 350 ps | 278.5 ps median, 319.0 ps latest (r22) | 278.4 ps median, 317.6 ps latest | 278.4 ps median, 317.6 ps latest | r16, r14 |
+| Skew of unscheduled flops, SS and FF | within 80 ps | 25.3 ps and 27.7 ps (r22) | 22.7 ps and 24.8 ps | 22.8 ps and 24.8 ps | r16, r14 |
+| Macro clock pins against the register median, SS and FF | within the skew limit of 80 ps | -2.1 to +11.6 ps and +1.4 to +13.0 ps (r22) | -2.0 to +11.6 ps and +1.4 to +13.1 ps | -2.0 to +11.7 ps and +1.4 to +13.1 ps | r16, r14 |
+| Scheduled offsets | within 15 ps of schedule | none scheduled (r22) | none scheduled | none scheduled | r16, r14 |
+| SLVT share of cells | at most 28% | 1.6% (r22) | 1.7% | 1.7% | r16, r14 |
+| Hold buffers, share of cell area | under 10% | 4.22%: macro inputs 0.17%, scan shift 3.67%, ports 0.30%, other 0.08% (r22) | 3.35%: macro inputs 0.16%, scan shift 2.86%, ports 0.26%, other 0.06% | 3.35% | r16, r14 |
+| Largest pin capacitance of a north input | at most 5 fF | 1.514 fF (`be_rd_data[34]`, FF, r22) | 1.514 fF (`be_rd_data[34]`, FF) | 1.514 fF | r16 |
 | Power at TT, bench workload | no limit; 2 mW stated per macro | pending | 156.0 mW (estimate), 129.5 mW of it the macros | 156.0 mW (estimate), 129.5 mW of it the macros | r16, r13 |
 | Static IR drop per rail | under 3% | pending | 1.18% VDD, 1.19% VSS (estimate) | 1.18% VDD, 1.19% VSS (estimate) | r16, r13 |
 | Signal layers | M1 to M7 | pending | wires on M2 to M7, none on M1, no router marker | wires on M2 to M7, none on M1, no router marker | r16, r13 |
 | LVS | clean | pending | clean (metal traced to the cells' pins) | clean | r16, r13 |
 | DRC | no class of error beyond a stock block's | pending | none in the 71 windows of the run; the 39 windows that the ECO changed and the 21 that no 1.0 draw took judged by two draws and by clips, none; latch-up rule on the whole die, none | none in 331 windows over 34 draws and in the other 21 by clips; latch-up rule on the whole die, none | r16, r18, r10, r20 |
-| Scan shift through 16 chains of the routed netlist, four-state reset, random-start RTL simulation | pass | pending | pass (chain 0 of 156) | pass | r16, r13 |
+| Scan shift through 16 chains of the routed netlist, four-state reset, random-start RTL simulation | pass | scan pass (chain 0 of 156, r22); the RTL is 1.1's | pass (chain 0 of 156) | pass | r16, r13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pending | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | r16, r13 |
 | Line and branch coverage | 90% each | pending | 100% and 99.7% | 100% and 99.7% | r16, r13 |
-| Port budgets in a parent, from the hand-off alone | 625 ps in and 560 ps out on AXI4, 450 ps each way at the back end | pending | met at SS and FF; models within +1.1 ps (SS) and +0.5 ps (FF) of the flat block | met; the same model differences | t04, t03 |
+| Port budgets in a parent, from the hand-off alone | 625 ps in and 560 ps out on AXI4, 450 ps each way at the back end | met at SS and FF, same model differences; flat parent hold inside the block +9.87 ps (t07) | met at SS and FF; models within +1.1 ps (SS) and +0.5 ps (FF) of the flat block | met; the same model differences | t04, t03 |
 
 ## Status
 
@@ -96,10 +96,13 @@ The make targets are listed in section 10 of the integration notes, and the
 tool that runs each step in [tools/README.rst](tools/README.rst). The installed
 `signoff` command is the project's sign-off, and only its `SIGNOFF PASS` counts
 as signed off. It is needed for `make bench`, `make verify`, `make eco-bench`,
-`make early`, `make ci` and `make signoff`, which judges 1.0 and then 1.1.
+`make early`, `make ci` and `make signoff`, which judges 1.0, 1.1 and 1.2
+side by side.
 
 The test command is `make ci`, which `.ci/run` starts. From an empty build and
-home folder, `.ci/run` passed 10 of 10 steps in 17 min 07 s at `42a5953`.
+home folder, `.ci/run` passed 11 of 11 steps in 20 min 38 s at `75fc7dd`,
+beside the record run r23 and a DRC run, and 10 of 10 in 17 min 07 s at
+`42a5953` on a quiet machine.
 
 ## Documents
 
