@@ -947,7 +947,7 @@ checks and whether CI or ``make signoff`` runs it.
      - the 1.1 floorplan picture, drawn by flow/floorplan_picture.py from
        the routed DEFs of 1.1 and 1.0, with the 30 cells that the ECO added
        ringed. They lie in the west of the logic, among the class queues and
-       beside the register file. doc/layout.png is a copy of it
+       beside the register file
      - \-
    * - ``make clock-report``, ``make crossing-report``
      - clock insertion, skew and hold-buffer share; crossing slacks and
@@ -1007,7 +1007,8 @@ checks and whether CI or ``make signoff`` runs it.
      - \-
    * - ``make spares-leakage``, ``make spares-picture``
      - the leakage of the 1.2 layout at SS, TT and FF; its floorplan picture
-       with the added cells ringed
+       with the 3,196 cells added to 1.1 ringed, of which doc/layout.png is
+       a copy (run r22)
      - \-
    * - ``make trace-path``, ``make trace-path-bad``
      - the worst crossing path of two layouts compared stage by stage

@@ -8,12 +8,16 @@ channel back end. Writes enter a 128-burst buffer in four hashed banks of
 macros, where they merge, serve reads that hit a fully written burst, and leave
 in drain batches between two watermarks. An AXI4-Lite port on a 400 MHz clock
 holds the watermarks, thresholds and hash select. Release 1.1 adds EVENTS bit 4
-(`starved_grant`) as an ECO on the signed-off 1.0 layout.
+(`starved_grant`) as an ECO on the signed-off 1.0 layout. Release 1.2, the
+tape-out database, adds 36 clusters of spare cells for fixes in metal alone and
+a hold margin of at least +6 ps at FF for the parent, as a second ECO on the
+routed 1.1 layout.
 
-![Floorplan of secchiara_dmc 1.1](doc/layout.png)
+![Floorplan of secchiara_dmc 1.2](doc/layout.png)
 
-The release 1.1 layout of runs r15 and r16 is shown with the macros coloured by
-bank, the cells by unit and the 30 cells that the ECO added ringed.
+The release 1.2 layout of run r22 is shown with the macros coloured by bank, the
+cells by unit and the 3,196 cells added to 1.1 ringed: the 36 spare clusters
+(the dense rings on a grid of three rows of twelve) and 2,224 hold buffers.
 
 ## Targets and results
 
@@ -23,7 +27,10 @@ of the record run r16 at commit `2da716d` for 1.1, and of the record run r13 at
 report's rows (r13 and r14 agree). r16 also rebuilt the 1.0 layout with r13's
 figures, and the release run r19 at `784c25d` gave the same figures for both.
 The commit of every run is listed in [runs/runs.rst](runs/runs.rst). Figures
-that rest on the macro's typical-only views are estimates.
+that rest on the macro's typical-only views are estimates. The 1.2 column
+gives the figures of the 1.2 stage's own timing on the sign-off extraction and
+its project checks (run r22), the DRC run r24 and the trial t07, at commits
+`8ea309a` to `75fc7dd`; its sign-off figures come from the record run r23.
 
 | Target | Specification | 1.2 | 1.1 | 1.0 | Runs |
 |---|---|---|---|---|---|
@@ -47,7 +54,7 @@ that rest on the macro's typical-only views are estimates.
 | Static IR drop per rail | under 3% | pending | 1.18% VDD, 1.19% VSS (estimate) | 1.18% VDD, 1.19% VSS (estimate) | r16, r13 |
 | Signal layers | M1 to M7 | pending | wires on M2 to M7, none on M1, no router marker | wires on M2 to M7, none on M1, no router marker | r16, r13 |
 | LVS | clean | pending | clean (metal traced to the cells' pins) | clean | r16, r13 |
-| DRC | no class of error beyond a stock block's | pending | none in the 71 windows of the run; the 39 windows that the ECO changed and the 21 that no 1.0 draw took judged by two draws and by clips, none; latch-up rule on the whole die, none | none in 331 windows over 34 draws and in the other 21 by clips; latch-up rule on the whole die, none | r16, r18, r10, r20 |
+| DRC | no class of error beyond a stock block's | the 281 windows that the stage changed, 157 by three draws and 124 by clips, none; latch-up rule on the whole die, none (r24) | none in the 71 windows of the run; the 39 windows that the ECO changed and the 21 that no 1.0 draw took judged by two draws and by clips, none; latch-up rule on the whole die, none | none in 331 windows over 34 draws and in the other 21 by clips; latch-up rule on the whole die, none | r16, r18, r10, r20 |
 | Scan shift through 16 chains of the routed netlist, four-state reset, random-start RTL simulation | pass | scan pass (chain 0 of 156, r22); the RTL is 1.1's | pass (chain 0 of 156) | pass | r16, r13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pending | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | r16, r13 |
 | Line and branch coverage | 90% each | pending | 100% and 99.7% | 100% and 99.7% | r16, r13 |
@@ -62,7 +69,7 @@ folder, the record runs with `SIGNOFF_FLAGS=--record` and the release runs with
 
 | Release | Commit, tag | Final DEF md5 | Record run | Release run | Status |
 |---|---|---|---|---|---|
-| 1.2 | pending | pending | pending | pending | being built: the tape-out database, with spare cells and a hold margin of +6 ps at FF |
+| 1.2 | pending | `11981c66` | r23 at `ceb4487`: running | not run | built (r22) and checked by the project (r22, r24, t07); not yet signed off |
 | 1.1 | `784c25d`, `v1.1` | `3c7e429e` | r16 at `2da716d`: `SIGNOFF PASS`, 29 checks, none open | r19 at `784c25d`: `SIGNOFF PASS`, 30 checks | signed off |
 | 1.0 | `472ced5`, `v1.0` | `838dd6fd` | r13 at `1312549`: `SIGNOFF PASS`, 28 checks | r14 at `472ced5`: `SIGNOFF PASS`, 29 checks | signed off |
 
