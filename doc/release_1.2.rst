@@ -48,3 +48,64 @@ It was built as a second ECO on the routed 1.1 database (final DEF md5
 The plan was reviewed on the first layout (run r21), and the review's cases
 P1 to P10 are answered in the Secchiara-DMC Design Review. The first layout
 clocked most spare flops behind clock gates and was replaced by r22.
+
+====================
+Which run signed it
+====================
+
+Release 1.2 is not yet signed off. Its record run r23 ran ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``ceb4487`` with an
+empty build folder. It rebuilt the three layouts, with the final DEFs of
+r19 for 1.0 and 1.1 and of r22 for 1.2 (``11981c66``), and judged the three
+configurations side by side (``runs/r23_record_run.rst``). The release run
+with the release bars and the tag ``v1.2`` follow it.
+
+The figures of the 1.2 stage against those of release 1.1 (run r19) are
+given in the following table. Slack, crossings and tolerance are those of
+the stage's own timing on the sign-off extraction and of the project's
+crossing report (run r22).
+
+=========================================  ===================  ===================
+Figure                                     1.1, run r19         1.2, run r22
+=========================================  ===================  ===================
+Setup slack, functional, SS                +34.0 ps             +32.8 ps
+Hold slack at FF, functional and shift     +4.0 and +4.0 ps     +9.9 and +9.9 ps
+Setup slack, csr_clk to core_clk, SS       +34.0 ps             +32.8 ps
+Hold slack, core_clk to csr_clk, FF        +14.7 ps             +26.1 ps
+Skew tolerance of csr_clk, late and early  34.7 and 42.3 ps     46.1 and 42.3 ps
+Cells after routing                        88,837               92,033
+Standard-cell area                         13,764 um2           14,009 um2
+Hold buffers, share of cell area           3.35%                4.22%
+Leakage of the cells at SS                 0.971 mW             0.975 mW
+Clock insertion at SS, median and latest   278.4 and 317.6 ps   278.5 and 319.0 ps
+Skew at SS and FF                          22.7 and 24.8 ps     25.3 and 27.7 ps
+=========================================  ===================  ===================
+
+The worst setup path of 1.1, from ``starvation_limit[1]`` to the urgency
+flag of the class-2 queue, lost 9.0 ps against 1.0, 7.7 ps of it to the
+ECO inverter ``eco_cell_16`` tapped onto net ``_044073_``, which was
+rerouted from 7.6 to 11.0 um and gave its driver a third load (run v12).
+
+========================================
+What is not signed off or was not run
+========================================
+
+* Release 1.2 has no sign-off verdict yet: the record run r23 and the
+  release run give it.
+* The power and drop figures and the Liberty arcs through the macros rest on
+  the register file's typical-only views. They are estimates.
+* No fix has been made in metal on a copy of the layout, so the metal-only
+  procedure, the chain link of a used spare flop and the don't-touch setting
+  in a later stage are planned, not tried (Secchiara-DMC Design Review,
+  cases P2, P6 and P9). The cells of the macro channels lie up to 49 um from
+  a cluster (case P3).
+* The 108 spare flops are left off the scan chains, with D, SI and SE tied
+  low, so that the chain table and the patterns of 1.1 hold. A fix that uses
+  one stitches it in.
+* DRC: each sign-off run judges 71 of the die's 352 windows. The 281 windows
+  that the stage changed were judged by three draws with other seeds and by
+  clips, with no marker (run r24); the kit's whole deck has not run on the
+  whole die in one piece.
+* Two mutants survive, as in releases 1.0 and 1.1.
+* The known weaknesses of the Secchiara-DMC Integration Notes hold for this
+  release.

@@ -1,0 +1,64 @@
+.. ============================================================================
+.. r23_record_run.rst  record run of releases 1.0, 1.1 and 1.2
+.. ============================================================================
+
+==============================================
+r23: Record run of releases 1.0, 1.1 and 1.2
+==============================================
+
+A clean checkout of commit ``ceb4487`` with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--record THREADS=4`` from 16:53. The target built the
+1.0 layout, the 1.1 ECO and the 1.2 stage in turn, and by 17:31 it had the
+final DEFs of r19 for 1.0 (``838dd6fd``) and 1.1 (``3c7e429e``) and of r22
+for 1.2 (``11981c66``), with the same hold round:
+
+.. code-block:: text
+
+   spares: 0           33.0 ps       0.0 ps       4.1 ps       4.1 ps      13.1 ps      106
+   spares: 1           32.8 ps       0.0 ps       9.9 ps       9.9 ps      17.7 ps     4444
+   spares: cells added 3196: 900 spares, 72 ties, 2224 repair buffers; start cells moved 0
+
+It then started the three configurations on three cores each, each five
+minutes after the one before and only with 20 GB free, while the project's
+checks of the three layouts ran one after another beside them:
+
+.. code-block:: text
+
+   signoff: layouts built at 17:31:43
+   signoff: release_1.0 started at 17:36:43
+   signoff: release_1.1 started at 17:41:43
+   signoff: release_1.2 started at 19:28:44
+
+The first two runs held 10 to 12.5 GB each in the sign-off command, and
+with a DRC run of three sign-off draws beside them the machine came down to
+3.1 GB free at 17:59. The third run waited until 19:28. Within a quarter of
+an hour its own command held 12.7 GB and two timing sessions 3.6 GB each,
+and the machine came down to 0.3 GB free. A swap file of 16 GB was then
+added to the machine by hand (19:44) so that no run would be stopped for
+memory; up to 5 GB of it was used. Since commit ``832bcd3`` a configuration
+starts only with 28 GB free.
+
+Project's checks
+================
+
+The project's checks of the three layouts passed 8 of 8 on 1.0, 11 of 11 on
+1.1 and 9 of 9 on 1.2, with the spare-cell check among the last:
+
+.. code-block:: text
+
+   PASS  scan-flops             19108 scan flops, 6 synchronizer stages plain, 108 unused spare flops off the chains
+   PASS  hold-share                 4.22 % of 14009 um2 (macro inputs 0.17 %, scan shift 3.67 %, ports 0.30 %, other 0.08 %), limit 10 %
+   PASS  tolerance_csr_clk_late     46.1 ps, at least 20 ps
+   PASS  reach: worst of 90265 standard cells above the macro row (top edge 30.160 um) 25.96 um from c31, at most 30 um
+   PASS  flop clocks: 108 of 108 spare flops on 34 ungated clock leaves
+   bench_four_state: 12 passed, 0 failed
+
+The 1.1 checks ran the patched bench with the rounds of runs v07 and v10,
+and the checks of run v11 (view corners and clock pin transition) ran on
+all three layouts, so this run carries them.
+
+Sign-off reports
+================
+
+The configurations were still being judged when this record was first
+written. Their lines follow below once each has printed its verdict.
