@@ -60,5 +60,24 @@ all three layouts, so this run carries them.
 Sign-off reports
 ================
 
-The configurations were still being judged when this record was first
-written. Their lines follow below once each has printed its verdict.
+Releases 1.0 and 1.1 printed ``SIGNOFF PASS`` at 20:19 and 20:23, after
+2 h 43 min and 2 h 41 min. Their timing audits (the exceptions and sdc
+checks, one thread each) took 9,689 and 9,605 s, against 61 and 57 minutes
+in r19, where they ran one configuration at a time; beside each other and
+under the memory pressure above, the side-by-side runs saved no time. Both
+wrote their 17 figures to ``runs/signoff.csv``, each equal to the row that
+r16 had written.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2563 s
+   PASS  drc          3 of 3 items passed, 5830 s
+   PASS  exceptions   3 of 3 items passed, 9689 s
+   PASS  sdc          22 of 22 items passed, 9694 s
+   SIGNOFF PASS secchiara_dmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  frozen       7 of 7 items passed, 672 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS secchiara_dmc-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The 1.2 configuration was still being judged when this part was written.

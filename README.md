@@ -73,27 +73,27 @@ folder, the record runs with `SIGNOFF_FLAGS=--record` and the release runs with
 | 1.1 | `784c25d`, `v1.1` | `3c7e429e` | r16 at `2da716d`: `SIGNOFF PASS`, 29 checks, none open | r19 at `784c25d`: `SIGNOFF PASS`, 30 checks | signed off |
 | 1.0 | `472ced5`, `v1.0` | `838dd6fd` | r13 at `1312549`: `SIGNOFF PASS`, 28 checks | r14 at `472ced5`: `SIGNOFF PASS`, 29 checks | signed off |
 
-The 1.0 layout rebuilt in r16 printed `SIGNOFF PASS` with 28 checks, and in r19
-with 29. In r19 both releases kept the 19 recorded figures of r16, and the
-project's checks passed 6 of 6 on 1.0 and 8 of 8 on 1.1. Later commits change
-the bench, the project's checks and the documents, not the RTL, flow or ECO
-script, and were judged by runs v09 to v11 and CI. With the checks added in v11
-(commit `0db8942`) the project's checks pass 8 of 8 on 1.0 and 11 of 11 on 1.1,
-on layouts equal to r19's. The [pending list](signoff/pending) is empty.
+The record run r23 rebuilt the three layouts from a clean checkout of
+`ceb4487`. Releases 1.0 and 1.1 printed `SIGNOFF PASS` again, with 28 and 29
+checks and the recorded figures of r16, and the project's checks passed 8 of 8
+on 1.0, 11 of 11 on 1.1 (with the bench rounds of runs v07 and v10 and the
+checks of run v11) and 9 of 9 on 1.2. The 1.2 configuration was still being
+judged when this status was written, and the release run of 1.2 and its tag
+are still to come. The [pending list](signoff/pending) is empty.
 
 Still open are the power and drop, which are estimates, DRC of the whole die in
-one piece by the kit's whole deck, and two surviving mutants. The worst hold
-slack inside the block, +4.1 ps at FF (r19), was not timed in a parent with its
-own clock tree. Section 9 of the [integration notes](doc/integration.rst) gives
-these and the other weaknesses, with the DRC coverage of runs r10, r18 and r20,
-as do the release notes.
+one piece by the kit's whole deck, two surviving mutants, and a fix in metal on
+the spares, which has not been tried on a copy of the layout. Section 9 of the
+[integration notes](doc/integration.rst) gives these and the other weaknesses,
+with the DRC coverage of runs r10, r18, r20 and r24, as do the release notes.
 
 RTL freeze is declared at commit `e1bf69a`, where the outline was fixed from
 12,407.7 um2 of cells after scan at 52% starting utilization and 3:1 (run r05).
 The one later RTL change, `9805fc6`, makes the assertions wait for the core
 reset (run v03) and leaves the netlist unchanged. `rtl/` holds release 1.0, and
 1.1 is the patch `eco/rtl.patch`, for the specification's change and the cases
-E1 to E8 of the [design review](doc/design_review.rst). An RTL change now needs
+E1 to E8 of the [design review](doc/design_review.rst). Release 1.2 changes no
+RTL. An RTL change now needs
 a reason from a report, a review or a failing test, named in its commit
 message.
 
@@ -117,4 +117,4 @@ beside the record run r23 and a DRC run, and 10 of 10 in 17 min 07 s at
 [Integration notes](doc/integration.rst),
 [Design review](doc/design_review.rst), [Runs](runs/runs.rst),
 [Tools](tools/README.rst), and the release notes [1.0](doc/release_1.0.rst),
-[1.1](doc/release_1.1.rst) and 1.2, which will come as `doc/release_1.2.rst`.
+[1.1](doc/release_1.1.rst) and [1.2](doc/release_1.2.rst).
