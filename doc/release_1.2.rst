@@ -57,8 +57,12 @@ Release 1.2 is not yet signed off. Its record run r23 ran ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``ceb4487`` with an
 empty build folder. It rebuilt the three layouts, with the final DEFs of
 r19 for 1.0 and 1.1 and of r22 for 1.2 (``11981c66``), and judged the three
-configurations side by side (``runs/r23_record_run.rst``). The release run
-with the release bars and the tag ``v1.2`` follow it.
+configurations side by side (``runs/r23_record_run.rst``). Releases 1.0
+and 1.1 printed ``SIGNOFF PASS``. The 1.2 configuration passed 24 checks,
+frozen, equivalence, slack and DRC among them, but its timing audits had not
+ended when this note was written, so it has no verdict. A record run with a
+verdict, the release run with the release bars and the tag ``v1.2`` are
+still to come.
 
 The figures of the 1.2 stage against those of release 1.1 (run r19) are
 given in the following table. Slack, crossings and tolerance are those of

@@ -80,4 +80,31 @@ r16 had written.
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS secchiara_dmc-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The 1.2 configuration was still being judged when this part was written.
+The 1.2 configuration, started at 19:28 and then alone from 20:23, had
+passed 24 checks by 22:15, with its timing audits still running:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 710 s
+           note: clock_tree: frozen.except allows 108 changes
+   PASS  slack        36 of 36 items passed, 2671 s
+   PASS  equiv        6 of 6 items passed, 2836 s
+   PASS  coverage     3 of 3 items passed, 3075 s
+   PASS  ir           2 of 2 items passed, 3300 s
+   PASS  routing      5 of 5 items passed, 3899 s
+   PASS  gatesim      24 of 24 items passed, 4609 s
+   PASS  drc          3 of 3 items passed, 5618 s
+   PASS  mutants      2 of 2 items passed, 6114 s
+
+The passed checks were lock, size, structure, placement, design, crossings,
+frozen, grid, lvs, macros, rtl, bench, electrical, parasitics, slack,
+corners, power, equiv, coverage, ir, routing, gatesim, drc and mutants.
+Its timing reports give the worst hold at FF as +9.9 ps in both modes
+(``hold.rpt`` of the func and shift FF sessions), above the goal of +6 ps.
+The exceptions, sdc, clocks, constrained, goals and record checks had not
+reported, so release 1.2 has no verdict from this run, and its figures are
+not yet in ``runs/signoff.csv``. The run went on past the end of the
+session's time and its result is not recorded here. The whole target had
+taken 5 h 22 min by 22:15, far over the 4 hours it was meant to keep to:
+the memory gate held the third configuration back for 1 h 47 min, and the
+audits ran 2.7 times slower side by side than alone.

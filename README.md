@@ -69,7 +69,7 @@ folder, the record runs with `SIGNOFF_FLAGS=--record` and the release runs with
 
 | Release | Commit, tag | Final DEF md5 | Record run | Release run | Status |
 |---|---|---|---|---|---|
-| 1.2 | pending | `11981c66` | r23 at `ceb4487`: running | not run | built (r22) and checked by the project (r22, r24, t07); not yet signed off |
+| 1.2 | pending | `11981c66` | r23 at `ceb4487`: 24 checks passed, timing audits unfinished, no verdict | not run | built (r22) and checked by the project (r22, r24, t07); not yet signed off |
 | 1.1 | `784c25d`, `v1.1` | `3c7e429e` | r16 at `2da716d`: `SIGNOFF PASS`, 29 checks, none open | r19 at `784c25d`: `SIGNOFF PASS`, 30 checks | signed off |
 | 1.0 | `472ced5`, `v1.0` | `838dd6fd` | r13 at `1312549`: `SIGNOFF PASS`, 28 checks | r14 at `472ced5`: `SIGNOFF PASS`, 29 checks | signed off |
 
@@ -77,9 +77,10 @@ The record run r23 rebuilt the three layouts from a clean checkout of
 `ceb4487`. Releases 1.0 and 1.1 printed `SIGNOFF PASS` again, with 28 and 29
 checks and the recorded figures of r16, and the project's checks passed 8 of 8
 on 1.0, 11 of 11 on 1.1 (with the bench rounds of runs v07 and v10 and the
-checks of run v11) and 9 of 9 on 1.2. The 1.2 configuration was still being
-judged when this status was written, and the release run of 1.2 and its tag
-are still to come. The [pending list](signoff/pending) is empty.
+checks of run v11) and 9 of 9 on 1.2. The 1.2 configuration passed 24 checks,
+with hold at FF of +9.9 ps in its timing reports, but its timing audits had not
+ended when this status was written, so 1.2 has no sign-off verdict yet. The
+record run, the release run of 1.2 and its tag are still to come. The [pending list](signoff/pending) is empty.
 
 Still open are the power and drop, which are estimates, DRC of the whole die in
 one piece by the kit's whole deck, two surviving mutants, and a fix in metal on
