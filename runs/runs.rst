@@ -105,8 +105,8 @@ r24    DRC of the 281 windows  75fc7dd   -            -         -          -    
        that 1.2 changed
        (r22), 0 markers
 r23    record run: 1.0 and     ceb4487   -            -         +9.9       0         0      14,009
-       1.1 PASS; 1.2 24 checks
-       passed, no verdict
+       1.1 PASS; 1.2 passed
+       24 checks, no verdict
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r21 and r22 the
