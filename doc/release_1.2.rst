@@ -57,12 +57,13 @@ Release 1.2 is not yet signed off. Its record run r23 ran ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``ceb4487`` with an
 empty build folder. It rebuilt the three layouts, with the final DEFs of
 r19 for 1.0 and 1.1 and of r22 for 1.2 (``11981c66``), and judged the three
-configurations side by side (``runs/r23_record_run.rst``). Releases 1.0
-and 1.1 printed ``SIGNOFF PASS``. The 1.2 configuration passed 24 checks,
-frozen, equivalence, slack and DRC among them, but its timing audits had not
-ended when this note was written, so it has no verdict. A record run with a
-verdict, the release run with the release bars and the tag ``v1.2`` are
-still to come.
+configurations side by side (``runs/r23_record_run.rst``). All three
+printed ``SIGNOFF PASS``: 1.0 with 28 checks, 1.1 with 29 and 1.2 with 29,
+its goals met (3,196 cells added, none removed or moved, hold +9.9 ps at
+FF), and the project's checks passed on the three layouts. Setup at SS is
++40.5 ps in sign-off (+41.7 ps in 1.1), power 156.2 mW and drop 1.19%
+(estimates). The release run with the release bars and the tag ``v1.2``
+are still to come.
 
 The figures of the 1.2 stage against those of release 1.1 (run r19) are
 given in the following table. Slack, crossings and tolerance are those of
@@ -94,8 +95,7 @@ rerouted from 7.6 to 11.0 um and gave its driver a third load (run v12).
 What is not signed off or was not run
 ========================================
 
-* Release 1.2 has no sign-off verdict yet: the record run r23 and the
-  release run give it.
+* The release bars were not applied yet: the release run gives them.
 * The power and drop figures and the Liberty arcs through the macros rest on
   the register file's typical-only views. They are estimates.
 * No fix has been made in metal on a copy of the layout, so the metal-only

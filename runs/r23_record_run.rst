@@ -80,31 +80,50 @@ r16 had written.
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS secchiara_dmc-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The 1.2 configuration, started at 19:28 and then alone from 20:23, had
-passed 24 checks by 22:15, with its timing audits still running:
+The 1.2 configuration, started at 19:28 and alone from 20:23, printed
+``SIGNOFF PASS`` at 22:22 with 29 checks passed, after 2 h 53 min, and wrote
+its 17 figures to ``runs/signoff.csv``. ``make signoff`` ended with exit 0 at
+22:22:20, 5 h 29 min after it started, far over the 4 hours it was meant to
+keep to: the memory gate held the third configuration back for 1 h 47 min,
+and the timing audits ran about 2.7 times slower side by side than alone.
 
 .. code-block:: text
 
    PASS  frozen       7 of 7 items passed, 710 s
            note: clock_tree: frozen.except allows 108 changes
    PASS  slack        36 of 36 items passed, 2671 s
-   PASS  equiv        6 of 6 items passed, 2836 s
-   PASS  coverage     3 of 3 items passed, 3075 s
-   PASS  ir           2 of 2 items passed, 3300 s
-   PASS  routing      5 of 5 items passed, 3899 s
-   PASS  gatesim      24 of 24 items passed, 4609 s
    PASS  drc          3 of 3 items passed, 5618 s
-   PASS  mutants      2 of 2 items passed, 6114 s
+   PASS  exceptions   3 of 3 items passed, 10371 s
+   PASS  sdc          22 of 22 items passed, 10374 s
+   PASS  goals        7 of 7 items passed, 0 s
+   goals: cells_added 3196 (at most 3636), cells_removed 0, cells_moved 0,
+          hold_slack_ns 0.009878 (at least 0.006)
+   SIGNOFF PASS secchiara_dmc-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The passed checks were lock, size, structure, placement, design, crossings,
-frozen, grid, lvs, macros, rtl, bench, electrical, parasitics, slack,
-corners, power, equiv, coverage, ir, routing, gatesim, drc and mutants.
-Its timing reports give the worst hold at FF as +9.9 ps in both modes
-(``hold.rpt`` of the func and shift FF sessions), above the goal of +6 ps.
-The exceptions, sdc, clocks, constrained, goals and record checks had not
-reported, so release 1.2 has no verdict from this run, and its figures are
-not yet in ``runs/signoff.csv``. The run went on past the end of the
-session's time and its result is not recorded here. The whole target had
-taken 5 h 22 min by 22:15, far over the 4 hours it was meant to keep to:
-the memory gate held the third configuration back for 1 h 47 min, and the
-audits ran 2.7 times slower side by side than alone.
+Before and after
+================
+
+The sign-off figures of 1.2 against those of 1.1 (r16, equal in r23) are
+given in the following table.
+
+==========================================  ===================  ===================
+Figure                                      1.1                  1.2
+==========================================  ===================  ===================
+Setup slack, functional, SS                 +41.7 ps             +40.5 ps
+Hold slack at FF, functional and shift      +4.1 and +4.1 ps     +9.9 and +9.9 ps
+Setup slack, shift, SS                      +4,846 ps            +4,847 ps
+Crossing csr_clk to core_clk, setup SS      +34.0 ps             +32.8 ps
+Skew tolerance of csr_clk, late and early   34.7 and 42.3 ps     46.1 and 42.3 ps
+Cells after routing                         88,837               92,033
+Standard-cell area                          13,764 um2           14,009 um2
+Power at TT (estimate)                      156.0 mW             156.2 mW
+Leakage of the cells at SS                  0.971 mW             0.975 mW
+Static drop, VDD and VSS (estimate)         1.18% and 1.19%      1.18% and 1.19%
+Hold buffers, share of cell area            3.35%                4.22%
+Clock insertion at SS, median and latest    278.4 and 317.6 ps   278.5 and 319.0 ps
+Skew at SS and FF                           22.7 and 24.8 ps     25.3 and 27.7 ps
+Mutants, control set; coverage              28/30, 20/20; 100%,  28/30, 20/20; 100%,
+                                            99.7%                99.7%
+==========================================  ===================  ===================
+
+Not run here: the release bars, which the release run applies.

@@ -104,9 +104,8 @@ t07    trial of the r22        75fc7dd   -            -         -          -    
 r24    DRC of the 281 windows  75fc7dd   -            -         -          -         -      -
        that 1.2 changed
        (r22), 0 markers
-r23    record run: 1.0 and     ceb4487   -            -         +9.9       0         0      14,009
-       1.1 PASS; 1.2 passed
-       24 checks, no verdict
+r23    record run of 1.0, 1.1  ceb4487   +40.5        0.0       +9.9       0         0      14,009
+       and 1.2, all PASS
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r21 and r22 the

@@ -33,3 +33,20 @@ secchiara_dmc-eco,setup_slack_ns,0.041693
 secchiara_dmc-eco,synth_cells,72550
 secchiara_dmc-eco,timed_endpoints,83940
 secchiara_dmc-eco,wire_length_um,996670
+secchiara_dmc-spares,bench_read_gbps,25.6
+secchiara_dmc-spares,bench_window_end_ns,4788.8
+secchiara_dmc-spares,bench_window_start_ns,1038.8
+secchiara_dmc-spares,bench_write_gbps,25.6
+secchiara_dmc-spares,cell_area_um2,14008.7
+secchiara_dmc-spares,core_area_um2,32895.7
+secchiara_dmc-spares,die_area_um2,34723.4
+secchiara_dmc-spares,excepted_endpoints,12
+secchiara_dmc-spares,exceptions,8
+secchiara_dmc-spares,hold_slack_ns,0.009878
+secchiara_dmc-spares,max_delays_ns,3.75
+secchiara_dmc-spares,period_ns,1.25
+secchiara_dmc-spares,power_mw,156.17
+secchiara_dmc-spares,setup_slack_ns,0.04052
+secchiara_dmc-spares,synth_cells,72550
+secchiara_dmc-spares,timed_endpoints,83940
+secchiara_dmc-spares,wire_length_um,998758
