@@ -50,7 +50,9 @@ module dmc_class_arbiter
   output logic                 issued_valid,
   output logic [LINK_W-1:0]    issued_link,
 
-  output logic                 pause_request
+  output logic                 pause_request,
+
+  output logic                 starved_grant
 );
 
   // ----------------------------------------------------------------------------
@@ -124,6 +126,10 @@ module dmc_class_arbiter
   for (genvar queue = 0; queue < 3; queue++) begin : g_take
     assign take[queue] = issue_valid && (chosen == 2'(queue));
   end
+
+  // A starved queue granted while a higher class has an eligible read
+  assign starved_grant = issue_valid && ((starved[1] && pick_any[0]) ||
+                                         (!starved[1] && starved[2] && (pick_any[0] || pick_any[1])));
 
   // Issue seen again one cycle later by reads that linked in the issue cycle
   always_ff @(posedge clk) begin

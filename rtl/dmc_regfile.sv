@@ -48,7 +48,8 @@ module dmc_regfile (
   input  logic        event_illegal_read,
   input  logic        event_illegal_write,
   input  logic        event_bank_full,
-  input  logic        event_urgent_pause
+  input  logic        event_urgent_pause,
+  input  logic        event_starved_grant
 );
 
   // ==========================================================================
@@ -249,16 +250,17 @@ module dmc_regfile (
   // EVENTS
   // An event wins over a clear of the same bit in the same cycle, so no event
   // is lost to a write-one-to-clear.
-  logic [3:0] events;
-  logic [3:0] event_set;
-  logic [3:0] event_clear;
+  logic [4:0] events;
+  logic [4:0] event_set;
+  logic [4:0] event_clear;
 
-  assign event_set   = {event_urgent_pause, event_bank_full, event_illegal_write, event_illegal_read};
-  assign event_clear = (write_events && write_strobe[0]) ? write_data[3:0] : 4'b0000;
+  assign event_set   = {event_starved_grant, event_urgent_pause, event_bank_full, event_illegal_write,
+                        event_illegal_read};
+  assign event_clear = (write_events && write_strobe[0]) ? write_data[4:0] : 5'b00000;
 
   always_ff @(posedge csr_clk) begin
     if (!rst_logic_n) begin
-      events <= 4'b0000;
+      events <= 5'b00000;
     end else begin
       events <= event_set | (events & ~event_clear);
     end
@@ -286,7 +288,7 @@ module dmc_regfile (
       QOS_WORD:       read_value = {20'h0, cfg_qos_cpu, 4'h0, cfg_qos_display};
       STARVE_WORD:    read_value = {16'h0, cfg_starvation_limit};
       STATUS_WORD:    read_value = {21'h0, status_batch_paused, status_batch_forced, status_batch_active, status_occupancy};
-      EVENTS_WORD:    read_value = {28'h0, events};
+      EVENTS_WORD:    read_value = {27'h0, events};
       default:        read_value = 32'h0;
     endcase
   end

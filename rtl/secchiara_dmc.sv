@@ -156,10 +156,12 @@ module secchiara_dmc #(
   logic        illegal_write_pulse;
   logic        bank_full_pulse;
   logic        urgent_pause_pulse;
+  logic        starved_grant_pulse;
   logic        illegal_read_held;
   logic        illegal_write_held;
   logic        bank_full_held;
   logic        urgent_pause_held;
+  logic        starved_grant_held;
 
   dmc_regfile u_regfile (
     .csr_clk              (csr_tree_clk),
@@ -197,7 +199,8 @@ module secchiara_dmc #(
     .event_illegal_read   (illegal_read_held),
     .event_illegal_write  (illegal_write_held),
     .event_bank_full      (bank_full_held),
-    .event_urgent_pause   (urgent_pause_held)
+    .event_urgent_pause   (urgent_pause_held),
+    .event_starved_grant  (starved_grant_held)
   );
 
   dmc_event_hold u_illegal_read_hold (
@@ -226,6 +229,13 @@ module secchiara_dmc #(
     .rst_n     (rst_logic_n),
     .event_in  (urgent_pause_pulse),
     .event_out (urgent_pause_held)
+  );
+
+  dmc_event_hold u_starved_grant_hold (
+    .clk       (clk),
+    .rst_n     (rst_logic_n),
+    .event_in  (starved_grant_pulse),
+    .event_out (starved_grant_held)
   );
 
   // ============================================================================
@@ -701,7 +711,8 @@ module secchiara_dmc #(
     .issue_command        (issue_command),
     .issued_valid         (issued_valid),
     .issued_link          (issued_link),
-    .pause_request        (pause_request)
+    .pause_request        (pause_request),
+    .starved_grant        (starved_grant_pulse)
   );
 
   // ============================================================================

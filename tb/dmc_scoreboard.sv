@@ -572,8 +572,10 @@ module dmc_scoreboard (
       if (previous_cmd_valid && !previous_cmd_ready)
         check(be_cmd_valid && {be_cmd_write, be_cmd_addr, be_cmd_tag, be_cmd_class} == previous_cmd,
               "back-end command dropped or changed before be_cmd_ready");
+      // Bytes without a strobe come from unwritten macro words and read X in
+      // four-state runs, so the held beat is compared with ===
       if (previous_wd_valid && !previous_wd_ready)
-        check(be_wd_valid && {be_wd_data, be_wd_strb, be_wd_last} == previous_wd,
+        check(be_wd_valid && {be_wd_data, be_wd_strb, be_wd_last} === previous_wd,
               "back-end write data dropped or changed before be_wd_ready");
 
       if (s_axi_arvalid && s_axi_arready)

@@ -27,15 +27,17 @@ package dmc_tb_pkg;
   localparam logic [31:0] MASK_QOS       = 32'h0000_0F0F;
   localparam logic [31:0] MASK_STARVE    = 32'h0000_FFFF;
   localparam logic [31:0] MASK_STATUS    = 32'h0000_07FF;
-  localparam logic [31:0] MASK_EVENTS    = 32'h0000_000F;
+  localparam logic [31:0] MASK_EVENTS    = 32'h0000_001F;
 
   localparam int EVENT_ILLEGAL_READ  = 0;
   localparam int EVENT_ILLEGAL_WRITE = 1;
   localparam int EVENT_BANK_FULL     = 2;
   localparam int EVENT_URGENT_PAUSE  = 3;
+  localparam int EVENT_STARVED_GRANT = 4;
 
   localparam logic [31:0] BANK_FULL    = 32'h1 << EVENT_BANK_FULL;
-  localparam logic [31:0] URGENT_PAUSE = 32'h1 << EVENT_URGENT_PAUSE;
+  localparam logic [31:0] URGENT_PAUSE  = 32'h1 << EVENT_URGENT_PAUSE;
+  localparam logic [31:0] STARVED_GRANT = 32'h1 << EVENT_STARVED_GRANT;
 
   // --------------------------------------------------------------------------
   // AXI encodings
