@@ -438,8 +438,9 @@ Commands                   at most one command per cycle on ``be_cmd``, class 3
                            and tag 0 for a write
 Write data                 two beats per write, paired with write commands in
                            order, and taken before or after its command
-Read return                two consecutive beats per read, in read-command
-                           order, with ``be_rd_tag`` equal to the command's tag
+Read return                two beats per read, with no other return between
+                           them, in read-command order, with ``be_rd_tag``
+                           equal to the command's tag
 Same burst address         writes performed in command order, and a write and
                            a later read, or a read and a later write, also in
                            command order

@@ -73,18 +73,18 @@ only when both of its beats are staged, either by merging into the buffered
 entry of its burst or by allocating a new one. B is returned with OKAY once both
 beats are in the buffer. B responses leave in AW order, whatever their IDs.
 
-A write that must allocate in a bank with no free entry waits at the head of
-the AW intake until that bank frees an entry. The writes behind it wait too,
-including writes that would merge, and ``s_axi_awready`` drops once the
-two-entry AW intake is full.
+A write that must allocate in a bank with no free entry waits in the decision
+stage until that bank frees an entry, and ``s_axi_awready`` drops once the two
+AW entries behind it are full. The writes behind it wait too, including writes
+that would merge.
 
 Reads
 -----
 
-The two beats of a read are not interleaved with beats of another read, and R
-may pause between them. ``rlast`` is set on the second beat of a legal read.
-The beat order follows the table above, so a WRAP read from the upper half
-returns the upper 32 bytes first.
+The beats of a read, illegal reads included, are not interleaved with beats of
+another read, and R may pause between them. ``rlast`` is set on the second beat
+of a legal read. The beat order follows the table above, so a WRAP read from
+the upper half returns the upper 32 bytes first.
 
 Reads with the same ID return in AR order, across classes too, and illegal
 reads take part in that order. Reads with different IDs may return in any
@@ -164,7 +164,8 @@ order is free, the bench must accept every order.
    * - A write and a read with one ID
      - No order between them.
    * - Full bank
-     - The write that needs it waits at the head of the AW intake, and a
+     - The write that needs it waits in the decision stage, and
+       ``s_axi_awready`` drops once the two AW entries behind it are full. A
        forced batch drains the bank's oldest entries first. EVENTS.bank_full
        is set. Reads continue.
    * - Full buffer
@@ -192,7 +193,8 @@ Commands
 --------
 
 A command is transferred on ``be_cmd_valid`` and ``be_cmd_ready``, at most one
-per cycle. The fields are given in the following table.
+per cycle. Once ``be_cmd_valid`` is high, it and the command fields are held
+until the handshake. The fields are given in the following table.
 
 =============  ==============================  ==============================
 Field          Read                            Write
@@ -203,17 +205,19 @@ be_cmd_tag     return token, 0 to 63           0
 be_cmd_class   the read's class, 0 to 2        3
 =============  ==============================  ==============================
 
-Every read takes the next return token, modulo 64, when it is issued. Reads
-served from the buffer and illegal reads take tokens too but send no command,
-so the tags of successive read commands increase with gaps. A read command of
-a WRAP read from the upper half carries the burst address only, and the block
-reorders the returned beats itself.
+Every read takes the next return token, modulo 64, when it is issued. The
+first read after a reset takes token 0. Reads served from the buffer and
+illegal reads take tokens too but send no command, so the tags of successive
+read commands increase with gaps. A read command of a WRAP read from the upper
+half carries the burst address only, and the block reorders the returned beats
+itself.
 
 Write data
 ----------
 
 Each write command has two beats on ``be_wd``, beat 0 first, with
-``be_wd_last`` on the second. Write data follows write-command order. The beats
+``be_wd_last`` on the second. Once ``be_wd_valid`` is high, it and the beat are
+held until the handshake. Write data follows write-command order. The beats
 of a write can be offered before, with or after its command, also while
 earlier commands are held on ``be_cmd``, because the drain data FIFO is filled
 ahead of the command port.
@@ -223,9 +227,11 @@ strobes are all 0 is still sent.
 Read return
 -----------
 
-Each read command gets two beats on ``be_rd``, beat 0 first and consecutive,
-with ``be_rd_last`` on the second and ``be_rd_tag`` equal to the command's tag.
-Returns follow read-command order. The block may hold ``be_rd_ready`` low.
+Each read command gets two beats on ``be_rd``, beat 0 first, with no other
+return between them, and idle cycles may come between the two beats.
+``be_rd_last`` is set on the second beat, and ``be_rd_tag`` equals the
+command's tag. Returns follow read-command order. The block may hold
+``be_rd_ready`` low.
 
 Contract
 --------
@@ -267,12 +273,13 @@ Transactions
 The slave takes AW and W in either order or together, and holds one write at a
 time. The write is performed at the edge of the later of its AW and W
 handshakes, or at the edge after the B handshake while an earlier B is still
-waiting, and B is valid in the next cycle. ``s_axil_awready`` and
+waiting, and B is valid in the next cycle. An earlier B counts as waiting up
+to and including the cycle of its handshake. ``s_axil_awready`` and
 ``s_axil_wready`` are low after the handshake of their channel until the write
 is performed. The slave holds one read at a time. R is valid in the cycle after
-the AR handshake, and ``s_axil_arready`` is low from the AR handshake until the
-cycle after the R handshake. Both responses are always OKAY, and ``rdata``
-holds the last value read between reads.
+the AR handshake. ``s_axil_arready`` is low from the cycle after the AR
+handshake through the cycle of the R handshake. Both responses are always OKAY,
+and ``rdata`` holds the last value read between reads.
 
 Address bits 1 and 0 are ignored, and each byte lane follows its strobe, so an
 unaligned address reaches the word that holds it. An offset not in the register
@@ -334,10 +341,12 @@ extreme settings, as seen at the ports, are given in the following table.
      - Strict priority, class 0 over 1 over 2. EVENTS.starved_grant is never
        set.
    * - ``starvation_limit`` = 1
-     - A single lower class with eligible reads takes every other grant. With
-       class 1 and class 2 both waiting they take every grant between them,
-       and class 0 waits. Each of those grants made while a higher class has
-       an eligible read sets EVENTS.starved_grant.
+     - With a grant in every cycle, a single lower class with eligible reads
+       takes every other grant, and with class 1 and class 2 both waiting
+       they take every grant between them while class 0 waits. When grants
+       come two or more cycles apart, a lower class with an eligible read is
+       starved at every grant and takes each one. Each of those grants made
+       while a higher class has an eligible read sets EVENTS.starved_grant.
 
 =======
 Resets
@@ -410,7 +419,9 @@ in section 1.
      - AR handshake in cycle 0, first R beat valid in cycle 5 at the latest,
        second beat in the next cycle with ``s_axi_rready`` high
    * - Sustained traffic
-     - One beat per cycle on W and on R together, with an ideal back end
+     - One beat per cycle on W and on R together, with an ideal back end.
+       Writes that merge into one entry one after another are taken at one
+       write per four cycles.
    * - AXI4-Lite B
      - Valid in the cycle after the later of the AW and W handshakes, when
        no earlier B is waiting

@@ -517,9 +517,9 @@ queue is full holds up the reads of other classes behind it.
 A read is eligible unless an older read of its ID is still unissued or it
 waits for a drain command (a partial hit). Each class queue picks the oldest
 eligible read among those of its best level. A read's level is its class,
-raised to the class of any read linked behind it. A forwarded or illegal read
-that is not linked skips the queue and takes its token at once, which needs two
-free tokens.
+raised to the best class of the reads of its ID linked behind it, directly or
+through other reads. A forwarded or illegal read that is not linked skips the
+queue and takes its token at once, which needs two free tokens.
 
 The lookup links a read behind the youngest older unissued read of the same ID,
 in any class. Reads of one ID are therefore issued in AR order, and AXI4 order
@@ -539,9 +539,9 @@ are starved, class 1 goes first. A pick is issued when a token is free and, for
 a miss, when the command port has a slot.
 
 A grant is the issue of a pick, the cycle in which the read leaves its queue.
-While no token is free, or a miss finds no command slot, the arbiter keeps its
-choice and grants nothing, and the waiting counts go on. A count is cleared
-only by a grant to its queue or by the queue having no eligible read.
+While no token is free, or a miss finds no command slot, the arbiter grants
+nothing and chooses again in every cycle, and the waiting counts go on. A count
+is cleared only by a grant to its queue or by the queue having no eligible read.
 
 A starved grant is a grant to a class-1 or class-2 queue that is starved while
 a queue of a higher class (a lower class number) has an eligible read in the
@@ -573,9 +573,9 @@ cycles at full rate, so the port carries both directions at full rate.
 Drain batches
 -------------
 
-The batch control works on the occupancy, the number of entries that are not
-free. The conditions are given in the following table, where ``low_eff`` is the
-smaller of ``low`` and ``high - 1`` taken as a signed number.
+The batch control works on the occupancy of section 7.2. The conditions are
+given in the following table, where ``low_eff`` is the smaller of ``low`` and
+``high - 1`` taken as a signed number.
 
 ===========  =================================================================
 Event        Condition
@@ -678,16 +678,20 @@ with ``ARQOS >= display_threshold`` is class 0, else one with
 ``ARQOS >= cpu_threshold`` is class 1, else it is class 2. With
 ``display_threshold`` = 0 every read is class 0. With ``cpu_threshold`` = 0 no
 read is class 2. With ``cpu_threshold`` at or above ``display_threshold`` no
-read is class 1. The class of a read is fixed at the AR intake, so a change
-applies to reads accepted after the write completes.
+read is class 1. The class of a read is set as it leaves the AR intake, from
+the thresholds then in effect, so a change also applies to the reads that wait
+in the intake when the write completes.
 
 **starvation_limit** is the number of core cycles that a lower class may hold
 an eligible read without a grant before it gets the next grant. 0 disables the
-limit. With 1, a single lower class with eligible reads takes every other
-grant. With two, the lower classes take every grant between them, and class 0
-waits while both have eligible reads.
+limit. With 1 and a grant in every cycle, a single lower class with eligible
+reads takes every other grant, and when both lower classes have eligible reads
+they take every grant between them while class 0 waits. When grants come
+further apart than ``starvation_limit`` cycles, a lower class with an eligible
+read is starved at every grant and takes each one.
 
-**occupancy** is the number of entries that are not free, 0 to 128.
+**occupancy** is the number of entries that are not free, less those whose
+write command the command port holds (at most two), 0 to 128.
 **batch_active** is 1 during any batch, **batch_forced** during a forced batch,
 and **batch_paused** while a batch that is not forced is paused.
 
