@@ -80,7 +80,10 @@
       "+test=extremes",
       "+test=illegal",
       "+test=random +seed=1",
-      "+test=model"
+      "+test=model",
+      "+test=forward_limit",
+      "+test=drain_rate",
+      "+test=forced_end"
     ]
   },
   "spec": "doc/specification.rst",

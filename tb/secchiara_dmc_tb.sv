@@ -3288,6 +3288,246 @@ module secchiara_dmc_tb;
   endtask
 
   // ==========================================================================
+  // Run: forward limit
+  // ==========================================================================
+  localparam int FORWARD_LIMIT = 15;
+
+  // Index in the whole log of the first command of this kind for the burst
+  function automatic int log_first(bit write, bit [27:0] addr);
+    foreach (command_log[i])
+      if (command_log[i].write == write && command_log[i].addr == addr)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic run_forward_limit();
+    localparam bit [27:0] BURST       = 28'h100;
+    localparam bit [27:0] LATER_BURST = 28'h200;
+    localparam bit [27:0] MISS_BURST  = 28'h300;
+    localparam int        READS       = 20;
+    localparam int        FIRST_ID    = 'h010;
+    int     writes_before;
+    int     reads_before;
+    int     forwarded;
+    int     drain;
+    int     first_read;
+    longint release_cycle;
+
+    watchdog_cycles = 4000;
+    ideal_back_end();
+    quiet_master();
+    reg_write(REG_HASH, 32'h0);
+    reg_write(REG_WATERMARK, watermark(200, 32));
+
+    // Full entry in slot 0 of bank 0
+    writes_before = u_scoreboard.writes_completed;
+    write_fresh(BURST, '1);
+    wait_writes(writes_before + 1, 100, "forward limit: entry");
+    cycles(10);
+
+    // R and the back end's returns are held, with a miss ahead of the reads.
+    // Forwards are fetched in token order behind the miss, so none of them
+    // leaves the bank while the reads are decided.
+    start_log();
+    u_master.r_hold     = 1'b1;
+    u_backend.read_hold = 1'b1;
+    reads_before = u_scoreboard.reads_accepted;
+    send_read(MISS_BURST, FIRST_ID - 1, 0, 1'b0, 1'b0);
+    cycles(2);
+
+    // Twenty reads of the entry, one AR a cycle
+    for (int i = 0; i < READS; i++)
+      send_read(BURST, FIRST_ID + i, 0, 1'b0, 1'b0);
+    wait (u_scoreboard.reads_accepted >= reads_before + READS + 1);
+    cycles(80);
+
+    // A later full write in the same bank
+    writes_before = u_scoreboard.writes_completed;
+    write_fresh(LATER_BURST, '1);
+    wait_writes(writes_before + 1, 200, "forward limit: later write");
+    cycles(20);
+
+    // Pending forwards hold the entry
+    drain = log_first(1'b1, BURST);
+    check(drain < 0,
+          $sformatf("forward limit: burst %07h drained at cycle %0d, forwards still pending",
+                    BURST, drain < 0 ? 0 : command_log[drain].cycle));
+
+    // R and the back end's returns released
+    release_cycle       = core_cycle;
+    u_master.r_hold     = 1'b0;
+    u_backend.read_hold = 1'b0;
+    wait_quiet(1500, "forward limit");
+
+    // Forwards, drain and read commands of the burst
+    forwarded = READS - log_count_burst(1'b0, BURST);
+    check(forwarded <= FORWARD_LIMIT,
+          $sformatf("forward limit: %0d of %0d reads of burst %07h forwarded, limit %0d",
+                    forwarded, READS, BURST, FORWARD_LIMIT));
+    drain      = log_first(1'b1, BURST);
+    first_read = log_first(1'b0, BURST);
+    check(log_count_burst(1'b1, BURST) == 1 && drain >= 0 &&
+          command_log[drain].cycle >= release_cycle,
+          $sformatf("forward limit: %0d drains of burst %07h, first at cycle %0d, R released at %0d",
+                    log_count_burst(1'b1, BURST), BURST, drain < 0 ? 0 : command_log[drain].cycle,
+                    release_cycle));
+    check(first_read < 0 || first_read > drain,
+          $sformatf("forward limit: read command for burst %07h at cycle %0d ahead of its drain",
+                    BURST, first_read < 0 ? 0 : command_log[first_read].cycle));
+    flush_and_check("forward limit");
+    reg_write(REG_HASH, DEFAULT_HASH);
+  endtask
+
+  // ==========================================================================
+  // Run: drain rate with forwards
+  // ==========================================================================
+  bit        rate_on;
+  bit [27:0] rate_written [$];
+  int        rate_writes_before;
+  int        rate_reads;
+  int        rate_writes;
+
+  // A quarter of the reads go to one of the last eight bursts with B
+  function automatic void rate_read();
+    bit [27:0] burst;
+    int        acknowledged;
+    acknowledged = u_scoreboard.writes_completed - rate_writes_before;
+    if (rate_reads % 4 == 3 && acknowledged >= 8)
+      burst = rate_written[acknowledged - 1 - $urandom_range(7)];
+    else
+      burst = 28'h700_0000 + 28'(rate_reads);
+    send_read(burst, rate_reads % 1024, $urandom_range(15), 1'b0, 1'b0);
+    rate_reads++;
+  endfunction
+
+  function automatic void rate_write();
+    bit [27:0] burst;
+    burst = 28'h780_0000 + 28'(rate_writes);
+    send_write(burst, fresh_data(burst), '1, rate_writes % 1024, 1'b0, 1'b0);
+    rate_written.push_back(burst);
+    rate_writes++;
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (rate_on) begin
+        if (u_master.ar_queue.size() < 2)
+          rate_read();
+        if (u_master.aw_queue.size() < 2)
+          rate_write();
+      end
+    end
+  end
+
+  task automatic run_drain_rate();
+    localparam int  WARM_UP    = 4000;
+    localparam int  WINDOW     = 20000;
+    localparam int  EDGE_BEATS = WINDOW / 1000;
+    localparam real BEAT_BYTES = 32.0;
+    int  r_start;
+    int  w_start;
+    int  r_beats;
+    int  w_beats;
+    real read_gbps;
+    real write_gbps;
+
+    watchdog_cycles = 32000;
+    ideal_back_end();
+    u_backend.read_latency_min = 40;
+    u_backend.read_latency_max = 40;
+    quiet_master();
+
+    rate_writes_before = u_scoreboard.writes_completed;
+    rate_on            = 1'b1;
+    cycles(WARM_UP);
+    r_start = u_scoreboard.r_beats;
+    w_start = u_scoreboard.w_beats_total;
+    cycles(WINDOW);
+    r_beats = u_scoreboard.r_beats - r_start;
+    w_beats = u_scoreboard.w_beats_total - w_start;
+    rate_on = 1'b0;
+
+    read_gbps  = (BEAT_BYTES * r_beats) / (WINDOW * period_ns);
+    write_gbps = (BEAT_BYTES * w_beats) / (WINDOW * period_ns);
+    note($sformatf("W %0d beats (%0.2f GB/s), R %0d beats (%0.2f GB/s) in %0d cycles", w_beats,
+                   write_gbps, r_beats, read_gbps, WINDOW));
+    check(w_beats >= WINDOW - EDGE_BEATS,
+          $sformatf("drain rate: W %0d beats in %0d cycles (%0.2f GB/s), at least %0d needed",
+                    w_beats, WINDOW, write_gbps, WINDOW - EDGE_BEATS));
+    check(r_beats >= WINDOW - EDGE_BEATS,
+          $sformatf("drain rate: R %0d beats in %0d cycles (%0.2f GB/s), at least %0d needed",
+                    r_beats, WINDOW, read_gbps, WINDOW - EDGE_BEATS));
+    flush_and_check("drain rate");
+  endtask
+
+  // ==========================================================================
+  // Run: forced batch end at high watermark 0
+  // ==========================================================================
+  task automatic run_forced_end();
+    localparam int BANK_WRITES = 33;
+    localparam int TOKENS      = 64;
+    bit [27:0]   bursts [$];
+    logic [31:0] value;
+    int          writes_before;
+    int          be_reads_before;
+    int          reads_before;
+    int          waited;
+
+    watchdog_cycles = 6000;
+    ideal_back_end();
+    quiet_master();
+    reg_write(REG_HASH, 32'h0);
+    reg_write(REG_WATERMARK, watermark(0, 0));
+    reg_write(REG_URGENT, 32'h0000_0000);
+
+    // Bank 3 full with the back end stopped
+    bursts = bank_bursts(BANK_WRITES, 3, 2'd0);
+    writes_before      = u_scoreboard.writes_completed;
+    u_backend.cmd_hold = 1'b1;
+    foreach (bursts[i])
+      write_fresh(bursts[i], '1);
+    cycles(400);
+    reg_read(REG_STATUS, value);
+    check(value[9:8] == 2'b11 && u_scoreboard.writes_completed - writes_before < BANK_WRITES,
+          $sformatf("forced end: STATUS %08h and %0d B with bank 3 full, a forced batch expected",
+                    value, u_scoreboard.writes_completed - writes_before));
+
+    // Back end released, buffer empty
+    u_backend.cmd_hold = 1'b0;
+    wait_quiet(2000, "forced end: bank drain");
+    wait_occupancy(0, 1000, "forced end: bank drain");
+
+    // Every token taken by reads whose returns are held
+    u_backend.read_hold = 1'b1;
+    be_reads_before = u_scoreboard.be_reads;
+    for (int i = 0; i < TOKENS; i++)
+      read_plain(random_burst(), 8);
+    waited = 0;
+    while (u_scoreboard.be_reads < be_reads_before + TOKENS && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    check(u_scoreboard.be_reads == be_reads_before + TOKENS,
+          $sformatf("forced end: %0d read commands for %0d reads with returns held",
+                    u_scoreboard.be_reads - be_reads_before, TOKENS));
+
+    // A display read waits for a token
+    reads_before = u_scoreboard.reads_accepted;
+    read_plain(random_burst(), 15);
+    wait (u_scoreboard.reads_accepted > reads_before);
+    cycles(60);
+    expect_register(REG_STATUS, 32'h500, MASK_STATUS,
+                    "forced end: watermark batch paused by a waiting display read, no bank full");
+
+    u_backend.read_hold = 1'b0;
+    wait_quiet(1000, "forced end: reads");
+    flush_and_check("forced end");
+    reg_write(REG_URGENT, DEFAULT_URGENT);
+    reg_write(REG_HASH, DEFAULT_HASH);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   task automatic end_run();
@@ -3321,7 +3561,10 @@ module secchiara_dmc_tb;
     RUN_ILLEGAL,
     RUN_RANDOM,
     RUN_MODEL,
-    RUN_STARVED_GRANT
+    RUN_STARVED_GRANT,
+    RUN_FORWARD_LIMIT,
+    RUN_DRAIN_RATE,
+    RUN_FORCED_END
   } run_t;
 
   run_t selected;
@@ -3349,6 +3592,9 @@ module secchiara_dmc_tb;
     workload_on     = 1'b0;
     workload_reads  = 0;
     workload_writes = 0;
+    rate_on         = 1'b0;
+    rate_reads      = 0;
+    rate_writes     = 0;
     logging         = 1'b0;
     next_id         = 0;
     check_count     = 0;
@@ -3376,6 +3622,9 @@ module secchiara_dmc_tb;
       "random":       selected = RUN_RANDOM;
       "model":        selected = RUN_MODEL;
       "starved_grant": selected = RUN_STARVED_GRANT;
+      "forward_limit": selected = RUN_FORWARD_LIMIT;
+      "drain_rate":    selected = RUN_DRAIN_RATE;
+      "forced_end":    selected = RUN_FORCED_END;
       default: begin
         check(1'b0, $sformatf("unknown test %s", test));
         finish_run();
@@ -3461,6 +3710,24 @@ module secchiara_dmc_tb;
     wait (selected == RUN_STARVED_GRANT);
     watchdog_cycles = 16000;
     run_starved_grant();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_FORWARD_LIMIT);
+    run_forward_limit();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_DRAIN_RATE);
+    run_drain_rate();
+    end_run();
+  end
+
+  initial begin
+    wait (selected == RUN_FORCED_END);
+    run_forced_end();
     end_run();
   end
 
