@@ -10,7 +10,8 @@ SHELL         := /bin/bash
 TOP       := secchiara_dmc
 BUILD_DIR := build
 THREADS   ?= 4
-SIGNOFF   := signoff/$(TOP).toml
+SIGNOFF      := signoff/$(TOP)_1_3.toml
+SIGNOFF_NAME := $(TOP)-1.3
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -103,7 +104,6 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/handoff.mk
 -include trial/trial.mk
--include flow/functional_eco.mk
 -include flow/ports.mk
 -include flow/drc.mk
 -include flow/changed_windows.mk
@@ -114,13 +114,13 @@ include tools/tools.mk
 -include flow/leakage.mk
 -include flow/spares.mk
 -include flow/spare_check.mk
--include flow/trace_path.mk
+-include flow/reference.mk
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth place equiv equiv-synth equiv-placed early early-synth check-floorplan bench signoff ci clean
-.PHONY: xprop random-start scan-shift crossing-report project-checks verify drc-full drc-full-bad
+.PHONY: xprop random-start scan-shift crossing-report project-checks verify drc-full drc-full-bad bench-four-state
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(TOP) $(LIB_FILES_SLOW) $(MACRO_LIB) $(DONT_USE_CELLS))
@@ -188,12 +188,17 @@ drc-full-bad:
 	! python3 scripts/drc_full.py --report tests/cases/drc_full/new_rule.lyrdb \
 	    --judged tests/cases/drc_full/judged --top $(TOP)
 
-# The project's own checks of what the sign-off command does not measure
-PROJECT_CHECKS := check-floorplan clock-report crossing-report scan-shift xprop random-start \
-                  view-corners clock-pin-transition
+# The project's own checks of what the sign-off command does not measure:
+# the layout checks on the released layout, the reset and random-start
+# simulations, and every bench run again in four states.
+PROJECT_CHECKS := $(SPARES_PROJECT_CHECKS) xprop random-start bench-four-state
+
+bench-four-state:
+	scripts/bench_four_state.sh design.json $(BUILD_DIR)/bench_four_state
 
 project-checks:
 	@mkdir -p $(BUILD_DIR)/project
+	@rm -f $(BUILD_DIR)/project/failed.txt
 	@passed=0; failed=0; \
 	for step in $(PROJECT_CHECKS); do \
 	    echo "=== $$step"; \
@@ -207,59 +212,32 @@ project-checks:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD_DIR)/project/summary.txt; \
 	test $$failed -eq 0
 
-# The whole sign-off run, then the project's checks, whatever its verdict.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+# The whole sign-off run, with the project's checks beside it, whatever
+# its verdict. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this
+# run's figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES  ?= 3
-SIGNOFF_MEMORY ?= 28
-SIGNOFF_LOGS   := $(BUILD_DIR)/signoff_logs
-SIGNOFF_NAMES  := $(TOP) $(TOP)-eco $(TOP)-spares
+SIGNOFF_CORES ?= 6
+SIGNOFF_LOGS  := $(BUILD_DIR)/signoff_logs
 
-# judge CONFIGURATION LABEL starts one configuration's run in the background.
-# A whole run holds 10 to 13 GB in the sign-off command and 2.5 to 3.6 GB in
-# each timing session, and grew by about 26 GB in its first quarter hour in
-# run r23, so a run starts only five minutes after the one before it and
-# once SIGNOFF_MEMORY GB are free, to keep the three within the machine.
-define judge
-	sleep 300; \
-	until test $$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -ge $(SIGNOFF_MEMORY); do \
-	    sleep 60; \
-	done; \
-	date -u +"signoff: $(2) started at %H:%M:%S"; \
-	{ signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/$(2).status; \
-	  date -u +"signoff: $(2) ended at %H:%M:%S"; } &
-endef
-
-# Releases 1.0, 1.1 and 1.2 are built first, each on the layout before it.
-# Their three configurations are then judged side by side, while the
-# project's checks of the three layouts run one after another beside them,
-# because the checks share stages of the build folder. Every log is printed
-# once all are done.
-signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
+signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory eco-sources eco-finish spares-finish
+	$(MAKE) --no-print-directory $(NETLIST) spares-finish reference
 	@date -u +"signoff: layouts built at %H:%M:%S"
-	{ for checks in project-checks eco-project-checks spares-project-checks; do \
-	      $(MAKE) --no-print-directory $$checks > $(SIGNOFF_LOGS)/$$checks.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOGS)/$$checks.status; \
-	  done; } & \
-	$(call judge,$(SIGNOFF),release_1.0) \
-	$(call judge,$(ECO_SIGNOFF),release_1.1) \
-	$(call judge,$(SPARES_SIGNOFF),release_1.2) \
+	{ $(MAKE) --no-print-directory project-checks > $(SIGNOFF_LOGS)/project-checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/project-checks.status; } & \
+	{ signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/release.status; } & \
 	wait
 	@date -u +"signoff: every run ended at %H:%M:%S"
 	status=0; \
-	for label in release_1.0 project-checks release_1.1 eco-project-checks release_1.2 spares-project-checks; do \
+	for label in release project-checks; do \
 	    echo "=== $$label"; \
 	    cat $(SIGNOFF_LOGS)/$$label.log; \
 	    test "$$(cat $(SIGNOFF_LOGS)/$$label.status)" = 0 || status=1; \
 	done; \
 	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
-	    for name in $(SIGNOFF_NAMES); do \
-	        grep -q "^$$name," runs/signoff.csv || { echo "signoff: runs/signoff.csv holds no row of $$name"; status=1; }; \
-	    done; \
+	    grep -q "^$(SIGNOFF_NAME)," runs/signoff.csv || { echo "signoff: runs/signoff.csv holds no row of $(SIGNOFF_NAME)"; status=1; }; \
 	fi; \
 	exit $$status
 
@@ -268,7 +246,7 @@ signoff: $(NETLIST) $(ROUTED_DEF) $(ROUTED_GDS) $(TIMING_VIEWS)
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. The closing line
 # is also kept in build/ci for the CI script to repeat last.
-CI_STEPS := verify eco-bench eco-bench-four-state view-corners-test drc-latchup-bad spare-cells-test synth place \
+CI_STEPS := verify bench-four-state view-corners-test drc-latchup-bad spare-cells-test synth place \
             equiv-placed early check-floorplan
 
 ci:

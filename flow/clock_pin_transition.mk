@@ -3,11 +3,9 @@
 # ============================================================================
 # The worst slack of each path class with the clock pins driven as
 # constrained and with ideal transitions of 5 to 160 ps, setup at SS and
-# hold at FF. clock-pin-transition is one of the project's checks of the
-# 1.0 layout, and eco-clock-pin-transition of the 1.1 layout.
+# hold at FF.
 
-.PHONY: clock-pin-transition eco-clock-pin-transition clock-pin-transition-bad \
-        clock-pin-transition-run
+.PHONY: clock-pin-transition clock-pin-transition-bad clock-pin-transition-run
 
 CLOCK_PIN_TRANSITIONS := 5 10 20 40 80 160
 CLOCK_PIN_ROWS        := $(words 1 1 $(CLOCK_PIN_TRANSITIONS) $(CLOCK_PIN_TRANSITIONS))
@@ -36,19 +34,13 @@ clock-pin-transition: $(FINAL_DB) $(EXTRACTED_SPEF)
 	    || { cat $(BUILD_DIR)/clock_pin_transition/report.txt; exit 1; }
 	@cat $(BUILD_DIR)/clock_pin_transition/report.txt
 
-eco-clock-pin-transition: $(ECO_FINAL_DB) $(ECO_SPEF)
-	$(MAKE) --no-print-directory clock-pin-transition-run TRANSITION_DIR=$(ECO_BUILD)/clock_pin_transition \
-	    TRANSITION_DB=$(ECO_FINAL_DB) TRANSITION_SPEF=$(ECO_SPEF) \
-	    || { cat $(ECO_BUILD)/clock_pin_transition/report.txt; exit 1; }
-	@cat $(ECO_BUILD)/clock_pin_transition/report.txt
-
 # With 12 ps more hold uncertainty inside core_clk, every hold row of the
-# 1.1 layout must fail, and no setup row.
-CLOCK_PIN_BAD_DIR := $(ECO_BUILD)/clock_pin_transition_bad
+# released layout must fail, and no setup row.
+CLOCK_PIN_BAD_DIR := $(SPARES_BUILD)/clock_pin_transition_bad
 
-clock-pin-transition-bad: $(ECO_FINAL_DB) $(ECO_SPEF)
+clock-pin-transition-bad: $(SPARES_FINAL_DB) $(SPARES_SPEF)
 	! $(MAKE) --no-print-directory clock-pin-transition-run TRANSITION_DIR=$(CLOCK_PIN_BAD_DIR) \
-	    TRANSITION_DB=$(ECO_FINAL_DB) TRANSITION_SPEF=$(ECO_SPEF) \
+	    TRANSITION_DB=$(SPARES_FINAL_DB) TRANSITION_SPEF=$(SPARES_SPEF) \
 	    TRANSITION_SDC=tests/cases/clock_pin_transition/hold_uncertainty.sdc
 	@cat $(CLOCK_PIN_BAD_DIR)/report.txt
 	test "$$(grep -c '^fast hold .* FAIL$$' $(CLOCK_PIN_BAD_DIR)/report.txt)" = $(words 1 $(CLOCK_PIN_TRANSITIONS))

@@ -50,9 +50,9 @@ drc-clips-bad:
 # scripts/drc_latchup.drc beside it. The markers of both are judged together
 # against the rules that the sign-off runs' passed windows mark
 # (scripts/drc_full.py). The layout is not a prerequisite.
-DRC_DIE_GDS    ?= $(ECO_GDS)
-DRC_DIE_JUDGED ?= $(BUILD_DIR)/signoff/$(TOP)-eco
-DRC_DIE_DIR    ?= $(ECO_BUILD)/drc_die
+DRC_DIE_GDS    ?= $(SPARES_GDS)
+DRC_DIE_JUDGED ?= $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)
+DRC_DIE_DIR    ?= $(SPARES_BUILD)/drc_die
 
 .PHONY: drc-die drc-latchup drc-latchup-bad
 

@@ -4,7 +4,7 @@
 # A report for the integration notes, with no limit of its own: each
 # corner's leakage in a session of its own (scripts/leakage_corners.tcl).
 
-.PHONY: leakage eco-leakage leakage-run
+.PHONY: leakage leakage-run
 
 LEAKAGE_CORNERS := slow typical fast
 
@@ -23,7 +23,3 @@ leakage-run:
 leakage: $(FINAL_DB) $(EXTRACTED_SPEF)
 	$(MAKE) --no-print-directory leakage-run LEAKAGE_DIR=$(BUILD_DIR)/leakage \
 	    LEAKAGE_DB=$(FINAL_DB) LEAKAGE_SPEF=$(EXTRACTED_SPEF)
-
-eco-leakage: $(ECO_FINAL_DB) $(ECO_SPEF)
-	$(MAKE) --no-print-directory leakage-run LEAKAGE_DIR=$(ECO_BUILD)/leakage \
-	    LEAKAGE_DB=$(ECO_FINAL_DB) LEAKAGE_SPEF=$(ECO_SPEF)

@@ -1,14 +1,13 @@
 # ============================================================================
-# spares.mk  Release 1.2: spare clusters and hold margin on 1.1
+# spares.mk  Spare clusters and hold margin on the finished layout
 # ============================================================================
 
 SPARES_BUILD    := $(BUILD_DIR)/spares
-SPARES_SIGNOFF  := signoff/$(TOP)_spares.toml
 SPARES_CLUSTER  := flow/spare_cluster.tsv
-SPARES_START_DB := $(ECO_FINAL_DB)
+SPARES_START_DB := $(FINAL_DB)
 
 # ----------------------------------------------------------------------------
-# Clusters, routing and hold rounds on the 1.1 layout
+# Clusters, routing and hold rounds on the finished layout
 # ----------------------------------------------------------------------------
 SPARES_ROUTE_DIR  := $(SPARES_BUILD)/route
 SPARES_DB         := $(SPARES_ROUTE_DIR)/$(TOP).eco.odb
@@ -26,7 +25,7 @@ $(SPARES_ROUTE_DIR)/inputs.sha256: flow/spares_eco.tcl flow/eco_extract.tcl $(RO
 
 $(SPARES_DB): $(SPARES_ROUTE_DIR)/inputs.sha256
 	@mkdir -p $(SPARES_ROUTE_DIR)
-	@md5sum $(ECO_FINAL_DEF) | sed 's/^/spares: start DEF md5 /'
+	@md5sum $(ROUTED_DEF) | sed 's/^/spares: start DEF md5 /'
 	SPARES_BUILD=$(SPARES_BUILD) SPARES_START_DB=$(SPARES_START_DB) SPARES_CLUSTER=$(SPARES_CLUSTER) \
 	    SPARES_EXTRACTOR="$(OPENROAD)" \
 	    $(PNR) flow/spares_eco.tcl > $(SPARES_ROUTE_DIR)/spares.log 2>&1 \
@@ -36,12 +35,12 @@ $(SPARES_DB): $(SPARES_ROUTE_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 # Finishing, views and GDS
 # ----------------------------------------------------------------------------
-# The 1.0 finishing scripts run unchanged on this build folder.
+# The finishing scripts of the flow run unchanged on this build folder.
 SPARES_FINAL_DB      := $(SPARES_FINISH_DIR)/$(TOP).final.odb
 SPARES_FINAL_NETLIST := $(SPARES_FINISH_DIR)/$(TOP).final.v
 SPARES_SPEF          := $(SPARES_FINISH_DIR)/$(TOP).extracted.spef
 SPARES_VIEWS         := $(foreach corner,$(VIEW_CORNERS),$(SPARES_FINISH_DIR)/$(TOP)_$(corner).lib)
-SPARES_CHAINS        := $(ECO_CHAINS)
+SPARES_CHAINS        := $(SCAN_CHAINS)
 
 spares-finish: $(SPARES_FINAL_DEF) $(SPARES_VIEWS) $(SPARES_GDS)
 
@@ -90,22 +89,19 @@ $(SPARES_ROUTE_DIR)/floorplan_picture.sha256: flow/floorplan_picture.py FORCE
 $(SPARES_PICTURE): $(SPARES_ROUTE_DIR)/floorplan_picture.sha256 $(SPARES_FINAL_DEF)
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/floorplan_picture.py \
-	    -rd def_file=$(SPARES_FINAL_DEF) -rd start_def=$(ECO_FINAL_DEF) -rd picture=$@ \
+	    -rd def_file=$(SPARES_FINAL_DEF) -rd start_def=$(ROUTED_DEF) -rd picture=$@ \
 	    -rd lefs="$(CELL_LEFS) $(MACRO_LEF)" -rd macro=$(MACRO_NAME) \
 	    > $(SPARES_ROUTE_DIR)/floorplan_picture.log 2>&1 || { tail -n 30 $(SPARES_ROUTE_DIR)/floorplan_picture.log; exit 1; }
 	@grep -h "^picture:" $(SPARES_ROUTE_DIR)/floorplan_picture.log || true
 
 # ----------------------------------------------------------------------------
-# Project checks of the 1.2 layout
+# Layout checks of the released layout
 # ----------------------------------------------------------------------------
-# The RTL is the patched RTL of 1.1, so its simulation checks run once, among
-# the 1.1 checks. The layout checks run again on the 1.2 layout, with the
-# spare-cell check beside them.
 SPARES_PROJECT_CHECKS := spares-check-floorplan spares-clock-report spares-crossing-report spares-scan-shift \
                          spares-pin-loads spares-input-registers spares-view-corners \
                          spares-clock-pin-transition spare-cells
 
-.PHONY: spares-project-checks $(SPARES_PROJECT_CHECKS)
+.PHONY: $(SPARES_PROJECT_CHECKS)
 
 spares-check-floorplan: $(SPARES_FINAL_DEF)
 	CHECK_DEF=$(SPARES_FINAL_DEF) CHECK_CHAINS=$(SPARES_CHAINS) $(PNR) scripts/check_floorplan.tcl
@@ -128,7 +124,7 @@ spares-input-registers: $(SPARES_FINAL_NETLIST) $(SPARES_FINAL_DEF)
 	    ROUTED_DEF=$(SPARES_FINAL_DEF) PORTS_DIR=$(SPARES_BUILD)/ports
 
 spares-view-corners: $(SPARES_VIEWS)
-	$(call view_corners_run,release_1.2,$(SPARES_FINISH_DIR))
+	$(call view_corners_run,release_1.3,$(SPARES_FINISH_DIR))
 
 spares-clock-pin-transition: $(SPARES_FINAL_DB) $(SPARES_SPEF)
 	$(MAKE) --no-print-directory clock-pin-transition-run TRANSITION_DIR=$(SPARES_BUILD)/clock_pin_transition \
@@ -136,32 +132,16 @@ spares-clock-pin-transition: $(SPARES_FINAL_DB) $(SPARES_SPEF)
 	    || { cat $(SPARES_BUILD)/clock_pin_transition/report.txt; exit 1; }
 	@cat $(SPARES_BUILD)/clock_pin_transition/report.txt
 
-spares-project-checks:
-	@mkdir -p $(SPARES_BUILD)/project
-	@rm -f $(SPARES_BUILD)/project/failed.txt
-	@passed=0; failed=0; \
-	for step in $(SPARES_PROJECT_CHECKS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); \
-	        echo "$$step failed" >> $(SPARES_BUILD)/project/failed.txt; \
-	    fi; \
-	done; \
-	echo "$$passed passed, $$failed failed" | tee $(SPARES_BUILD)/project/summary.txt; \
-	test $$failed -eq 0
-
 .PHONY: spares-leakage
 spares-leakage: $(SPARES_FINAL_DB) $(SPARES_SPEF)
 	$(MAKE) --no-print-directory leakage-run LEAKAGE_DIR=$(SPARES_BUILD)/leakage \
 	    LEAKAGE_DB=$(SPARES_FINAL_DB) LEAKAGE_SPEF=$(SPARES_SPEF)
 
 # ----------------------------------------------------------------------------
-# Hand-off and placement trial of the 1.2 layout
+# Hand-off and placement trial of the released layout
 # ----------------------------------------------------------------------------
 SPARES_HANDOFF_DIR      := $(SPARES_BUILD)/handoff
-SPARES_TRIAL_PARASITICS ?= $(BUILD_DIR)/signoff/$(TOP)-spares/parasitics
+SPARES_TRIAL_PARASITICS ?= $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)/parasitics
 
 .PHONY: spares-handoff spares-trial spares-trial-flat
 
@@ -181,7 +161,7 @@ spares-trial-flat:
 	    TRIAL_FLAT_DEF=$(SPARES_FINAL_DEF) TRIAL_FLAT_PARASITICS=$(SPARES_TRIAL_PARASITICS)
 
 # A spare flop whose D is used must be stitched into a chain: the
-# floorplan check of a 1.2 layout with such a flop left off must fail.
+# floorplan check of a layout with such a flop left off must fail.
 .PHONY: check-floorplan-spare-bad
 check-floorplan-spare-bad: $(SPARES_FINAL_DEF)
 	@mkdir -p $(SPARES_BUILD)/bad
@@ -190,9 +170,9 @@ check-floorplan-spare-bad: $(SPARES_FINAL_DEF)
 	    > $(SPARES_BUILD)/bad/used_spare.txt && exit 1 || test $$? = 1
 	grep '^FAIL  scan-chains .*spare_c00_flop_1 is in no chain' $(SPARES_BUILD)/bad/used_spare.txt
 
-# Differences between the 1.1 and 1.2 hand-off folders
+# Differences between the 1.2 and the released hand-off folders
 .PHONY: spares-compare-views
 spares-compare-views:
-	python3 scripts/compare_views.py --old $(ECO_HANDOFF_DIR) --new $(SPARES_HANDOFF_DIR) \
+	python3 scripts/compare_views.py --old $(REFERENCE_HANDOFF_DIR) --new $(SPARES_HANDOFF_DIR) \
 	    > $(SPARES_BUILD)/compare_views.txt || { cat $(SPARES_BUILD)/compare_views.txt; exit 1; }
 	@cat $(SPARES_BUILD)/compare_views.txt

@@ -2,13 +2,11 @@
 # view_corners.mk  Corner order of the timing views
 # ============================================================================
 # Each corner's view is written in a session that holds that corner's
-# libraries alone (route.mk). view-corners checks the result on the 1.0 and
-# 1.1 views: every delay and minimum period in the order fast <= typical
-# <= slow at a common point, and the slow clock-to-output at least 1.2
-# times the fast one. view-corners is one of the project's checks of the
-# 1.0 layout, and eco-view-corners of the 1.1 layout.
+# libraries alone (route.mk). The check needs every delay and minimum
+# period in the order fast <= typical <= slow at a common point, and the
+# slow clock-to-output at least 1.2 times the fast one.
 
-.PHONY: view-corners eco-view-corners view-corners-test view-corners-session
+.PHONY: view-corners view-corners-test view-corners-session
 
 VIEW_CORNERS_DIR  := $(BUILD_DIR)/view_corners
 VIEW_CORNERS_CASE := tests/cases/view_corners
@@ -24,9 +22,6 @@ endef
 
 view-corners: $(TIMING_VIEWS)
 	$(call view_corners_run,release_1.0,$(FINISH_DIR))
-
-eco-view-corners: $(ECO_VIEWS)
-	$(call view_corners_run,release_1.1,$(ECO_FINISH_DIR))
 
 # view_corners_bad CASE LINE: the check of the good slow and typical views
 # with the fast view of CASE must fail with LINE, and not by a crash.
@@ -57,16 +52,16 @@ view-corners-test:
 	@echo "view-corners-test: the good views passed and 4 of 4 faulty fast views failed"
 
 # The fault itself: a session that holds the slow and the fast libraries
-# writes the fast view of the routed 1.1 layout, and the check must fail on
+# writes the fast view of the released layout, and the check must fail on
 # it beside that layout's own slow and typical views.
 VIEW_SESSION_DIR := $(VIEW_CORNERS_DIR)/session
 
-view-corners-session: $(ECO_VIEWS)
+view-corners-session: $(SPARES_VIEWS)
 	@mkdir -p $(VIEW_SESSION_DIR)
-	BUILD_DIR=$(ECO_BUILD) VIEW_OUT=$(VIEW_SESSION_DIR)/$(TOP)_fast.lib \
+	BUILD_DIR=$(SPARES_BUILD) VIEW_OUT=$(VIEW_SESSION_DIR)/$(TOP)_fast.lib \
 	    $(PNR) $(VIEW_CORNERS_CASE)/two_corners.tcl > $(VIEW_SESSION_DIR)/session.log 2>&1 \
 	    || { tail -n 30 $(VIEW_SESSION_DIR)/session.log; exit 1; }
-	python3 scripts/view_corners.py $(ECO_FINISH_DIR)/$(TOP)_slow.lib $(ECO_FINISH_DIR)/$(TOP)_typical.lib \
+	python3 scripts/view_corners.py $(SPARES_FINISH_DIR)/$(TOP)_slow.lib $(SPARES_FINISH_DIR)/$(TOP)_typical.lib \
 	    $(VIEW_SESSION_DIR)/$(TOP)_fast.lib > $(VIEW_SESSION_DIR)/check.txt && exit 1 || test $$? = 1
 	grep -q '^view corners: FAIL$$' $(VIEW_SESSION_DIR)/check.txt
 	@cat $(VIEW_SESSION_DIR)/check.txt
