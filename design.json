@@ -80,10 +80,7 @@
       "+test=extremes",
       "+test=illegal",
       "+test=random +seed=1",
-      "+test=model",
-      "+test=forward_limit",
-      "+test=drain_rate",
-      "+test=forced_end"
+      "+test=model"
     ]
   },
   "spec": "doc/specification.rst",

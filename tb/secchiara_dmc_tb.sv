@@ -274,9 +274,9 @@ module secchiara_dmc_tb;
   // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
-  // Drains already chosen when a batch stops: two entries in the drain data
-  // FIFO and three in the command port
-  localparam int BATCH_OVERRUN = 5;
+  // Drains already chosen when a batch pauses or stops: four in the ring, each
+  // with both beats in the drain data FIFO, and two in the command port
+  localparam int BATCH_OVERRUN = 6;
 
   logic [511:0] last_written [bit [27:0]];
   bit [27:0]    pool         [$];
@@ -1431,6 +1431,9 @@ module secchiara_dmc_tb;
     // Idle R beside writes in the same bank
     for (int bank = 0; bank < 4; bank++)
       idle_r_beside_writes(bank);
+
+    run_forward_limit();
+    run_drain_rate();
   endtask
 
   // ==========================================================================
@@ -2019,6 +2022,7 @@ module secchiara_dmc_tb;
     end
     flush_and_check("extremes");
     run_starved_grant();
+    run_forced_end();
   endtask
 
   // ==========================================================================
@@ -3300,12 +3304,26 @@ module secchiara_dmc_tb;
     return -1;
   endfunction
 
-  task automatic run_forward_limit();
-    localparam bit [27:0] BURST       = 28'h100;
-    localparam bit [27:0] LATER_BURST = 28'h200;
-    localparam bit [27:0] MISS_BURST  = 28'h300;
-    localparam int        READS       = 20;
-    localparam int        FIRST_ID    = 'h010;
+  // Registers, back end and master at a known point with the buffer empty
+  task automatic clean_start(string what);
+    ideal_back_end();
+    quiet_master();
+    flush_and_check(what);
+    reg_write(REG_WATERMARK, DEFAULT_WATERMARK);
+    reg_write(REG_URGENT, DEFAULT_URGENT);
+    reg_write(REG_HASH, DEFAULT_HASH);
+    reg_write(REG_QOS, DEFAULT_QOS);
+    reg_write(REG_STARVE, DEFAULT_STARVE);
+  endtask
+
+  // Twenty reads of one full entry in slot 0 of bank 0, one AR a cycle, with
+  // R held and a later full write in the same bank. The buffer must be empty
+  // and HASH 0.
+  task automatic forward_limit_pass(bit [27:0] burst, bit [27:0] later_burst, bit miss_ahead,
+                                    int limit, string what);
+    localparam bit [27:0] MISS_BURST = 28'h300;
+    localparam int        READS      = 20;
+    localparam int        FIRST_ID   = 'h010;
     int     writes_before;
     int     reads_before;
     int     forwarded;
@@ -3313,68 +3331,81 @@ module secchiara_dmc_tb;
     int     first_read;
     longint release_cycle;
 
-    watchdog_cycles = 4000;
-    ideal_back_end();
-    quiet_master();
-    reg_write(REG_HASH, 32'h0);
+    // Full entry
     reg_write(REG_WATERMARK, watermark(200, 32));
-
-    // Full entry in slot 0 of bank 0
     writes_before = u_scoreboard.writes_completed;
-    write_fresh(BURST, '1);
-    wait_writes(writes_before + 1, 100, "forward limit: entry");
+    write_fresh(burst, '1);
+    wait_writes(writes_before + 1, 100, {what, ": entry"});
     cycles(10);
 
-    // R and the back end's returns are held, with a miss ahead of the reads.
-    // Forwards are fetched in token order behind the miss, so none of them
-    // leaves the bank while the reads are decided.
+    // R is held. With miss_ahead a miss whose return is held goes ahead of
+    // the reads, and because forwards are fetched in token order behind it, no
+    // forward leaves the bank while the reads are decided.
     start_log();
     u_master.r_hold     = 1'b1;
-    u_backend.read_hold = 1'b1;
+    u_backend.read_hold = miss_ahead;
     reads_before = u_scoreboard.reads_accepted;
-    send_read(MISS_BURST, FIRST_ID - 1, 0, 1'b0, 1'b0);
-    cycles(2);
+    if (miss_ahead) begin
+      send_read(MISS_BURST, FIRST_ID - 1, 0, 1'b0, 1'b0);
+      cycles(2);
+    end
 
-    // Twenty reads of the entry, one AR a cycle
+    // Reads of the entry, one AR a cycle
     for (int i = 0; i < READS; i++)
-      send_read(BURST, FIRST_ID + i, 0, 1'b0, 1'b0);
-    wait (u_scoreboard.reads_accepted >= reads_before + READS + 1);
+      send_read(burst, FIRST_ID + i, 0, 1'b0, 1'b0);
+    wait (u_scoreboard.reads_accepted >= reads_before + READS + int'(miss_ahead));
     cycles(80);
 
     // A later full write in the same bank
     writes_before = u_scoreboard.writes_completed;
-    write_fresh(LATER_BURST, '1);
-    wait_writes(writes_before + 1, 200, "forward limit: later write");
+    write_fresh(later_burst, '1);
+    wait_writes(writes_before + 1, 200, {what, ": later write"});
     cycles(20);
 
     // Pending forwards hold the entry
-    drain = log_first(1'b1, BURST);
+    drain = log_first(1'b1, burst);
     check(drain < 0,
-          $sformatf("forward limit: burst %07h drained at cycle %0d, forwards still pending",
-                    BURST, drain < 0 ? 0 : command_log[drain].cycle));
+          $sformatf("%s: burst %07h drained at cycle %0d, forwards still pending", what, burst,
+                    drain < 0 ? 0 : command_log[drain].cycle));
 
     // R and the back end's returns released
     release_cycle       = core_cycle;
     u_master.r_hold     = 1'b0;
     u_backend.read_hold = 1'b0;
-    wait_quiet(1500, "forward limit");
+    wait_quiet(1500, what);
 
     // Forwards, drain and read commands of the burst
-    forwarded = READS - log_count_burst(1'b0, BURST);
-    check(forwarded <= FORWARD_LIMIT,
-          $sformatf("forward limit: %0d of %0d reads of burst %07h forwarded, limit %0d",
-                    forwarded, READS, BURST, FORWARD_LIMIT));
-    drain      = log_first(1'b1, BURST);
-    first_read = log_first(1'b0, BURST);
-    check(log_count_burst(1'b1, BURST) == 1 && drain >= 0 &&
+    forwarded = READS - log_count_burst(1'b0, burst);
+    note($sformatf("%s: %0d of %0d reads of burst %07h forwarded", what, forwarded, READS,
+                   burst));
+    check(forwarded <= limit,
+          $sformatf("%s: %0d of %0d reads of burst %07h forwarded, limit %0d", what, forwarded,
+                    READS, burst, limit));
+    drain      = log_first(1'b1, burst);
+    first_read = log_first(1'b0, burst);
+    check(log_count_burst(1'b1, burst) == 1 && drain >= 0 &&
           command_log[drain].cycle >= release_cycle,
-          $sformatf("forward limit: %0d drains of burst %07h, first at cycle %0d, R released at %0d",
-                    log_count_burst(1'b1, BURST), BURST, drain < 0 ? 0 : command_log[drain].cycle,
+          $sformatf("%s: %0d drains of burst %07h, first at cycle %0d, R released at %0d", what,
+                    log_count_burst(1'b1, burst), burst, drain < 0 ? 0 : command_log[drain].cycle,
                     release_cycle));
     check(first_read < 0 || first_read > drain,
-          $sformatf("forward limit: read command for burst %07h at cycle %0d ahead of its drain",
-                    BURST, first_read < 0 ? 0 : command_log[first_read].cycle));
-    flush_and_check("forward limit");
+          $sformatf("%s: read command for burst %07h at cycle %0d ahead of its drain", what,
+                    burst, first_read < 0 ? 0 : command_log[first_read].cycle));
+    flush_and_check(what);
+  endtask
+
+  task automatic run_forward_limit();
+    watchdog_cycles = core_cycle + 8000;
+    clean_start("forward limit: start");
+    reg_write(REG_HASH, 32'h0);
+
+    // A miss ahead keeps every forward in the bank
+    forward_limit_pass(28'h100, 28'h200, 1'b1, FORWARD_LIMIT, "forward limit, miss ahead");
+
+    // With nothing ahead, the first forward's two beats can leave the bank for
+    // the two-beat R buffer while R is held. That ends its pending count, so
+    // one read more than the limit can be forwarded.
+    forward_limit_pass(28'h400, 28'h500, 1'b0, FORWARD_LIMIT + 1, "forward limit, no miss");
     reg_write(REG_HASH, DEFAULT_HASH);
   endtask
 
@@ -3432,11 +3463,10 @@ module secchiara_dmc_tb;
     real read_gbps;
     real write_gbps;
 
-    watchdog_cycles = 32000;
-    ideal_back_end();
+    watchdog_cycles = core_cycle + 32000;
+    clean_start("drain rate: start");
     u_backend.read_latency_min = 40;
     u_backend.read_latency_max = 40;
-    quiet_master();
 
     rate_writes_before = u_scoreboard.writes_completed;
     rate_on            = 1'b1;
@@ -3474,9 +3504,8 @@ module secchiara_dmc_tb;
     int          reads_before;
     int          waited;
 
-    watchdog_cycles = 6000;
-    ideal_back_end();
-    quiet_master();
+    watchdog_cycles = core_cycle + 6000;
+    clean_start("forced end: start");
     reg_write(REG_HASH, 32'h0);
     reg_write(REG_WATERMARK, watermark(0, 0));
     reg_write(REG_URGENT, 32'h0000_0000);
