@@ -38,13 +38,16 @@ module dmc_buffer_bank
   // Read port arbitration
   // ----------------------------------------------------------------------------
   // Forwarding wins the data read port because R has no slack, while the drain
-  // FIFO runs two beats ahead. A drain refused twice in a row takes the next
-  // cycle, so the port alternates when both keep waiting.
+  // FIFO runs up to three entries ahead. A drain refused four times in a row,
+  // the length of two forwards, takes the next cycle, so that a bank that
+  // keeps forwarding still drains.
+  localparam logic [2:0] DRAIN_WAIT = 3'd4;
+
   logic       forward_blocked;
   logic       drain_blocked;
   logic       forward_can;
   logic       drain_can;
-  logic [1:0] drain_refused;
+  logic [2:0] drain_refused;
   logic       drain_first;
 
   assign forward_blocked = write_valid && (write_row == forward_row);
@@ -53,17 +56,17 @@ module dmc_buffer_bank
                            (drain_strobe && strobe_write_valid && (strobe_write_slot == drain_row[5:1]));
   assign forward_can     = forward_valid && !forward_blocked;
   assign drain_can       = drain_valid && !drain_blocked;
-  assign drain_first     = drain_refused[1];
+  assign drain_first     = drain_refused == DRAIN_WAIT;
   assign forward_grant   = forward_can && !(drain_can && drain_first);
   assign drain_grant     = drain_can && !forward_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_refused <= 2'd0;
+      drain_refused <= 3'd0;
     end else if (drain_can && !drain_grant) begin
-      drain_refused <= {drain_refused[0], 1'b1};
+      drain_refused <= drain_refused + 3'd1;
     end else begin
-      drain_refused <= 2'd0;
+      drain_refused <= 3'd0;
     end
   end
 

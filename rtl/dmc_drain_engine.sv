@@ -87,6 +87,8 @@ module dmc_drain_engine
 
   // An entry leaves the count when the command port takes its write command,
   // although its tag stays alive until the back end has taken that command.
+  // At high = 0 occupancy never falls below high, so a forced batch ends once
+  // every bank has a free entry.
   always_ff @(posedge clk) begin
     if (!rst_logic_n) begin
       status_occupancy <= 8'd0;
@@ -95,7 +97,7 @@ module dmc_drain_engine
     end else begin
       status_occupancy <= status_occupancy + 8'(alloc_valid) - 8'(command_accept);
       watermark_batch  <= watermark_batch ? !batch_stop : batch_start;
-      forced_batch     <= any_bank_full || (forced_batch && at_high);
+      forced_batch     <= any_bank_full || (forced_batch && at_high && (cfg_wm_high != 8'd0));
     end
   end
 
@@ -223,8 +225,9 @@ module dmc_drain_engine
   // ----------------------------------------------------------------------------
   // Chosen entries in command order
   // ----------------------------------------------------------------------------
-  // Entry m of the ring reads into data position m[0], so two entries can be
-  // read from two banks at once while the output takes one beat per cycle.
+  // Every entry of the ring has a data position of its own. Reader m[0] reads
+  // entry m, so two entries can be read from two banks at once, up to three
+  // entries ahead of the one whose beats leave.
   logic [3:0]         meta_valid;
   logic [INDEX_W-1:0] meta_index [4];
   logic [BURST_W-1:0] meta_addr  [4];
@@ -235,7 +238,7 @@ module dmc_drain_engine
   logic [1:0]         addr_slot;
   logic [1:0]         read_slot [2];
   logic               head_ready;
-  logic [1:0]         commands_ahead;
+  logic [2:0]         commands_ahead;
 
   assign lookup_index  = meta_index[addr_slot];
   assign head_ready    = meta_valid[meta_head] && (meta_read[meta_head] == 2'b11);
@@ -269,10 +272,10 @@ module dmc_drain_engine
   // ----------------------------------------------------------------------------
   // Bank reads into the data FIFO
   // ----------------------------------------------------------------------------
-  logic [1:0]        slot_valid [2];
-  logic [1:0]        slot_pending [2];
+  logic [1:0]        slot_valid [4];
+  logic [1:0]        slot_pending [4];
   logic [1:0]        capture_bank [2];
-  logic [1:0]        output_pos_beat;
+  logic [2:0]        output_pos_beat;
   logic              output_fire;
   logic [1:0]        reader_request;
   logic [1:0]        reader_beat;
@@ -283,20 +286,20 @@ module dmc_drain_engine
   // Position 1 reads first when its entry is nearer the head
   assign older_reader = 2'(read_slot[1] - meta_head) < 2'(read_slot[0] - meta_head);
 
-  for (genvar pos = 0; pos < 2; pos++) begin : g_reader
+  for (genvar reader = 0; reader < 2; reader++) begin : g_reader
     logic [1:0] entry;
     logic       beat;
     logic       slot_free;
 
-    assign entry     = read_slot[pos];
+    assign entry     = read_slot[reader];
     assign beat      = meta_read[entry][0];
-    assign slot_free = !slot_valid[pos][beat] ||
-                       (output_fire && (output_pos_beat == {1'(pos), beat}));
+    assign slot_free = !slot_valid[entry][beat] ||
+                       (output_fire && (output_pos_beat == {entry, beat}));
 
-    assign reader_beat[pos]    = beat;
-    assign reader_bank[pos]    = meta_index[entry][6:5];
-    assign reader_request[pos] = meta_valid[entry] && (meta_read[entry] != 2'b11) &&
-                                 !slot_pending[pos][beat] && slot_free;
+    assign reader_beat[reader]    = beat;
+    assign reader_bank[reader]    = meta_index[entry][6:5];
+    assign reader_request[reader] = meta_valid[entry] && (meta_read[entry] != 2'b11) &&
+                                    !slot_pending[entry][beat] && slot_free;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_drain_request
@@ -373,13 +376,15 @@ module dmc_drain_engine
   end
 
   // ----------------------------------------------------------------------------
-  // Data FIFO, four beats
+  // Data FIFO, eight beats
   // ----------------------------------------------------------------------------
-  logic [DATA_W-1:0] slot_data [2][2];
-  logic [STRB_W-1:0] slot_strb [2][2];
+  logic [DATA_W-1:0] slot_data [4][2];
+  logic [STRB_W-1:0] slot_strb [4][2];
   logic [STRB_W-1:0] upper_strobes [2];
 
-  for (genvar pos = 0; pos < 2; pos++) begin : g_pos
+  for (genvar pos = 0; pos < 4; pos++) begin : g_pos
+    localparam int READER = pos % 2;
+
     for (genvar beat = 0; beat < 2; beat++) begin : g_beat
       logic              issue;
       logic              capture;
@@ -391,9 +396,10 @@ module dmc_drain_engine
       assign slot_data[pos][beat] = beat_data;
       assign slot_strb[pos][beat] = beat_strb;
 
-      assign issue   = reader_grant[pos] && (reader_beat[pos] == 1'(beat));
+      assign issue   = reader_grant[READER] && (read_slot[READER] == 2'(pos)) &&
+                       (reader_beat[READER] == 1'(beat));
       assign capture = slot_pending[pos][beat];
-      assign drain   = output_fire && (output_pos_beat == {1'(pos), 1'(beat)});
+      assign drain   = output_fire && (output_pos_beat == {2'(pos), 1'(beat)});
 
       always_ff @(posedge clk) begin
         if (!rst_logic_n) begin
@@ -417,25 +423,38 @@ module dmc_drain_engine
       );
 
       always_ff @(posedge data_clk) begin
-        beat_data <= bank_read_data[capture_bank[pos]];
+        beat_data <= bank_read_data[capture_bank[READER]];
         if (beat == 0) begin
-          beat_strb <= bank_strobe_data[capture_bank[pos]][31:0];
+          beat_strb <= bank_strobe_data[capture_bank[READER]][31:0];
         end else begin
-          beat_strb <= upper_strobes[pos];
+          beat_strb <= upper_strobes[READER];
         end
       end
     end
+  end
 
-    // Beat 1 strobes wait here from the strobe read done with beat 0
+  // A reader reads both beats of an entry before the next, so beat 1 strobes
+  // wait here from the strobe read done with beat 0.
+  for (genvar reader = 0; reader < 2; reader++) begin : g_capture
+    logic strobe_pending;
+
     always_ff @(posedge clk) begin
-      if (slot_pending[pos][0]) begin
-        upper_strobes[pos] <= bank_strobe_data[capture_bank[pos]][63:32];
+      if (!rst_logic_n) begin
+        strobe_pending <= 1'b0;
+      end else begin
+        strobe_pending <= reader_grant[reader] && !reader_beat[reader];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reader_grant[pos]) begin
-        capture_bank[pos] <= reader_bank[pos];
+      if (strobe_pending) begin
+        upper_strobes[reader] <= bank_strobe_data[capture_bank[reader]][63:32];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reader_grant[reader]) begin
+        capture_bank[reader] <= reader_bank[reader];
       end
     end
   end
@@ -446,18 +465,18 @@ module dmc_drain_engine
   logic output_available;
   logic wd_in_ready;
 
-  assign output_available = slot_valid[output_pos_beat[1]][output_pos_beat[0]] &&
-                            (commands_ahead != 2'd0);
+  assign output_available = slot_valid[output_pos_beat[2:1]][output_pos_beat[0]] &&
+                            (commands_ahead != 3'd0);
   assign output_fire      = output_available && wd_in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_logic_n) begin
-      output_pos_beat <= 2'd0;
-      commands_ahead  <= 2'd0;
+      output_pos_beat <= 3'd0;
+      commands_ahead  <= 3'd0;
     end else begin
-      output_pos_beat <= output_pos_beat + 2'(output_fire);
-      commands_ahead  <= commands_ahead + 2'(command_accept) -
-                         2'(output_fire && output_pos_beat[0]);
+      output_pos_beat <= output_pos_beat + 3'(output_fire);
+      commands_ahead  <= commands_ahead + 3'(command_accept) -
+                         3'(output_fire && output_pos_beat[0]);
     end
   end
 
@@ -472,8 +491,8 @@ module dmc_drain_engine
     .in_valid    (output_available),
     .in_ready    (wd_in_ready),
     .in_data     ({output_pos_beat[0],
-                   slot_strb[output_pos_beat[1]][output_pos_beat[0]],
-                   slot_data[output_pos_beat[1]][output_pos_beat[0]]}),
+                   slot_strb[output_pos_beat[2:1]][output_pos_beat[0]],
+                   slot_data[output_pos_beat[2:1]][output_pos_beat[0]]}),
     .out_valid   (be_wd_valid),
     .out_ready   (be_wd_ready),
     .out_data    ({be_wd_last, be_wd_strb, be_wd_data})

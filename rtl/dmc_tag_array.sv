@@ -121,10 +121,16 @@ module dmc_tag_array
     assign read_youngest[entry] = read_match[entry] && !has_younger[entry];
     assign write_match[entry]   = alive[entry] && (tag_addr[entry] == write_addr);
 
+    // The read ahead adds its forward at the end of this cycle, after the
+    // compare, so the count that the limit sees includes it.
+    logic pending_full;
+
+    assign pending_full = (pending[entry] == PENDING_MAX) ||
+                          (increment && !decrement && (pending[entry] == PENDING_MAX - 1'b1));
+
     // Derived state
     assign forward_ok[entry]  = alive[entry] && committed[entry] && !closed[entry] &&
-                                full_low[entry] && full_high[entry] &&
-                                (pending[entry] != PENDING_MAX);
+                                full_low[entry] && full_high[entry] && !pending_full;
     assign drain_ready[entry] = alive[entry] && committed[entry] && !busy[entry] &&
                                 pending_zero && !has_older[entry] && !chosen[entry];
 
