@@ -106,8 +106,6 @@ include tools/tools.mk
 -include trial/trial.mk
 -include flow/ports.mk
 -include flow/drc.mk
--include flow/changed_windows.mk
--include flow/compare_views.mk
 -include flow/prove_mutant_open.mk
 -include flow/view_corners.mk
 -include flow/clock_pin_transition.mk

@@ -38,6 +38,29 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# The input buffers stay at their pins, so that an input sees one cell and a
+# short wire. Setup repair otherwise replaced some of them by an inverter far
+# inside, which loaded be_rd_data[12] with 21.5 fF against the 5 fF limit.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "place: $port_buffers input buffers held at their pins"
+
 repair_design
 repair_timing -setup
 
