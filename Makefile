@@ -220,7 +220,7 @@ SIGNOFF_LOGS  := $(BUILD_DIR)/signoff_logs
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory $(NETLIST) spares-finish reference
+	$(MAKE) --no-print-directory -j 2 $(NETLIST) spares-finish reference
 	@date -u +"signoff: layouts built at %H:%M:%S"
 	{ $(MAKE) --no-print-directory project-checks > $(SIGNOFF_LOGS)/project-checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/project-checks.status; } & \

@@ -12,6 +12,10 @@ REFERENCE_SRC         := $(REFERENCE_DIR)/src
 REFERENCE_DEF         := $(REFERENCE_SRC)/build/spares/route/$(TOP).final.def
 REFERENCE_HANDOFF_DIR := $(REFERENCE_SRC)/build/spares/handoff
 
+# The frozen check reads the outline and pins alone, so the thread count
+# of this build is free.
+REFERENCE_THREADS ?= 6
+
 # Variables that this Makefile exports and the old one would take over
 REFERENCE_CLEAN_ENV := env -u RTL_FILES -u BUILD_DIR -u SYNTH_DIR -u NETLIST \
                        -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
@@ -21,7 +25,7 @@ REFERENCE_CLEAN_ENV := env -u RTL_FILES -u BUILD_DIR -u SYNTH_DIR -u NETLIST \
 reference: $(REFERENCE_DEF)
 
 reference-handoff: $(REFERENCE_DEF)
-	cd $(REFERENCE_SRC) && $(REFERENCE_CLEAN_ENV) $(MAKE) --no-print-directory THREADS=$(THREADS) spares-handoff
+	cd $(REFERENCE_SRC) && $(REFERENCE_CLEAN_ENV) $(MAKE) --no-print-directory THREADS=$(REFERENCE_THREADS) spares-handoff
 
 $(REFERENCE_SRC)/commit.txt:
 	rm -rf $(REFERENCE_SRC) && mkdir -p $(REFERENCE_SRC)/build
@@ -29,6 +33,6 @@ $(REFERENCE_SRC)/commit.txt:
 	echo $(REFERENCE_COMMIT) > $@
 
 $(REFERENCE_DEF): $(REFERENCE_SRC)/commit.txt
-	cd $(REFERENCE_SRC) && $(REFERENCE_CLEAN_ENV) $(MAKE) --no-print-directory THREADS=$(THREADS) \
+	cd $(REFERENCE_SRC) && $(REFERENCE_CLEAN_ENV) $(MAKE) --no-print-directory THREADS=$(REFERENCE_THREADS) \
 	    build/spares/route/$(TOP).final.def
 	@md5sum $@ | sed 's/^/reference: release 1.2 final DEF md5 /'
