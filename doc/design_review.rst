@@ -65,11 +65,15 @@ covering test passed.
      - With forwarded reads, forwards and drains collide on one bank about one
        cycle in four, and each lost cycle is lost for good at full rate.
      - medium
-     - A four-beat drain data FIFO filled ahead and a two-beat buffer in front
-       of R.
+     - An eight-beat drain data FIFO, two beats for each ring entry, filled
+       up to three entries ahead; a drain read that takes the bank port only
+       after four refusals; a two-beat buffer in front of R.
      - ``workload`` (a quarter of reads forwarded, 25.6 GB/s each way),
-       sign-off goals check
-     - passed in v01 (25.6 GB/s each way)
+       sign-off goals check; ``drain_rate`` in ``forward`` (a read and a
+       write offered every cycle, a quarter of reads forwarded, one beat per
+       cycle each way over 20,000 cycles)
+     - passed in v13 (20,000 beats each way); the four-beat FIFO of 1.1
+       failed ``drain_rate`` (v13)
    * - O5
      - A best-effort read and a later display read share an ID, so the display
        read waits on best-effort priority and its age pauses drains for

@@ -316,7 +316,7 @@ AW and W intake        two-entry AW intake, W staging, merge lookup,     two AW 
 Tag array              burst address, state, beat full flags and         128 entries of flops
                        pending-forward count of each entry
 Buffer bank (x4)       write, drain and forward access to its macros     4 data macros, 1 strobe macro
-Drain engine           batch control, entry choice, write data out       per-bank age order, four-beat FIFO
+Drain engine           batch control, entry choice, write data out       per-bank age order, eight-beat FIFO
 Return path            token order, read-return intake, bank merge,      64 tokens, two-beat R buffer
                        R output
 Register file          AXI4-Lite slave and registers                     flops
@@ -483,7 +483,8 @@ Bank ports
 Each bank has one write port and one read port on its macros, each taking one
 access per cycle. Writes of merges and allocations use the write port. Forwards
 and drains share the data read port. A forward goes first, and a drain read
-that has been refused in two consecutive cycles takes the next one. The strobe
+that has been refused in four consecutive cycles, the length of two forwards,
+takes the next one. The strobe
 read port serves a merge's full-flag read before a drain's strobe read.
 
 A bank never reads a row in the cycle that writes it. The read waits one cycle
@@ -498,9 +499,10 @@ one ID could give the first read the new data and the second the old.
 
 The strobe row is read once per merge and once per drain, and allocation needs
 no strobe read, which keeps the strobe read port within one access per cycle at
-full rate. A four-beat drain data FIFO is filled ahead in idle read-port
-cycles, and a two-beat buffer stands in front of R, so that a collision between
-a forward and a drain on one bank costs no throughput.
+full rate. An eight-beat drain data FIFO, two beats for each entry of the
+drain ring, is filled ahead in idle read-port cycles, and a two-beat buffer
+stands in front of R, so that a collision between a forward and a drain on one
+bank costs no throughput.
 
 ==============================
 Arbitration and drain batches
@@ -585,7 +587,8 @@ stop         occupancy <= ``low_eff``
 pause        eligible reads in the class-0 queue > ``urgent_count``, or the
              oldest of them is older than ``urgent_age`` cycles
 forced       any bank has no free entry
-forced end   every bank has a free entry and occupancy < ``high``
+forced end   every bank has a free entry, and occupancy < ``high`` or
+             ``high`` = 0
 ===========  =================================================================
 
 A pause stops only the choice of new batch entries. It never stops a drain
@@ -839,9 +842,10 @@ Command rate         one read command and one write command per two cycles at
                      full rate in both directions, one per cycle in total
 64 tokens            cover 128 cycles (160 ns) of back-end read latency at one
                      read per two cycles
-Drain FIFO, 4 beats  two bursts filled ahead, to absorb forward and drain
-                     collisions on one bank (about one cycle in four with a
-                     quarter of reads forwarded)
+Drain FIFO, 8 beats  the bursts of the four ring entries, so that three are
+                     filled ahead of the one being sent, to absorb forward and
+                     drain collisions on one bank (about one cycle in four
+                     with a quarter of reads forwarded)
 R buffer, 2 beats    one burst, so that R keeps one beat per cycle past a lost
                      bank cycle
 ===================  =========================================================
