@@ -106,6 +106,9 @@ r24    DRC of the 281 windows  75fc7dd   -            -         -          -    
        (r22), 0 markers
 r23    record run of 1.0, 1.1  ceb4487   +40.5        0.0       +9.9       0         0      14,009
        and 1.2, all PASS
+v13    bench of the forward    16b5f66   -            -         -          -         -      -
+       limit, drain rate and
+       forced end, 1.1 fails
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r21 and r22 the
