@@ -39,8 +39,8 @@ Register-file macros          20 ``fakeregfile_64x64``, 8.36 x     \-
                               south edge
 ============================  ===================================  =====
 
-The figures are those of release 1.0. Release 1.1 changes them as
-subsection 1.1 gives.
+The figures are those of release 1.0. Releases 1.1 to 1.3 change them as
+subsections 1.1, 1.2 and 1.3 give.
 
 Release 1.1
 -----------
@@ -85,15 +85,44 @@ Standard-cell area            14,009 um2 without taps              r21
 Worst hold slack at FF        +9.5 ps in both modes                r21
 ============================  ===================================  =====
 
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of the 1.1 RTL, which release 1.2 carries:
+the limit of 15 pending forwards, the write rate when a quarter of the reads
+are forwarded, and the end of a forced batch at ``high`` = 0 (Secchiara-DMC
+Specification, sections Read lookup, Bank ports, Drain batches and Buffers
+and throughput). The drain data FIFO grows from four beats to eight, 1,152
+flops more, so release 1.3 is a new layout rather than an ECO: the flow lays
+out the sources from synthesis on, and the spare-cell and hold-margin stage
+of release 1.2 runs on the finished layout (run r25). The outline, the pins
+and their order, the abstract and the supply pins are those of release 1.2,
+so a parent that placed release 1.2 places release 1.3 unchanged. The
+placement, the clock tree, the scan chains and the timing views are new, as
+sections 3.3, 7 and 8.3 give.
+
+============================  ===================================  =====
+Figure                        Release 1.3                          Run
+============================  ===================================  =====
+Flops after synthesis         20,282                               r25
+Spare cells added             900 in 36 clusters, with 72 ties     r25
+Hold buffers added            2,300 by the spare-cell stage        r25
+Standard cells after routing  96,103                               r25
+Standard-cell area            14,702 um2 without taps              r25
+Utilization at placement      56.0%                                r25
+Worst hold slack at FF        +10.2 ps functional, +10.5 ps shift  r25
+============================  ===================================  =====
+
 Spare cells and free sites
 --------------------------
 
-The 36 spare clusters of release 1.2 stand in three rows of twelve over the
-logic, with the cells of the cluster table in the specification's floorplan
-section. Cluster ``N`` is in row ``N / 12`` (south to north) and column
-``N mod 12`` (west to east), at the centres of the following table, within
-0.7 um of these figures for every cluster (run r21). ``make spare-cells``
-prints the exact centre of each.
+The 36 spare clusters of releases 1.2 and 1.3 stand in three rows of twelve
+over the logic, with the cells of the cluster table in the specification's
+floorplan section. Cluster ``N`` is in row ``N / 12`` (south to north) and
+column ``N mod 12`` (west to east), at the centres of the following table,
+within 0.7 um of these figures for every cluster of release 1.2 (run r21)
+and within 1.1 um for release 1.3 (run r25). ``make spare-cells`` prints the
+exact centre of each.
 
 =======  ======================================================================
 Row      Centre y, and the centre x of columns 0 to 11 (um)
@@ -105,7 +134,8 @@ Row      Centre y, and the centre x of columns 0 to 11 (um)
 =======  ======================================================================
 
 Every standard cell above the macro row lies within 26.0 um of a complete
-cluster, Manhattan and centre to centre, against the 30 um of the plan. The
+cluster in both releases, Manhattan and centre to centre, against the 30 um
+of the plan. The
 cells in the macro channels, below the top of the macros, are not covered by
 that bound, and a fix among them takes the nearest cluster of row 0.
 
@@ -317,6 +347,10 @@ Insertion, median of unscheduled flops  278.4 ps            176.7 ps            
 Insertion, latest flop                  317.6 ps            203.9 ps            r14
 Skew of unscheduled flops               22.8 ps             24.8 ps             r14
 Macro clock pins from the median        -2.0 to +11.7 ps    +1.4 to +13.1 ps    r14
+Release 1.3, median                     280.4 ps            180.8 ps            r25
+Release 1.3, latest flop                339.9 ps            223.4 ps            r25
+Release 1.3, skew                       44.6 ps             36.8 ps             r25
+Release 1.3, macro clock pins           -0.8 to +14.1 ps    -3.5 to +11.1 ps    r25
 ======================================  ==================  ==================  =====
 
 The specification limits the insertion to 350 ps at SS. No deliberate offset
@@ -327,7 +361,14 @@ the register tree and lie within the skew of the registers.
 The hold buffers that the layout added take 3.35% of the 13,761 um2 of
 standard-cell area (the specification's limit is 10%), by the source of the
 hold miss that each repairs: macro inputs 0.16%, scan shift 2.87%, ports
-0.26% and other paths 0.06% (clock report of run r14).
+0.26% and other paths 0.06% (clock report of run r14). In release 1.3,
+whose spare-cell stage repairs hold to +8 ps, they take 4.72% of
+14,702 um2: macro inputs 0.11%, scan shift 4.20%, ports 0.30% and other
+paths 0.11% (run r25).
+
+The latest flop of release 1.3 comes 10.1 ps inside the 350 ps limit at
+SS, and its skew is about twice that of release 1.0, within the 80 ps
+limit (run r25).
 
 Clock pin transition
 --------------------
@@ -389,22 +430,24 @@ s_axil\_*   csr_clk   1,250 ps  1,250 ps  10 fF  AXI4-Lite master
 Every north output is driven from a register beside its pin. Every north
 input has one load at its pin, an input buffer or a hold buffer, and
 reaches its first registers as the Secchiara-DMC Specification, section
-Interfaces, gives. The largest pin capacitance of each interface in the
-Liberty models of release 1.1 is given in the following table (``make
-eco-pin-loads``, run r16); the models of release 1.0 give the same figures.
-The limit for a north input is 5 fF.
+Interfaces, gives. The flow marks the input buffers don't-touch before
+timing repair, so that they stay at their pins. The largest pin capacitance
+of each interface in the Liberty models of release 1.3 is given in the
+following table (``make spares-pin-loads``, run r25). The limit for a north
+input is 5 fF. In releases 1.0 to 1.2 the largest was 1.514 fF
+(``be_rd_data[34]``, run r16).
 
 ======================  ======  ========  ========  ========  ==================
 Interface               Inputs  SS        TT        FF        Largest at
 ======================  ======  ========  ========  ========  ==================
-AXI4 read address       62      1.145 fF  1.179 fF  1.238 fF  ``s_axi_arlen[5]``
-AXI4 write address      58      1.131 fF  1.165 fF  1.224 fF  ``s_axi_awlen[4]``
-AXI4 write data         290     0.997 fF  1.025 fF  1.077 fF  ``s_axi_wdata[33]``
-AXI4 read data          1       0.729 fF  0.757 fF  0.799 fF  ``s_axi_rready``
-AXI4 write response     1       0.844 fF  0.872 fF  0.915 fF  ``s_axi_bready``
-Back-end command        1       0.869 fF  0.911 fF  0.975 fF  ``be_cmd_ready``
-Back-end write data     1       0.807 fF  0.835 fF  0.877 fF  ``be_wd_ready``
-Back-end read return    264     1.372 fF  1.428 fF  1.514 fF  ``be_rd_data[34]``
+AXI4 read address       62      1.236 fF  1.269 fF  1.328 fF  ``s_axi_araddr[24]``
+AXI4 write address      58      1.238 fF  1.271 fF  1.331 fF  ``s_axi_awlen[2]``
+AXI4 write data         290     1.065 fF  1.113 fF  1.188 fF  ``s_axi_wdata[247]``
+AXI4 read data          1       0.894 fF  0.942 fF  1.017 fF  ``s_axi_rready``
+AXI4 write response     1       0.949 fF  0.997 fF  1.072 fF  ``s_axi_bready``
+Back-end command        1       1.048 fF  1.096 fF  1.171 fF  ``be_cmd_ready``
+Back-end write data     1       0.999 fF  1.047 fF  1.122 fF  ``be_wd_ready``
+Back-end read return    264     1.138 fF  1.186 fF  1.261 fF  ``be_rd_data[95]``
 ======================  ======  ========  ========  ========  ==================
 
 In shift mode every port but the
@@ -499,7 +542,10 @@ Standard cells, release 1.2        0.975 mW    0.116 mW    0.068 mW    r22
 =================================  ==========  ==========  ==========  =====
 
 Release 1.2 adds 4 uW at SS, in the spare clusters and the hold buffers
-(``make spares-leakage`` on the layout of run r22).
+(``make spares-leakage`` on the layout of run r22). Release 1.3 leaks
+1.099 mW at SS, 0.134 mW at TT and 0.079 mW at FF in its standard cells
+(run r25), 0.124 mW more than 1.2 at SS, mostly in the 1,152 flops of the
+larger drain FIFO.
 
 The macro part holds two terms. The internal power tables of the register
 file's typical-only view give 89.5 mW at the workload's activity. The sign-off
@@ -530,9 +576,14 @@ each to chains 5 and 7, which then hold 1,264 (run r15). The other chains
 are those of release 1.0. Release 1.2 keeps the chains of 1.1. Its 108 spare
 flops (``spare_c00_flop_0`` to ``spare_c35_flop_2``) are left off the chains
 with D, SI and SE tied low, so that the chain table and the patterns of 1.1
-still hold. A fix that uses one stitches it into a chain, as section 1.3
+still hold. A fix that uses one stitches it into a chain, as section 1.4
 gives. A parent's optimization must keep every ``spare_*`` cell, tied and
 open as delivered, with a don't-touch setting.
+
+Release 1.3 is a new layout, so its chains are stitched again: chain 0
+holds 156 flops, chains 3, 6, 9, 12 and 15 hold 1,342 and the others 1,341
+(run r25). Its 108 spare flops are left off the chains as in release 1.2.
+A parent's test program takes the chain table of the 1.3 hand-off.
 
 Each ``scan_out`` pin is driven through a buffer by the last flop of its chain.
 Shift is on the rising edge of ``scan_clk``. The scan flops have only an
@@ -686,6 +737,27 @@ t05. The flat part of the trial reads the build's final DEF and a sign-off
 run's parasitics of the same layout (``SPARES_TRIAL_PARASITICS``), so it
 runs in the build that wrote the hand-off, not from the hand-off alone.
 
+Release 1.3 views
+-----------------
+
+``make spares-handoff`` builds the hand-off of release 1.3 into
+build/spares/handoff, and ``make spares-compare-views`` compares it with the
+1.2 folder that ``make reference-handoff`` builds at the 1.2 commit. The
+comparison for the layout of run r25 found:
+
+* LEF: the same as 1.2 apart from comment lines, and the pin order too
+  (1,438 pins), so a parent that placed 1.2 places 1.3 unchanged.
+* Liberty models: the same ports and groups. The area grows from 18,595.2
+  to 19,288.8 um2. Most timing arcs have new table indexes, so they are not
+  compared value by value and must be read from the 1.3 views. Of the arcs
+  with the same indexes, input setup and hold change by up to 138.3 and
+  122.8 ps at SS (``be_rd_data[245]``), the clock tree arcs by up to 22.0 ps
+  and the minimum period of ``csr_clk`` by 61.3 ps at SS. The largest pin
+  capacitance of each north input group is at most 1.331 fF (section 4).
+* Netlist, parasitics and chain table: new, as the layout is new.
+* Constraints: the same apart from the reference pins of the port budgets.
+* Skew schedule: the measured lines of section 3.3.
+
 =================
 Known weaknesses
 =================
@@ -736,16 +808,17 @@ The following weaknesses are known from the runs and are not answered.
 * The timing audits of the whole sign-off run use one thread and took 81
   minutes in r07, 93 in r08 and 37 in r13, the larger part of the sign-off
   command.
-* Releases 1.0 and 1.1 have no spare cells. Release 1.2 has 36 clusters
-  (subsection 1.3), but no fix has yet been made in metal on a copy of its
-  layout, so the procedure there, the cost of a used flop's chain link and
+* Releases 1.0 and 1.1 have no spare cells. Releases 1.2 and 1.3 have 36
+  clusters (subsection 1.4), but no fix has yet been made in metal on a copy
+  of either layout, so the procedure there, the cost of a used flop's chain link and
   the don't-touch setting in a later stage are planned, not tried (design
   review, cases P2, P6 and P9). The cells in the macro channels lie up to
   49 um from a cluster, outside the 30 um rule (case P3).
 * In releases 1.0 and 1.1 the worst hold slack inside the block is +4.1 ps
   at FF in sign-off (run r19), on top of 8 ps of hold uncertainty; it is a
   scan shift link. Release 1.2 raises every hold slack at FF to at least
-  +9.9 ps in both modes (run r22) for the margin below. The
+  +9.9 ps in both modes (run r22), and release 1.3 to +10.2 ps (run r25),
+  for the margin below. The
   sign-off command's notes on closing (section "asap7, at 20,000 cells and
   more") report hold inside a block 4 to 6 ps worse in a parent's flat
   timing than in the block alone. In the trial's stand-in parent timed flat
@@ -784,6 +857,17 @@ The following weaknesses are known from the runs and are not answered.
   same in the placement trials of runs t03 and t04.
 * The timing audits took 65 and 72 minutes in r16 (1.0 and 1.1) and 61 and
   57 minutes in r19, each beside other runs.
+* Release 1.3 is a new layout, so the DRC windows that runs r10, r18 and
+  r24 judged on the earlier dies do not carry over to it. Section 9.1 gives
+  what was judged on the 1.3 die.
+* The latest flop of release 1.3 is clocked 339.9 ps after the clock pin
+  at SS, 10.1 ps inside the limit of 350 ps, and its skew at SS is 44.6 ps
+  (run r25), against 317.6 and 22.8 ps in release 1.0.
+* The 1.3 bench drives the case of the forward limit in two passes, with a
+  held miss ahead of the 20 reads (at most 15 forwarded) and without it (at
+  most 16, since the first forward's beats leave the bank into the R
+  buffer). The input with no miss and a bound of 15 cannot pass with a
+  design that keeps the specification's rule (run v13).
 
 DRC coverage
 ------------
@@ -925,16 +1009,21 @@ checks and whether CI or ``make signoff`` runs it.
        the build folder
      - ``make signoff``
    * - ``make signoff``
-     - the whole 1.0 flow, the 1.1 ECO and the 1.2 stage, then the three
-       sign-off configurations side by side and the project's checks of the
-       three layouts beside them
+     - the flow and the spare-cell stage, and the 1.2 layout from its own
+       commit, then the sign-off configuration of release 1.3 with the
+       project's checks beside it
      - \-
-   * - ``make project-checks``, ``make eco-project-checks``
-     - the project's checks of the 1.0 layout (floorplan, clock report,
-       crossing report, scan shift, four-state reset, random start, view
-       corners, clock pin transition), and of the 1.1 layout with the
-       four-state bench, the input pin loads and the inputs' first registers
-     - ``make signoff``
+   * - ``make project-checks``
+     - the project's checks of the released layout (floorplan, clock
+       report, crossing report, scan shift, input pin loads, the inputs'
+       first registers, view corners, clock pin transition and spare cells),
+       the four-state reset, the random start and every bench run in
+       four-state simulation (``make bench-four-state``)
+     - ``make signoff``, CI (``bench-four-state``)
+   * - ``make reference``, ``make reference-handoff``
+     - the 1.2 layout and its hand-off folder, built by the Makefile of its
+       own commit under build/reference
+     - ``make signoff`` (``reference``)
    * - ``make handoff RUN=name``
      - the hand-off folder build/handoff with every view and a manifest
      - \-
@@ -942,13 +1031,7 @@ checks and whether CI or ``make signoff`` runs it.
      - the pin table of the pin stage, as committed in doc/pin_order.tsv
      - \-
    * - ``make picture``
-     - the floorplan picture of the routed 1.0 layout
-     - \-
-   * - ``make eco-picture``
-     - the 1.1 floorplan picture, drawn by flow/floorplan_picture.py from
-       the routed DEFs of 1.1 and 1.0, with the 30 cells that the ECO added
-       ringed. They lie in the west of the logic, among the class queues and
-       beside the register file
+     - the floorplan picture of the routed layout of the flow
      - \-
    * - ``make clock-report``, ``make crossing-report``
      - clock insertion, skew and hold-buffer share; crossing slacks and
@@ -958,61 +1041,42 @@ checks and whether CI or ``make signoff`` runs it.
      - scan flush of the routed netlist; four-state reset and random-start
        RTL simulations
      - ``make signoff``
-   * - ``make view-corners``, ``make eco-view-corners``
-     - the corner order of the 1.0 and 1.1 timing views.
-       ``make view-corners-test`` and ``make view-corners-session`` fail it
-       on faulty views
+   * - ``make view-corners``, ``make spares-view-corners``
+     - the corner order of the timing views of the flow's layout and of the
+       released layout. ``make view-corners-test`` and ``make
+       view-corners-session`` fail it on faulty views
      - ``make signoff``, CI (``view-corners-test``)
-   * - ``make clock-pin-transition``, ``make eco-clock-pin-transition``
+   * - ``make clock-pin-transition``, ``make spares-clock-pin-transition``
      - the worst slacks with 5 to 160 ps at the clock pins.
        ``make clock-pin-transition-bad`` fails it
      - ``make signoff``
    * - ``make pin-loads``, ``make input-registers``
      - the largest pin capacitance of each north input group; the cells
        between each north input and its first registers
-     - ``make signoff`` (1.1)
-   * - ``make leakage``, ``make eco-leakage``
-     - the leakage of the 1.0 and 1.1 layouts at SS, TT and FF
-     - \-
-   * - ``make eco-sources``, ``make eco-bench``
-     - the 1.1 patches of eco/ applied to a copy in build/eco/src; the
-       bench on the patched RTL
-     - CI (``eco-bench``), ``make signoff`` (``eco-sources``)
-   * - ``make eco-bench-four-state``
-     - every bench run of the patched RTL again in four-state simulation
-     - CI, ``make signoff``
-   * - ``make eco-finish``
-     - the 1.1 ECO on the routed 1.0 layout: patched synthesis, plan,
-       graft, incremental route, repair, final DEF, netlist, GDS and views
-     - ``make signoff``
-   * - ``make eco-handoff RUN=name``, ``make eco-trial``
-     - the 1.1 hand-off folder build/eco/handoff; its placement trial
-     - \-
-   * - ``make compare-views``
-     - the differences between the 1.0 and 1.1 hand-off views
+     - ``make signoff`` (on the released layout)
+   * - ``make leakage``, ``make spares-leakage``
+     - the leakage of the flow's layout and of the released layout at SS,
+       TT and FF
      - \-
    * - ``make spares-finish``
-     - the 1.2 stage on the routed 1.1 layout: spare clusters, hold rounds,
-       final DEF, netlist, GDS and views
+     - the spare-cell and hold-margin stage on the finished layout of the
+       flow: spare clusters, hold rounds, final DEF, netlist, GDS and views
      - ``make signoff``
-   * - ``make spares-project-checks``, ``make spare-cells``
-     - the layout checks of 1.1 on the 1.2 layout, with the spare-cell check
-       of count, mix, area, reach, ties, open outputs and flop clocks.
-       ``make spare-cells-test`` and ``make check-floorplan-spare-bad`` fail
-       them on bad layouts
+   * - ``make spare-cells``
+     - the spare-cell check of count, mix, area, reach, ties, open outputs
+       and flop clocks. ``make spare-cells-test`` and ``make
+       check-floorplan-spare-bad`` fail it and the floorplan check on bad
+       layouts
      - ``make signoff``, CI (``spare-cells-test``)
    * - ``make spares-handoff RUN=name``, ``make spares-trial``,
        ``make spares-trial-flat``, ``make spares-compare-views``
-     - the 1.2 hand-off folder build/spares/handoff; its placement trial,
-       with the parent also timed flat; the differences from the 1.1 views
+     - the released hand-off folder build/spares/handoff; its placement
+       trial, with the parent also timed flat; the differences from the 1.2
+       views (after ``make reference-handoff``)
      - \-
-   * - ``make spares-leakage``, ``make spares-picture``
-     - the leakage of the 1.2 layout at SS, TT and FF; its floorplan picture
-       with the 3,196 cells added to 1.1 ringed, of which doc/layout.png is
-       a copy (run r22)
-     - \-
-   * - ``make trace-path``, ``make trace-path-bad``
-     - the worst crossing path of two layouts compared stage by stage
+   * - ``make spares-picture``
+     - the floorplan picture of the released layout with the cells that the
+       spare-cell stage added ringed, of which doc/layout.png is a copy
      - \-
    * - ``make trial``, ``make trial-flat``
      - the placement trial of the hand-off folder in a stand-in parent; the
@@ -1036,20 +1100,30 @@ checks and whether CI or ``make signoff`` runs it.
      - the latch-up rule on the whole die, flat; the kit's deck without it
        on the whole die. ``make drc-latchup-bad`` fails the first
      - CI (``drc-latchup-bad``)
-   * - ``make changed-windows``, ``make drc-clips``
-     - the DRC windows that the ECO changed; the kit's deck on clips of
-       chosen windows
+   * - ``make drc-clips``
+     - the kit's deck on clips of chosen windows
      - \-
    * - ``make ci``
      - the test command of CI
      - CI
 
-The placement trials (runs t02 to t04), the DRC draws and clips (runs r10,
-r18 and r20), the Murphi models and the mutant proofs run outside CI and
+The placement trials (runs t02 to t07), the DRC draws and clips (runs r10,
+r18, r20 and r24), the Murphi models and the mutant proofs run outside CI and
 outside ``make signoff``. The installed sign-off command is needed for
-``make bench``, ``make verify``, ``make eco-bench``, ``make early``, ``make
-ci`` and ``make signoff``, and only its ``SIGNOFF PASS`` counts as signed
-off.
+``make bench``, ``make verify``, ``make early``, ``make ci`` and ``make
+signoff``, and only its ``SIGNOFF PASS`` counts as signed off.
+
+Releases 1.1 and 1.2 were built as ECO stages on the 1.0 and 1.1 layouts,
+with the 1.1 change held as the patches in eco/ on the 1.0 sources. The
+sources now hold that change, so the ECO stage of 1.1 (flow/functional_eco.mk
+and flow/functional_eco.tcl, with the patches and their bad cases), the path
+trace (flow/trace_path.mk), the window list of a changed layout
+(flow/changed_windows.mk), the comparison of the 1.0 and 1.1 views
+(flow/compare_views.mk) and the configurations secchiara_dmc.toml,
+secchiara_dmc_eco.toml and secchiara_dmc_spares.toml are no longer built or
+judged. They run at commit ``004d985``, where ``make signoff`` built and
+judged releases 1.0, 1.1 and 1.2 (run r23), and the 1.2 layout that
+``make reference`` rebuilds is that commit's.
 
 ``make signoff`` from an empty build folder took 4 h 11 min at commit
 ``2da716d`` (run r16) and 3 h 27 min at ``784c25d`` with the release bars
@@ -1058,12 +1132,14 @@ writes the run's main figures to runs/signoff.csv. The sign-off command
 refuses ``--record`` together with ``--release`` (run r11).
 
 The CI script starts ``make ci``, which runs these steps in order and stops
-at the first failure: ``verify``, ``eco-bench``, ``eco-bench-four-state``,
-``view-corners-test``, ``drc-latchup-bad``, ``synth``, ``place``,
-``equiv-placed``, ``early`` and ``check-floorplan``. These are the 1.0
-checks, the bench on the patched 1.1 RTL in two-state and four-state
-simulation, and the tests of the view corner check and of the whole-die
-latch-up rule. From an empty build folder and an empty home folder, the CI
+at the first failure: ``verify``, ``bench-four-state``,
+``view-corners-test``, ``drc-latchup-bad``, ``spare-cells-test``,
+``synth``, ``place``, ``equiv-placed``, ``early`` and ``check-floorplan``.
+These are the bench with its coverage and mutants, the bench in four-state
+simulation, the tests of the view corner, latch-up and spare-cell checks,
+and the flow up to placement with its equivalence, early and floorplan
+checks. Up to commit ``004d985`` the bench steps ran on the patched copy of
+the 1.0 sources. From an empty build folder and an empty home folder, the CI
 script passed as the following table gives.
 
 ===========  ========  ===========  ===============================

@@ -742,17 +742,17 @@ Return path                   64 tokens x 21 bits and the fetch registers       
 Landing FIFOs                 AR 2 x 77, AW 2 x 57, W 5 x 288, be_rd 3 x 263     2,497
 Output stages                 register and skid of B (12), command (37),         1,214
                               be_wd (289) and R (269)
-Drain engine                  four-beat data FIFO (1,152), candidate vector,     1,540
+Drain engine                  eight-beat data FIFO (2,304), candidate vector,    2,696
                               ring of four entries, held strobes
 Intake, lookup and the rest   decision stages, write sequencer, B queue,           950
                               register file and AXI4-Lite slave
-Total                                                                           19,751
+Total                                                                           20,907
 ============================  ================================================  ======
 
-The block was estimated at about 75,000 cells, of which about 19,750 are
-flops and 257 are clock gates on the wide data registers. The kit's flops have
+The block was estimated at about 76,000 cells, of which about 20,900 are
+flops and 261 are clock gates on the wide data registers. The kit's flops have
 only an inverted output, so keeping each register's polarity costs about one
-inverter per flop (19,000 cells). The two lookups compare 28 bits against 128
+inverter per flop (20,000 cells). The two lookups compare 28 bits against 128
 tags each (about 10,000 cells). Load enables without a clock gate, the datapath
 muxes, the tag update and the queue logic make up the remaining 26,000 or so.
 
@@ -761,20 +761,22 @@ The measured counts are given in the following table.
 ==============================  ===========  =====
 Figure                          Measured     Run
 ==============================  ===========  =====
-Cells after synthesis           72,033       r13
-Cells after routing             88,810       r13
-Flops                           19,111       r13
-Scan flops                      19,105       r13
-Clock gates                     246          r13
+Cells after synthesis           74,503       r25
+Cells after routing             96,103       r25
+Flops                           20,282       r25
+Scan flops                      20,276       r25
+Clock gates                     250          r25
 ==============================  ===========  =====
 
 Cell area
 ---------
 
 A scan flop (SDFHx1) is 0.3645 um2 against 0.2916 um2 for the plain flop, and
-the other 55,300 cells average about 0.10 um2. The cell area after scan is
-19,750 x 0.3645 + 55,300 x 0.10 = 7,199 + 5,530, about 12,700 um2. Scan adds
-about 1,440 um2 of that.
+the other cells average about 0.10 um2. The outline was sized from the
+estimate at RTL freeze, before the drain FIFO grew to eight beats: 19,750
+flops and 55,300 other cells, for a cell area after scan of 19,750 x 0.3645
++ 55,300 x 0.10 = 7,199 + 5,530, about 12,700 um2, of which scan adds about
+1,440 um2. The eight-beat FIFO adds about 420 um2 of scan flops to that.
 
 Macros and core
 ---------------
@@ -1027,7 +1029,9 @@ A parent that times the block flat, with its own tree and extraction, reads
 hold inside the block 4 to 6 ps worse than the block alone. Release 1.2
 therefore keeps every hold slack at FF at least +6 ps in both modes, against
 +4.0 ps in 1.1 (a scan-shift link, and a path inside ``core_clk`` in the
-functional mode). Every 1.1 cell keeps its place and its placement status.
+functional mode). The stage that adds the margin and the spare cells runs
+on the finished layout of the flow, the routed 1.1 layout for release 1.2,
+and every cell of that layout keeps its place and its placement status.
 The margin is added as hold buffers in the free sites beside
 their sinks, in rounds timed on the sign-off extraction, with every cell of
 1.1 and every spare held. Repair aims at +8 ps, so that one round reaches the
@@ -1153,7 +1157,9 @@ Ports, rest    4%      \-        mostly ports with 0 minimum delay and the timed
 From release 1.2 the parent's hold margin of +6 ps adds a buffer to about
 2,050 shift links, so the scan-shift budget is 4% and that of ports and the
 rest 4%. The clock report measured 3.67% for scan shift and 4.22% in all on
-the layout of run r21.
+the layout of run r21. On the new layout of release 1.3 it measured 4.20%
+for scan shift, over that budget, and 4.72% in all, within the limit of 10%
+(run r25).
 
 Five buffers on every macro input instead would cost about 625 um2, half the
 whole budget, and every 10 ps of late offset on macro clock pins about
@@ -1205,15 +1211,16 @@ Change
 ------
 
 Release 1.1 adds EVENTS.starved_grant (section 6.2) to the signed-off 1.0
-layout as an ECO. The 1.0 RTL, flow scripts and sign-off configuration stay
-as they are, so that ``make`` still rebuilds the 1.0 layout. The RTL, the
-reference model and the bench are changed by patches in ``eco/``, which
-``make eco-sources`` applies to a copy in the build folder. The copy is
-synthesized by the 1.0 synthesis script, and the ECO script
-(``flow/functional_eco.tcl``) grafts the difference into the routed 1.0
-database. Ports, pins, pin order, outline, placement and clock tree are kept,
-and the sign-off configuration ``signoff/secchiara_dmc_eco.toml`` holds the
-layout to them against the 1.0 final DEF.
+layout as an ECO. The RTL, the reference model and the bench of 1.0 are
+changed by patches in ``eco/``, which ``make eco-sources`` applies to a copy
+in the build folder. The copy is synthesized by the 1.0 synthesis script,
+and the ECO script (``flow/functional_eco.tcl``) grafts the difference into
+the routed 1.0 database. Ports, pins, pin order, outline, placement and
+clock tree are kept, and the sign-off configuration
+``signoff/secchiara_dmc_eco.toml`` holds the layout to them against the 1.0
+final DEF. The sources now hold the change, and release 1.3 is laid out
+from them by the flow, so the ECO of this section and its configuration
+run at commit ``004d985``, where ``make`` builds releases 1.0 to 1.2.
 
 Patch plan
 ----------

@@ -109,6 +109,9 @@ r23    record run of 1.0, 1.1  ceb4487   +40.5        0.0       +9.9       0    
 v13    bench of the forward    16b5f66   -            -         -          -         -      -
        limit, drain rate and
        forced end, 1.1 fails
+r25    layout of 1.3 from the  1ba9e3a   +68.6        0.0       +10.2      0         0      14,702
+       sources, spares and
+       hold margin (stage)
 =====  ======================  ========  ===========  ========  =========  ========  =====  ===========
 
 The figures of r15 are the router's own extraction, those of r21 and r22 the
