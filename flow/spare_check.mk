@@ -1,5 +1,5 @@
 # ============================================================================
-# spare_check.mk  Spare-cell clusters of the release 1.2 layout
+# spare_check.mk  Spare-cell clusters of the released layout
 # ============================================================================
 
 .PHONY: spare-cells spare-cells-bad spare-cells-test
@@ -57,15 +57,19 @@ spare-cells-bad: $(SPARE_TEST_DIR)/good.def
 	$(call spare_cells_fails,stray_names,1,^      spare_hold_buf .*not named)
 	grep -q '^      spare_c02_inv_0 .*cluster 02 is not listed$$' $(SPARE_TEST_DIR)/stray_names.txt
 	$(call spare_cells_fails,gated_clock,1,^      spare_c01_flop_0 CLK is on net clknet_leaf_1 behind clock gate u_clock/gate_1$$)
+	$(call spare_cells_fails,data_buffer,1,^      spare_c01_flop_0 CLK is on net clknet_spare_c01, which reaches no other flop.s clock pin and no buffer drives from the clock tree$$)
 	$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_TEST_DIR)/good.def $(SPARE_CASE_LIMITS) \
 	    --reference-area 200 > $(SPARE_TEST_DIR)/small_area.txt && exit 1 || test $$? = 1
 	grep -q '^FAIL  area: spares and ties 6.39 um2, 3.193% of 200 um2' $(SPARE_TEST_DIR)/small_area.txt
 	test "$$(grep -c '^FAIL  ' $(SPARE_TEST_DIR)/small_area.txt)" = 1
-	@echo "spare-cells-bad: 8 of 8 faulty cases failed on their own lines"
+	@echo "spare-cells-bad: 9 of 9 faulty cases failed on their own lines"
 
 # The good layout must pass every line, and a check that cannot read its
 # inputs must fail.
 spare-cells-test: spare-cells-bad
+	$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_TEST_DIR)/tree_buffer.def $(SPARE_CASE_LIMITS) \
+	    > $(SPARE_TEST_DIR)/tree_buffer.txt
+	grep -q '^PASS  flop clocks: 6 of 6 spare flops on 3 ungated clock nets$$' $(SPARE_TEST_DIR)/tree_buffer.txt
 	$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_TEST_DIR)/good.def $(SPARE_CASE_LIMITS) \
 	    > $(SPARE_TEST_DIR)/good.txt
 	grep -q -E '^00 +25 +2  yes ' $(SPARE_TEST_DIR)/good.txt

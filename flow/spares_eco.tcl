@@ -192,13 +192,10 @@ proc free_near {x y radius} {
 # ----------------------------------------------------------------------------
 # Clock leaves of the spare flops
 # ----------------------------------------------------------------------------
-# Each spare flop hangs on a leaf of its clock that no clock gate drives, so
-# that a fix can use it for any register and put the enable into D. It takes
-# the leaf whose clock buffer is nearest, and no leaf takes two spare flops:
-# a leaf chosen by its nearest register could be driven from 55 um away and
-# take the flops of two clusters, which broke the 60 ps clock slew limit at
-# TT. One flop of a cluster within reach of a csr_clk register is clocked by
-# csr_clk.
+# Each spare flop hangs on the leaf of the nearest register of its clock
+# that no clock gate drives, so that a fix can use it for any register and
+# put the enable into D. One flop of a cluster within reach of a csr_clk
+# register is clocked by csr_clk.
 proc gated {net} {
     global gated_nets
     if {[dict exists $gated_nets [$net getName]]} {
@@ -219,61 +216,27 @@ proc gated {net} {
     return $result
 }
 
-set gated_nets  [dict create]
-set leaf_pins   [dict create]
-set leaf_places [dict create]
+set gated_nets [dict create]
+set leaf_pins  [dict create]
 foreach clock {core_clk csr_clk} {
     set pins {}
     set gated_count 0
-    set places [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
             continue
         }
-        set net [$iterm getNet]
-        if {[gated $net]} {
+        if {[gated [$iterm getNet]]} {
             incr gated_count
             continue
         }
         lappend pins $iterm
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && ![dict exists $places [$net getName]]} {
-            set box [[$driver getInst] getBBox]
-            dict set places [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                               [expr {([$box yMin] + [$box yMax]) / 2}] $net]
-        }
     }
-    if {[llength $pins] == 0 || [dict size $places] == 0} {
+    if {[llength $pins] == 0} {
         fail "every register of $clock is behind a clock gate"
     }
     dict set leaf_pins $clock $pins
-    dict set leaf_places $clock $places
-    puts "spares: [llength $pins] register clock pins of $clock on [dict size $places] ungated leaves, $gated_count behind clock gates"
-}
-
-# The ungated leaf of CLOCK whose buffer is nearest to x y and that holds no
-# spare flop yet
-set spare_leaves [dict create]
-
-proc nearest_free_leaf {clock x y} {
-    global leaf_places spare_leaves
-    set best ""
-    dict for {name place} [dict get $leaf_places $clock] {
-        if {[dict exists $spare_leaves $name]} {
-            continue
-        }
-        lassign $place leaf_x leaf_y net
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
-        }
-    }
-    if {$best eq ""} {
-        fail "no free ungated leaf of $clock is left for a spare flop"
-    }
-    dict set spare_leaves [[lindex $best 1] getName] 1
-    return $best
+    puts "spares: [llength $pins] register clock pins of $clock on ungated leaves, $gated_count behind clock gates"
 }
 
 proc nearest_clock_pin {clock x y} {
@@ -354,11 +317,12 @@ foreach target $targets {
             }
             set clock [expr {$csr_flop ? "csr_clk" : "core_clk"}]
             set csr_flop 0
-            lassign [nearest_free_leaf $clock $x $y] distance leaf
+            set peer [lindex [nearest_clock_pin $clock $x $y] 1]
+            set leaf [$peer getNet]
             $iterm connect $leaf
             touch $leaf
-            puts [format "spares: %s clocked by %s (%s), its buffer %.1f um away" [$inst getName] \
-                      [$leaf getName] $clock [expr {double($distance) / $dbu}]]
+            puts [format "spares: %s clocked by %s (%s) beside %s" [$inst getName] \
+                      [$leaf getName] $clock [[$peer getInst] getName]]
         }
     }
     set pin_index 0

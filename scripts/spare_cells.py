@@ -463,6 +463,36 @@ def clock_gate(components, nets, masters, pin_net, net):
     raise Unread("clock net %s is driven through more than 64 buffers" % net)
 
 
+def leaf_flops(components, nets, masters, net):
+    """The flops other than spares whose clock pins a net reaches."""
+    return [owner for owner, other in nets[net] if owner != "PIN" and not owner.startswith(PREFIX)
+            and is_flop(masters[components[owner].master])
+            and other in clock_pins(masters[components[owner].master])]
+
+
+def tree_buffered(components, nets, masters, pin_net, net):
+    """Whether a buffer drives the net from a tree net that feeds a clock
+    gate or a leaf buffer of other flops."""
+    drivers = [owner for owner, pin in nets[net] if owner != "PIN"
+               and masters[components[owner].master].pins[pin][0] == "OUTPUT"]
+    if len(drivers) != 1 or not components[drivers[0]].master.startswith("BUF"):
+        return False
+    feed = pin_net.get((drivers[0], "A"))
+    if feed is None:
+        return False
+    for owner, other in nets[feed]:
+        if owner == "PIN" or owner == drivers[0]:
+            continue
+        master = components[owner].master
+        if master.startswith("ICG") and other == "CLK":
+            return True
+        if master.startswith("BUF") and other == "A":
+            below = pin_net.get((owner, "Y"))
+            if below is not None and leaf_flops(components, nets, masters, below):
+                return True
+    return False
+
+
 def check_clocks(components, nets, masters, plan, pin_net, clocks):
     faults, leaves = [], set()
     for name, pin in clocks:
@@ -470,18 +500,17 @@ def check_clocks(components, nets, masters, plan, pin_net, clocks):
         if net is None:
             faults.append("%s %s is on no net" % (name, pin))
             continue
-        flops = [owner for owner, other in nets[net] if owner != "PIN" and not owner.startswith(PREFIX)
-                 and is_flop(masters[components[owner].master])
-                 and other in clock_pins(masters[components[owner].master])]
+        flops = leaf_flops(components, nets, masters, net)
         gate = clock_gate(components, nets, masters, pin_net, net)
-        if not flops:
-            faults.append("%s %s is on net %s, which reaches no other flop's clock pin" % (name, pin, net))
+        if not flops and not tree_buffered(components, nets, masters, pin_net, net):
+            faults.append("%s %s is on net %s, which reaches no other flop's clock pin and no buffer"
+                          " drives from the clock tree" % (name, pin, net))
         elif gate is not None:
             faults.append("%s %s is on net %s behind clock gate %s" % (name, pin, net, gate))
         else:
             leaves.add(net)
     expected = any(row.role == "flop" for row in plan.values())
-    return not faults and (bool(clocks) or not expected), "flop clocks: %d of %d spare flops on %d ungated clock leaves" % (
+    return not faults and (bool(clocks) or not expected), "flop clocks: %d of %d spare flops on %d ungated clock nets" % (
         len(clocks) - len(faults), len(clocks), len(leaves)), faults
 
 

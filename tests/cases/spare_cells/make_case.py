@@ -150,6 +150,16 @@ def gated_clock(layout):
                          ("u_clock/enable_tie", "TIELOx1_ASAP7_75t_R", 78.0, snap(49.0), "PLACED")], nets
 
 
+def cluster_buffer(layout, feed):
+    """Spare flop 0 of cluster 01 on a net of its own, driven by a buffer
+    beside the cluster from net FEED."""
+    components, nets = layout
+    nets = dict((net, [pin for pin in pins if pin != ("spare_c01_flop_0", "CLK")]) for net, pins in nets.items())
+    nets[feed] = nets[feed] + [("clkbuf_spare_c01", "A")]
+    nets["clknet_spare_c01"] = [("clkbuf_spare_c01", "Y"), ("spare_c01_flop_0", "CLK")]
+    return components + [("clkbuf_spare_c01", "BUFx4_ASAP7_75t_SL", 70.0, snap(49.0), "PLACED")], nets
+
+
 def stray_names(layout):
     components, nets = layout
     return components + [("spare_c02_inv_0", "INVx2_ASAP7_75t_R", 50.0, snap(39.0), "PLACED"),
@@ -199,6 +209,8 @@ write_def(os.path.join(out_folder, "loaded_output.def"), loaded_output(good))
 write_def(os.path.join(out_folder, "root_clock.def"), root_clock(good))
 write_def(os.path.join(out_folder, "stray_names.def"), stray_names(good))
 write_def(os.path.join(out_folder, "gated_clock.def"), gated_clock(good))
+write_def(os.path.join(out_folder, "tree_buffer.def"), cluster_buffer(good, "clk"))
+write_def(os.path.join(out_folder, "data_buffer.def"), cluster_buffer(good, "u_core/count_next\\[0\\]"))
 write_def(os.path.join(out_folder, "no_components.def"), good, sections=("NETS",))
 
 with open(plan_path) as text:
