@@ -988,9 +988,11 @@ holds them with a don't-touch setting, released only for the cells that a fix
 uses. The database carries the don't-touch flag, and the prefix selects them
 in every tool.
 
-Each spare flop is clocked now, on the leaf net of the nearest register of its
-clock that no clock gate drives, so that a fix adds no clock wire beyond the
-cluster and the tree keeps the insertion and skew measured on 1.2. A register
+Each spare flop is clocked now, on the leaf net of its clock that no clock
+gate drives and whose clock buffer is nearest to its cluster, one spare flop
+a leaf, so that a fix adds no clock wire beyond the cluster and the tree
+keeps the insertion, skew and clock slew measured on the release. In release
+1.2 each flop took the leaf of its nearest ungated register instead. A register
 behind a gate is rebuilt on a spare flop with its enable in D, through the
 AO22 and the flop's own QN and an inverter. About 63% of the ``core_clk``
 registers are behind a clock gate, and a register on an ungated leaf stands

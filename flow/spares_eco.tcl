@@ -192,10 +192,16 @@ proc free_near {x y radius} {
 # ----------------------------------------------------------------------------
 # Clock leaves of the spare flops
 # ----------------------------------------------------------------------------
-# Each spare flop hangs on the leaf of the nearest register of its clock
-# that no clock gate drives, so that a fix can use it for any register and
-# put the enable into D. One flop of a cluster within reach of a csr_clk
-# register is clocked by csr_clk.
+# Each spare flop is clocked by a net that no clock gate drives, so that a
+# fix can use it for any register and put the enable into D. The core_clk
+# flops of a cluster share a clock buffer of their own beside the cluster,
+# driven from the ungated tree net nearest to it among those that feed clock
+# gates and leaf buffers, so that they sit one buffer below that net as an
+# ungated leaf does. A leaf of the nearest ungated register could have its
+# buffer 55 um away in the gated logic and took the flops of two clusters,
+# which broke the 60 ps clock slew limit at TT. One flop of a cluster within
+# reach of a csr_clk register is clocked by csr_clk, on that register's
+# leaf.
 proc gated {net} {
     global gated_nets
     if {[dict exists $gated_nets [$net getName]]} {
@@ -239,6 +245,73 @@ foreach clock {core_clk csr_clk} {
     puts "spares: [llength $pins] register clock pins of $clock on ungated leaves, $gated_count behind clock gates"
 }
 
+# Ungated nets of the core_clk tree above the leaves, with the centres of
+# the clock gates and buffers that they drive
+set feed_nets [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set input [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set input [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        if {![gated $input] && ![dict exists $feed_nets [$input getName]]} {
+            set centres {}
+            foreach sink [$input getITerms] {
+                if {[$sink isOutputSignal]} {
+                    continue
+                }
+                set sink_master [[[$sink getInst] getMaster] getName]
+                if {[regexp {^(ICG|BUF)} $sink_master]} {
+                    set box [[$sink getInst] getBBox]
+                    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                          [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
+            }
+            dict set feed_nets [$input getName] [list $input $centres]
+        }
+        set net $input
+    }
+}
+puts "spares: [dict size $feed_nets] ungated core_clk nets feed clock gates and leaf buffers"
+
+proc nearest_feed_net {x y} {
+    global feed_nets
+    set best ""
+    dict for {name entry} $feed_nets {
+        lassign $entry net centres
+        foreach centre $centres {
+            lassign $centre sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+    }
+    if {$best eq ""} {
+        fail "no ungated core_clk net feeds a clock gate or a leaf buffer"
+    }
+    return $best
+}
+
+set spare_clock_buffer BUFx4_ASAP7_75t_SL
+
 proc nearest_clock_pin {clock x y} {
     global leaf_pins
     set best ""
@@ -260,6 +333,7 @@ global_route -start_incremental
 set touched [dict create]
 set spares  {}
 set ties    {}
+set clock_buffers {}
 set inputs_tied 0
 
 proc touch {net} {
@@ -301,6 +375,21 @@ foreach target $targets {
         fail "the cluster table holds no tie cell"
     }
 
+    # Clock buffer of the cluster's core_clk flops
+    lassign [nearest_feed_net $x $y] feed_distance feed_net
+    set clock_buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] clkbuf_${prefix}]
+    $clock_buffer setLocation $x $y
+    $clock_buffer setPlacementStatus PLACED
+    set cluster_clock [odb::dbNet_create $block clknet_${prefix}]
+    $cluster_clock setSigType CLOCK
+    [$clock_buffer findITerm A] connect $feed_net
+    [$clock_buffer findITerm Y] connect $cluster_clock
+    touch $feed_net
+    touch $cluster_clock
+    lappend clock_buffers $clock_buffer
+    puts [format "spares: clkbuf_%s on %s, its nearest gate or buffer %.1f um away" $prefix \
+              [$feed_net getName] [expr {double($feed_distance) / $dbu}]]
+
     # Inputs tied low, outputs left open
     set tied      {}
     set csr_flop  [expr {[lindex [nearest_clock_pin csr_clk $x $y] 0] <= $reach}]
@@ -315,14 +404,18 @@ foreach target $targets {
                 lappend tied $iterm
                 continue
             }
-            set clock [expr {$csr_flop ? "csr_clk" : "core_clk"}]
-            set csr_flop 0
-            set peer [lindex [nearest_clock_pin $clock $x $y] 1]
-            set leaf [$peer getNet]
+            if {$csr_flop} {
+                set peer [lindex [nearest_clock_pin csr_clk $x $y] 1]
+                set leaf [$peer getNet]
+                set csr_flop 0
+                puts [format "spares: %s clocked by %s (csr_clk) beside %s" [$inst getName] \
+                          [$leaf getName] [[$peer getInst] getName]]
+            } else {
+                set leaf $cluster_clock
+                puts [format "spares: %s clocked by %s (core_clk)" [$inst getName] [$leaf getName]]
+            }
             $iterm connect $leaf
             touch $leaf
-            puts [format "spares: %s clocked by %s (%s) beside %s" [$inst getName] \
-                      [$leaf getName] $clock [[$peer getInst] getName]]
         }
     }
     set pin_index 0
@@ -367,7 +460,7 @@ detailed_placement
 check_placement -verbose
 release_cells
 
-foreach inst [concat $spares $ties] {
+foreach inst [concat $spares $ties $clock_buffers] {
     lassign [$inst getLocation] x y
     puts [format "spares: placed %-24s %-22s at %8.3f %8.3f" [$inst getName] \
               [[$inst getMaster] getName] [microns $x] [microns $y]]
@@ -438,7 +531,7 @@ set held [dict create]
 foreach name [dict keys $start_cells] {
     dict set held $name 1
 }
-foreach inst [concat $spares $ties] {
+foreach inst [concat $spares $ties $clock_buffers] {
     dict set held [$inst getName] 1
 }
 set_dont_touch [get_cells [dict keys $held]]
@@ -518,7 +611,9 @@ foreach inst [$block getInsts] {
     }
 }
 lappend lines "cells added $added_count: [llength $spares] spares, [llength $ties] ties,\
-               [expr {$added_count - [llength $spares] - [llength $ties]}] repair buffers; start cells moved 0"
+               [llength $clock_buffers] cluster clock buffers,\
+               [expr {$added_count - [llength $spares] - [llength $ties] - [llength $clock_buffers]}] repair\
+               buffers; start cells moved 0"
 set report [open $route_dir/$design.spares.rpt w]
 puts $report [join $lines \n]
 close $report
