@@ -988,15 +988,20 @@ holds them with a don't-touch setting, released only for the cells that a fix
 uses. The database carries the don't-touch flag, and the prefix selects them
 in every tool.
 
-Each spare flop is clocked now, on the leaf net of its clock that no clock
-gate drives and whose clock buffer is nearest to its cluster, one spare flop
-a leaf, so that a fix adds no clock wire beyond the cluster and the tree
-keeps the insertion, skew and clock slew measured on the release. In release
-1.2 each flop took the leaf of its nearest ungated register instead. A register
+Each spare flop is clocked now, on a net that no clock gate drives, so that a
+fix adds no clock wire beyond the cluster and the tree keeps the insertion,
+skew and clock slew measured on the release. The ``core_clk`` flops of a
+cluster share a clock buffer of their own beside it (``clkbuf_spare_cNN``),
+driven from the ungated tree net nearest to the cluster among those that
+feed clock gates and leaf buffers, so that they stand one buffer below that
+net, as the registers of an ungated leaf do. In the middle of the die every
+register is behind a clock gate, and an ungated leaf's buffer can be 50 to
+90 um from a cluster. In release 1.2 each flop took the leaf of its nearest
+ungated register instead. A register
 behind a gate is rebuilt on a spare flop with its enable in D, through the
 AO22 and the flop's own QN and an inverter. About 63% of the ``core_clk``
-registers are behind a clock gate, and a register on an ungated leaf stands
-within 27 um of every cluster point. The three clusters within 30 um of a
+registers are behind a clock gate. In release 1.2 a register on an ungated
+leaf stood within 27 um of every cluster point. The three clusters within 30 um of a
 ``csr_clk`` register take one flop on that clock, and the other 105 flops are
 on ``core_clk``. The block's registers reset synchronously, through their
 D logic, so a spare flop takes its reset from the unit's synchronized reset
