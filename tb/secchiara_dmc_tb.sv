@@ -1433,6 +1433,7 @@ module secchiara_dmc_tb;
       idle_r_beside_writes(bank);
 
     run_forward_limit();
+    run_entry_limits();
     run_drain_rate();
   endtask
 
@@ -3410,6 +3411,152 @@ module secchiara_dmc_tb;
   endtask
 
   // ==========================================================================
+  // Run: forward limit of every entry
+  // ==========================================================================
+  // Three entries a batch keep the reads and the held miss within the 64
+  // tokens even if every read took one.
+  localparam int LIMIT_READS = FORWARD_LIMIT + 1;
+  localparam int LIMIT_BATCH = 3;
+  localparam int LIMIT_SLOTS = 31;
+  localparam int LIMIT_BANKS = 4;
+
+  // Reads of full entries, one AR a cycle, with R held behind a miss whose
+  // return is held. Each entry must be the only one of its burst.
+  task automatic entry_limit_batch(burst_list_t entries, bit [27:0] miss_burst, string what);
+    int     reads;
+    int     reads_before;
+    int     completed_before;
+    int     forwarded;
+    int     drain;
+    int     first_read;
+    longint release_cycle;
+
+    // Miss ahead
+    start_log();
+    u_master.r_hold     = 1'b1;
+    u_backend.read_hold = 1'b1;
+    reads            = entries.size() * LIMIT_READS + 1;
+    reads_before     = u_scoreboard.reads_accepted;
+    completed_before = u_scoreboard.reads_completed;
+    read_plain(miss_burst, 0);
+    while (log_count(1'b0) == 0)
+      @(negedge core_clk);
+
+    // Reads of the entries
+    foreach (entries[i])
+      for (int j = 0; j < LIMIT_READS; j++)
+        read_plain(entries[i], 0);
+    wait (u_scoreboard.reads_accepted >= reads_before + reads);
+    cycles(40);
+
+    // Pending forwards hold the entries
+    foreach (entries[i]) begin
+      drain = log_first(1'b1, entries[i]);
+      check(drain < 0,
+            $sformatf("%s: burst %07h drained at cycle %0d, forwards still pending", what,
+                      entries[i], drain < 0 ? 0 : command_log[drain].cycle));
+    end
+
+    // R and the back end's returns released
+    release_cycle       = core_cycle;
+    u_master.r_hold     = 1'b0;
+    u_backend.read_hold = 1'b0;
+    wait_quiet(1500, what);
+    check(u_scoreboard.reads_completed == completed_before + reads,
+          $sformatf("%s: %0d of %0d reads complete", what,
+                    u_scoreboard.reads_completed - completed_before, reads));
+
+    // No forward can leave the bank while the reads are decided, so every
+    // entry must take exactly the limit. Fewer is a fault as well.
+    foreach (entries[i]) begin
+      forwarded  = LIMIT_READS - log_count_burst(1'b0, entries[i]);
+      drain      = log_first(1'b1, entries[i]);
+      first_read = log_first(1'b0, entries[i]);
+      check(forwarded == FORWARD_LIMIT,
+            $sformatf("%s: %0d of %0d reads of burst %07h forwarded, limit %0d", what, forwarded,
+                      LIMIT_READS, entries[i], FORWARD_LIMIT));
+      check(log_count_burst(1'b1, entries[i]) == 1 && drain >= 0 &&
+            command_log[drain].cycle >= release_cycle,
+            $sformatf("%s: %0d drains of burst %07h, first at cycle %0d, R released at %0d",
+                      what, log_count_burst(1'b1, entries[i]), entries[i],
+                      drain < 0 ? 0 : command_log[drain].cycle, release_cycle));
+      check(first_read < 0 || first_read > drain,
+            $sformatf("%s: read command for burst %07h at cycle %0d ahead of its drain", what,
+                      entries[i], first_read < 0 ? 0 : command_log[first_read].cycle));
+    end
+  endtask
+
+  task automatic entry_limit_batches(burst_list_t entries, bit [27:0] miss_burst, string what);
+    burst_list_t batch;
+    for (int first = 0; first < entries.size(); first += LIMIT_BATCH) begin
+      batch.delete();
+      for (int i = first; i < first + LIMIT_BATCH && i < entries.size(); i++)
+        batch.push_back(entries[i]);
+      entry_limit_batch(batch, miss_burst, $sformatf("%s, batch %0d", what, first / LIMIT_BATCH));
+    end
+  endtask
+
+  // HASH 0 and an empty buffer put the n-th write of a bank in slot n. Slot
+  // 31 is reached only by filling the bank, which starts a forced batch. That
+  // batch drains the bank's oldest entries and ends at the first free slot, so
+  // the youngest entry stays.
+  task automatic run_entry_limits();
+    burst_list_t bursts [LIMIT_BANKS];
+    burst_list_t entries;
+    bit [27:0]   miss_burst;
+    int          writes_before;
+    int          count;
+    int          occupied;
+
+    watchdog_cycles = core_cycle + 20000;
+    clean_start("entry limits: start");
+    reg_write(REG_HASH, 32'h0);
+    reg_write(REG_WATERMARK, watermark(200, 32));
+
+    // Slots 0 to 30, then 31 and its fillers, and a burst that stays a miss
+    for (int bank = 0; bank < LIMIT_BANKS; bank++)
+      bursts[bank] = bank_bursts(2 * LIMIT_SLOTS + 2, bank, 2'd0);
+    miss_burst = bursts[0][2 * LIMIT_SLOTS + 1];
+
+    // Slots 0 to 30 of every bank
+    writes_before = u_scoreboard.writes_completed;
+    for (int slot = 0; slot < LIMIT_SLOTS; slot++)
+      for (int bank = 0; bank < LIMIT_BANKS; bank++) begin
+        write_fresh(bursts[bank][slot], '1);
+        entries.push_back(bursts[bank][slot]);
+      end
+    wait_writes(writes_before + entries.size(), 1000, "entry limits: slots 0 to 30");
+    occupancy(count);
+    check(count == entries.size(),
+          $sformatf("entry limits: occupancy %0d after %0d writes", count, entries.size()));
+    entry_limit_batches(entries, miss_burst, "entry limits, slots 0 to 30");
+    flush_and_check("entry limits, slots 0 to 30");
+    reg_write(REG_WATERMARK, watermark(200, 32));
+
+    // Slot 31 of each bank behind 31 fillers
+    entries.delete();
+    for (int bank = 0; bank < LIMIT_BANKS; bank++) begin
+      occupancy(occupied);
+      writes_before = u_scoreboard.writes_completed;
+      for (int slot = LIMIT_SLOTS + 1; slot <= 2 * LIMIT_SLOTS; slot++)
+        write_fresh(bursts[bank][slot], '1);
+      wait_writes(writes_before + LIMIT_SLOTS, 300, "entry limits: fillers");
+      occupancy(count);
+      check(count == occupied + LIMIT_SLOTS,
+            $sformatf("entry limits: bank %0d fillers, occupancy %0d, expected %0d", bank, count,
+                      occupied + LIMIT_SLOTS));
+      write_fresh(bursts[bank][LIMIT_SLOTS], '1);
+      wait_writes(writes_before + LIMIT_SLOTS + 1, 100, "entry limits: slot 31");
+      entries.push_back(bursts[bank][LIMIT_SLOTS]);
+      cycles(50);
+    end
+    entry_limit_batches(entries, miss_burst, "entry limits, slot 31");
+    flush_and_check("entry limits, slot 31");
+    reg_write(REG_HASH, DEFAULT_HASH);
+    reg_write(REG_WATERMARK, DEFAULT_WATERMARK);
+  endtask
+
+  // ==========================================================================
   // Run: drain rate with forwards
   // ==========================================================================
   bit        rate_on;
@@ -3745,6 +3892,7 @@ module secchiara_dmc_tb;
   initial begin
     wait (selected == RUN_FORWARD_LIMIT);
     run_forward_limit();
+    run_entry_limits();
     end_run();
   end
 
