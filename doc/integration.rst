@@ -156,9 +156,14 @@ A fix in metal alone is made as follows.
    local interconnect, V0 and M1 must not change, so only V1 to M7 and the
    vias between them are remade.
 
-The spare flops are clocked in the database as delivered, on leaves that no
+The spare flops are clocked in the database as delivered, on nets that no
 clock gate drives, so a fix adds no clock load and the tree keeps the
-insertion and skew of release 1.2. A register behind a clock gate is rebuilt
+insertion and skew of the release. In release 1.2 each hangs on the leaf of
+its nearest ungated register. In release 1.3 the ``core_clk`` flops of each
+cluster hang on a BUFx4 of their own beside it (``clkbuf_spare_cNN`` on net
+``clknet_spare_cNN``), driven from the nearest ungated tree net that feeds
+clock gates and leaf buffers, because every register in the middle of the
+die is behind a clock gate there. A register behind a clock gate is rebuilt
 on a spare flop with its enable in D, through the cluster's AO22.
 
 With the fillers taken out, the 1.1 layout leaves the free area of the

@@ -195,9 +195,9 @@ proc free_near {x y radius} {
 # Each spare flop is clocked by a net that no clock gate drives, so that a
 # fix can use it for any register and put the enable into D. The core_clk
 # flops of a cluster share a clock buffer of their own beside the cluster,
-# driven from the ungated tree net nearest to it among those that feed clock
-# gates and leaf buffers, so that they sit one buffer below that net as an
-# ungated leaf does. A leaf of the nearest ungated register could have its
+# driven from the nearest ungated net that feeds the leaf buffers or clock
+# gates of registers, so that they sit one buffer below that net as the
+# registers of an ungated leaf do. A leaf of the nearest ungated register could have its
 # buffer 55 um away in the gated logic and took the flops of two clusters,
 # which broke the 60 ps clock slew limit at TT. One flop of a cluster within
 # reach of a csr_clk register is clocked by csr_clk, on that register's
@@ -245,8 +245,10 @@ foreach clock {core_clk csr_clk} {
     puts "spares: [llength $pins] register clock pins of $clock on ungated leaves, $gated_count behind clock gates"
 }
 
-# Ungated nets of the core_clk tree above the leaves, with the centres of
-# the clock gates and buffers that they drive
+# The first ungated net above each core_clk register, which feeds its leaf
+# buffer or its clock gate, with the centres of the clock gates and buffers
+# that it drives. A net higher in the tree would clock the spare flops up to
+# 100 ps before the registers.
 set feed_nets [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -271,7 +273,11 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         if {$input eq "NULL"} {
             break
         }
-        if {![gated $input] && ![dict exists $feed_nets [$input getName]]} {
+        if {[gated $input]} {
+            set net $input
+            continue
+        }
+        if {![dict exists $feed_nets [$input getName]]} {
             set centres {}
             foreach sink [$input getITerms] {
                 if {[$sink isOutputSignal]} {
@@ -286,7 +292,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
             }
             dict set feed_nets [$input getName] [list $input $centres]
         }
-        set net $input
+        break
     }
 }
 puts "spares: [dict size $feed_nets] ungated core_clk nets feed clock gates and leaf buffers"
