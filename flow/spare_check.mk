@@ -70,6 +70,9 @@ spare-cells-test: spare-cells-bad
 	$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_TEST_DIR)/tree_buffer.def $(SPARE_CASE_LIMITS) \
 	    > $(SPARE_TEST_DIR)/tree_buffer.txt
 	grep -q '^PASS  flop clocks: 6 of 6 spare flops on 3 ungated clock nets$$' $(SPARE_TEST_DIR)/tree_buffer.txt
+	$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_TEST_DIR)/leaf_buffer.def $(SPARE_CASE_LIMITS) \
+	    > $(SPARE_TEST_DIR)/leaf_buffer.txt
+	grep -q '^PASS  flop clocks: 6 of 6 spare flops on 3 ungated clock nets$$' $(SPARE_TEST_DIR)/leaf_buffer.txt
 	$(SPARE_CHECK) --plan $(SPARE_PLAN) --def $(SPARE_TEST_DIR)/good.def $(SPARE_CASE_LIMITS) \
 	    > $(SPARE_TEST_DIR)/good.txt
 	grep -q -E '^00 +25 +2  yes ' $(SPARE_TEST_DIR)/good.txt

@@ -195,13 +195,12 @@ proc free_near {x y radius} {
 # Each spare flop is clocked by a net that no clock gate drives, so that a
 # fix can use it for any register and put the enable into D. The core_clk
 # flops of a cluster share a clock buffer of their own beside the cluster,
-# driven from the nearest ungated net that feeds the leaf buffers or clock
-# gates of registers, so that they sit one buffer below that net as the
-# registers of an ungated leaf do. A leaf of the nearest ungated register could have its
-# buffer 55 um away in the gated logic and took the flops of two clusters,
-# which broke the 60 ps clock slew limit at TT. One flop of a cluster within
-# reach of a csr_clk register is clocked by csr_clk, on that register's
-# leaf.
+# driven from the leaf of the nearest ungated register, so that the leaf
+# takes one pin and the branch to the cluster. With the flops themselves on
+# that leaf, one leaf took the six flops of two clusters up to 57 um from
+# its buffer and broke the 60 ps clock slew limit at TT. A net higher in the
+# tree clocked them up to 100 ps early. One flop of a cluster within reach
+# of a csr_clk register is clocked by csr_clk, on that register's leaf.
 proc gated {net} {
     global gated_nets
     if {[dict exists $gated_nets [$net getName]]} {
@@ -243,77 +242,6 @@ foreach clock {core_clk csr_clk} {
     }
     dict set leaf_pins $clock $pins
     puts "spares: [llength $pins] register clock pins of $clock on ungated leaves, $gated_count behind clock gates"
-}
-
-# The first ungated net above each core_clk register, which feeds its leaf
-# buffer or its clock gate, with the centres of the clock gates and buffers
-# that it drives. A net higher in the tree would clock the spare flops up to
-# 100 ps before the registers.
-set feed_nets [dict create]
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-        continue
-    }
-    set net [$iterm getNet]
-    for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst   [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^ICG} $master]} {
-            set input [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set input [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        if {[gated $input]} {
-            set net $input
-            continue
-        }
-        if {![dict exists $feed_nets [$input getName]]} {
-            set centres {}
-            foreach sink [$input getITerms] {
-                if {[$sink isOutputSignal]} {
-                    continue
-                }
-                set sink_master [[[$sink getInst] getMaster] getName]
-                if {[regexp {^(ICG|BUF)} $sink_master]} {
-                    set box [[$sink getInst] getBBox]
-                    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                          [expr {([$box yMin] + [$box yMax]) / 2}]]
-                }
-            }
-            dict set feed_nets [$input getName] [list $input $centres]
-        }
-        break
-    }
-}
-puts "spares: [dict size $feed_nets] ungated core_clk nets feed clock gates and leaf buffers"
-
-proc nearest_feed_net {x y} {
-    global feed_nets
-    set best ""
-    dict for {name entry} $feed_nets {
-        lassign $entry net centres
-        foreach centre $centres {
-            lassign $centre sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $net]
-            }
-        }
-    }
-    if {$best eq ""} {
-        fail "no ungated core_clk net feeds a clock gate or a leaf buffer"
-    }
-    return $best
 }
 
 set spare_clock_buffer BUFx4_ASAP7_75t_SL
@@ -382,7 +310,8 @@ foreach target $targets {
     }
 
     # Clock buffer of the cluster's core_clk flops
-    lassign [nearest_feed_net $x $y] feed_distance feed_net
+    lassign [nearest_clock_pin core_clk $x $y] feed_distance feed_peer
+    set feed_net [$feed_peer getNet]
     set clock_buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] clkbuf_${prefix}]
     $clock_buffer setLocation $x $y
     $clock_buffer setPlacementStatus PLACED
@@ -393,8 +322,8 @@ foreach target $targets {
     touch $feed_net
     touch $cluster_clock
     lappend clock_buffers $clock_buffer
-    puts [format "spares: clkbuf_%s on %s, its nearest gate or buffer %.1f um away" $prefix \
-              [$feed_net getName] [expr {double($feed_distance) / $dbu}]]
+    puts [format "spares: clkbuf_%s on %s, beside %s %.1f um away" $prefix [$feed_net getName] \
+              [[$feed_peer getInst] getName] [expr {double($feed_distance) / $dbu}]]
 
     # Inputs tied low, outputs left open
     set tied      {}

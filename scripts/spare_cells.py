@@ -471,8 +471,8 @@ def leaf_flops(components, nets, masters, net):
 
 
 def tree_buffered(components, nets, masters, pin_net, net):
-    """Whether a buffer drives the net from a tree net that feeds a clock
-    gate or a leaf buffer of other flops."""
+    """Whether a buffer drives the net from a tree net that reaches other
+    flops' clock pins, or feeds a clock gate or a leaf buffer of them."""
     drivers = [owner for owner, pin in nets[net] if owner != "PIN"
                and masters[components[owner].master].pins[pin][0] == "OUTPUT"]
     if len(drivers) != 1 or not components[drivers[0]].master.startswith("BUF"):
@@ -480,6 +480,8 @@ def tree_buffered(components, nets, masters, pin_net, net):
     feed = pin_net.get((drivers[0], "A"))
     if feed is None:
         return False
+    if leaf_flops(components, nets, masters, feed):
+        return True
     for owner, other in nets[feed]:
         if owner == "PIN" or owner == drivers[0]:
             continue

@@ -210,6 +210,7 @@ write_def(os.path.join(out_folder, "root_clock.def"), root_clock(good))
 write_def(os.path.join(out_folder, "stray_names.def"), stray_names(good))
 write_def(os.path.join(out_folder, "gated_clock.def"), gated_clock(good))
 write_def(os.path.join(out_folder, "tree_buffer.def"), cluster_buffer(good, "clk"))
+write_def(os.path.join(out_folder, "leaf_buffer.def"), cluster_buffer(good, "clknet_leaf_1"))
 write_def(os.path.join(out_folder, "data_buffer.def"), cluster_buffer(good, "u_core/count_next\\[0\\]"))
 write_def(os.path.join(out_folder, "no_components.def"), good, sections=("NETS",))
 
