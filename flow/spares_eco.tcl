@@ -195,11 +195,13 @@ proc free_near {x y radius} {
 # Each spare flop is clocked by a net that no clock gate drives, so that a
 # fix can use it for any register and put the enable into D. The core_clk
 # flops of a cluster share a clock buffer of their own beside the cluster,
-# driven from the leaf of the nearest ungated register, so that the leaf
-# takes one pin and the branch to the cluster. With the flops themselves on
-# that leaf, one leaf took the six flops of two clusters up to 57 um from
-# its buffer and broke the 60 ps clock slew limit at TT. A net higher in the
-# tree clocked them up to 100 ps early. One flop of a cluster within reach
+# driven from the net that feeds the leaf buffers of ungated registers
+# nearest to the cluster, so that they stand one buffer below it as those
+# registers do. With the flops themselves on the leaf of the nearest ungated
+# register, one leaf took the six flops of two clusters up to 57 um from its
+# buffer and broke the 60 ps clock slew limit at TT. A buffer fed from that
+# leaf clocked them up to 70 ps late, and one fed from a clock gate's input
+# up to 70 ps early. One flop of a cluster within reach
 # of a csr_clk register is clocked by csr_clk, on that register's leaf.
 proc gated {net} {
     global gated_nets
@@ -242,6 +244,47 @@ foreach clock {core_clk csr_clk} {
     }
     dict set leaf_pins $clock $pins
     puts "spares: [llength $pins] register clock pins of $clock on ungated leaves, $gated_count behind clock gates"
+}
+
+# Nets that feed the leaf buffers of ungated core_clk registers, with the
+# centres of their pins
+set feed_nets [dict create]
+foreach iterm [dict get $leaf_pins core_clk] {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set feed [[$driver getInst] findITerm A]
+    set net  [$feed getNet]
+    if {$net eq "NULL" || [dict exists $feed_nets [$net getName]]} {
+        continue
+    }
+    set centres {}
+    foreach pin [$net getITerms] {
+        set box [[$pin getInst] getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    dict set feed_nets [$net getName] [list $net $centres]
+}
+if {[dict size $feed_nets] == 0} {
+    fail "no buffered ungated leaf of core_clk"
+}
+puts "spares: [dict size $feed_nets] nets feed the leaf buffers of ungated core_clk registers"
+
+proc nearest_feed_net {x y} {
+    global feed_nets
+    set best ""
+    dict for {name entry} $feed_nets {
+        lassign $entry net centres
+        foreach centre $centres {
+            lassign $centre pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+    }
+    return $best
 }
 
 set spare_clock_buffer BUFx4_ASAP7_75t_SL
@@ -310,8 +353,7 @@ foreach target $targets {
     }
 
     # Clock buffer of the cluster's core_clk flops
-    lassign [nearest_clock_pin core_clk $x $y] feed_distance feed_peer
-    set feed_net [$feed_peer getNet]
+    lassign [nearest_feed_net $x $y] feed_distance feed_net
     set clock_buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] clkbuf_${prefix}]
     $clock_buffer setLocation $x $y
     $clock_buffer setPlacementStatus PLACED
@@ -322,8 +364,8 @@ foreach target $targets {
     touch $feed_net
     touch $cluster_clock
     lappend clock_buffers $clock_buffer
-    puts [format "spares: clkbuf_%s on %s, beside %s %.1f um away" $prefix [$feed_net getName] \
-              [[$feed_peer getInst] getName] [expr {double($feed_distance) / $dbu}]]
+    puts [format "spares: clkbuf_%s on %s, a pin of it %.1f um away" $prefix [$feed_net getName] \
+              [expr {double($feed_distance) / $dbu}]]
 
     # Inputs tied low, outputs left open
     set tied      {}
