@@ -95,9 +95,10 @@ Specification, sections Read lookup, Bank ports, Drain batches and Buffers
 and throughput). The drain data FIFO grows from four beats to eight, 1,152
 flops more, so release 1.3 is a new layout rather than an ECO: the flow lays
 out the sources from synthesis on, and the spare-cell and hold-margin stage
-of release 1.2 runs on the finished layout (run r25). The outline, the pins
-and their order, the abstract and the supply pins are those of release 1.2,
-so a parent that placed release 1.2 places release 1.3 unchanged. The
+of release 1.2 runs on the finished layout (runs r25 and r28). The outline,
+the pins and their order, the abstract and the supply pins are those of
+release 1.2, so a parent that placed release 1.2 places release 1.3
+unchanged. The
 placement, the clock tree, the scan chains and the timing views are new, as
 sections 3.3, 7 and 8.3 give.
 
@@ -105,12 +106,13 @@ sections 3.3, 7 and 8.3 give.
 Figure                        Release 1.3                          Run
 ============================  ===================================  =====
 Flops after synthesis         20,282                               r25
-Spare cells added             900 in 36 clusters, with 72 ties     r25
-Hold buffers added            2,300 by the spare-cell stage        r25
-Standard cells after routing  96,103                               r25
-Standard-cell area            14,702 um2 without taps              r25
+Spare cells added             900 in 36 clusters, with 72 ties     r28
+Cluster clock buffers         36, one for each cluster             r28
+Hold buffers added            2,330 by the spare-cell stage        r28
+Standard cells after routing  96,169                               r28
+Standard-cell area            14,708 um2 without taps              r28
 Utilization at placement      56.0%                                r25
-Worst hold slack at FF        +10.2 ps functional, +10.5 ps shift  r25
+Worst hold slack at FF        +10.2 ps functional, +10.4 ps shift  r28
 ============================  ===================================  =====
 
 Spare cells and free sites
@@ -121,7 +123,7 @@ over the logic, with the cells of the cluster table in the specification's
 floorplan section. Cluster ``N`` is in row ``N / 12`` (south to north) and
 column ``N mod 12`` (west to east), at the centres of the following table,
 within 0.7 um of these figures for every cluster of release 1.2 (run r21)
-and within 1.1 um for release 1.3 (run r25). ``make spare-cells`` prints the
+and within 1.2 um for release 1.3 (run r28). ``make spare-cells`` prints the
 exact centre of each.
 
 =======  ======================================================================
@@ -352,10 +354,10 @@ Insertion, median of unscheduled flops  278.4 ps            176.7 ps            
 Insertion, latest flop                  317.6 ps            203.9 ps            r14
 Skew of unscheduled flops               22.8 ps             24.8 ps             r14
 Macro clock pins from the median        -2.0 to +11.7 ps    +1.4 to +13.1 ps    r14
-Release 1.3, median                     280.4 ps            180.8 ps            r25
-Release 1.3, latest flop                339.9 ps            223.4 ps            r25
-Release 1.3, skew                       44.6 ps             36.8 ps             r25
-Release 1.3, macro clock pins           -0.8 to +14.1 ps    -3.5 to +11.1 ps    r25
+Release 1.3, median                     280.7 ps            180.9 ps            r28
+Release 1.3, latest flop                339.9 ps            221.2 ps            r28
+Release 1.3, skew                       46.1 ps             34.6 ps             r28
+Release 1.3, macro clock pins           -1.1 to +13.8 ps    -3.5 to +11.0 ps    r28
 ======================================  ==================  ==================  =====
 
 The specification limits the insertion to 350 ps at SS. No deliberate offset
@@ -367,13 +369,13 @@ The hold buffers that the layout added take 3.35% of the 13,761 um2 of
 standard-cell area (the specification's limit is 10%), by the source of the
 hold miss that each repairs: macro inputs 0.16%, scan shift 2.87%, ports
 0.26% and other paths 0.06% (clock report of run r14). In release 1.3,
-whose spare-cell stage repairs hold to +8 ps, they take 4.72% of
-14,702 um2: macro inputs 0.11%, scan shift 4.20%, ports 0.30% and other
-paths 0.11% (run r25).
+whose spare-cell stage repairs hold to +8 ps, they take 4.73% of
+14,708 um2: macro inputs 0.11%, scan shift 4.21%, ports 0.30% and other
+paths 0.11% (run r28).
 
 The latest flop of release 1.3 comes 10.1 ps inside the 350 ps limit at
 SS, and its skew is about twice that of release 1.0, within the 80 ps
-limit (run r25).
+limit (run r28).
 
 Clock pin transition
 --------------------
@@ -438,15 +440,15 @@ reaches its first registers as the Secchiara-DMC Specification, section
 Interfaces, gives. The flow marks the input buffers don't-touch before
 timing repair, so that they stay at their pins. The largest pin capacitance
 of each interface in the Liberty models of release 1.3 is given in the
-following table (``make spares-pin-loads``, run r25). The limit for a north
+following table (``make spares-pin-loads``, run r28). The limit for a north
 input is 5 fF. In releases 1.0 to 1.2 the largest was 1.514 fF
 (``be_rd_data[34]``, run r16).
 
 ======================  ======  ========  ========  ========  ==================
 Interface               Inputs  SS        TT        FF        Largest at
 ======================  ======  ========  ========  ========  ==================
-AXI4 read address       62      1.236 fF  1.269 fF  1.328 fF  ``s_axi_araddr[24]``
-AXI4 write address      58      1.238 fF  1.271 fF  1.331 fF  ``s_axi_awlen[2]``
+AXI4 read address       62      1.237 fF  1.270 fF  1.330 fF  ``s_axi_araddr[24]``
+AXI4 write address      58      1.241 fF  1.275 fF  1.334 fF  ``s_axi_awlen[2]``
 AXI4 write data         290     1.065 fF  1.113 fF  1.188 fF  ``s_axi_wdata[247]``
 AXI4 read data          1       0.894 fF  0.942 fF  1.017 fF  ``s_axi_rready``
 AXI4 write response     1       0.949 fF  0.997 fF  1.072 fF  ``s_axi_bready``
@@ -548,9 +550,8 @@ Standard cells, release 1.2        0.975 mW    0.116 mW    0.068 mW    r22
 
 Release 1.2 adds 4 uW at SS, in the spare clusters and the hold buffers
 (``make spares-leakage`` on the layout of run r22). Release 1.3 leaks
-1.099 mW at SS, 0.134 mW at TT and 0.079 mW at FF in its standard cells
-(run r25), 0.124 mW more than 1.2 at SS, mostly in the 1,152 flops of the
-larger drain FIFO.
+1.102 mW at SS, 0.134 mW at TT and 0.079 mW at FF in its standard cells
+(run r28), 0.127 mW more than 1.2 at SS.
 
 The macro part holds two terms. The internal power tables of the register
 file's typical-only view give 89.5 mW at the workload's activity. The sign-off
@@ -748,16 +749,16 @@ Release 1.3 views
 ``make spares-handoff`` builds the hand-off of release 1.3 into
 build/spares/handoff, and ``make spares-compare-views`` compares it with the
 1.2 folder that ``make reference-handoff`` builds at the 1.2 commit. The
-comparison for the layout of run r25 found:
+comparison for the layout of run r28 found:
 
 * LEF: the same as 1.2 apart from comment lines, and the pin order too
   (1,438 pins), so a parent that placed 1.2 places 1.3 unchanged.
 * Liberty models: the same ports and groups. The area grows from 18,595.2
-  to 19,288.8 um2. Most timing arcs have new table indexes, so they are not
+  to 19,294.4 um2. Most timing arcs have new table indexes, so they are not
   compared value by value and must be read from the 1.3 views. Of the arcs
-  with the same indexes, input setup and hold change by up to 138.3 and
-  122.8 ps at SS (``be_rd_data[245]``), the clock tree arcs by up to 22.0 ps
-  and the minimum period of ``csr_clk`` by 61.3 ps at SS. The largest pin
+  with the same indexes, input setup and hold change by up to 137.9 and
+  122.4 ps at SS (``be_rd_data[245]``) and the minimum period of
+  ``csr_clk`` by 61.7 ps at SS. The largest pin
   capacitance of each north input group is at most 1.331 fF (section 4).
 * Netlist, parasitics and chain table: new, as the layout is new.
 * Constraints: the same apart from the reference pins of the port budgets.
@@ -822,7 +823,7 @@ The following weaknesses are known from the runs and are not answered.
 * In releases 1.0 and 1.1 the worst hold slack inside the block is +4.1 ps
   at FF in sign-off (run r19), on top of 8 ps of hold uncertainty; it is a
   scan shift link. Release 1.2 raises every hold slack at FF to at least
-  +9.9 ps in both modes (run r22), and release 1.3 to +10.2 ps (run r25),
+  +9.9 ps in both modes (run r22), and release 1.3 to +10.2 ps (run r28),
   for the margin below. The
   sign-off command's notes on closing (section "asap7, at 20,000 cells and
   more") report hold inside a block 4 to 6 ps worse in a parent's flat
@@ -866,8 +867,10 @@ The following weaknesses are known from the runs and are not answered.
   r24 judged on the earlier dies do not carry over to it. Section 9.1 gives
   what was judged on the 1.3 die.
 * The latest flop of release 1.3 is clocked 339.9 ps after the clock pin
-  at SS, 10.1 ps inside the limit of 350 ps, and its skew at SS is 44.6 ps
-  (run r25), against 317.6 and 22.8 ps in release 1.0.
+  at SS, 10.1 ps inside the limit of 350 ps, and its skew at SS is 46.1 ps
+  (run r28), against 317.6 and 22.8 ps in release 1.0.
+* The scan-shift hold buffers of release 1.3 take 4.21% of the cell area,
+  over the specification's budget of 4% for them (run r28).
 * The 1.3 bench drives the case of the forward limit in two passes, with a
   held miss ahead of the 20 reads (at most 15 forwarded) and without it (at
   most 16, since the first forward's beats leave the bank into the R

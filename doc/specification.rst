@@ -762,7 +762,7 @@ The measured counts are given in the following table.
 Figure                          Measured     Run
 ==============================  ===========  =====
 Cells after synthesis           74,503       r25
-Cells after routing             96,103       r25
+Cells after routing             96,169       r28
 Flops                           20,282       r25
 Scan flops                      20,276       r25
 Clock gates                     250          r25
@@ -1164,9 +1164,9 @@ Ports, rest    4%      \-        mostly ports with 0 minimum delay and the timed
 From release 1.2 the parent's hold margin of +6 ps adds a buffer to about
 2,050 shift links, so the scan-shift budget is 4% and that of ports and the
 rest 4%. The clock report measured 3.67% for scan shift and 4.22% in all on
-the layout of run r21. On the new layout of release 1.3 it measured 4.20%
-for scan shift, over that budget, and 4.72% in all, within the limit of 10%
-(run r25).
+the layout of run r21. On the new layout of release 1.3 it measured 4.21%
+for scan shift, over that budget, and 4.73% in all, within the limit of 10%
+(run r28).
 
 Five buffers on every macro input instead would cost about 625 um2, half the
 whole budget, and every 10 ps of late offset on macro clock pins about

@@ -110,5 +110,6 @@ Not run or not met
 Scan shift takes 4.20% of the cell area in hold buffers, over the
 specification's budget of 4% for it, while the total stays at 4.72%
 against the limit of 10%. The latest flop at SS is 10.1 ps inside the
-350 ps limit. The first layout was not kept. The DRC windows of the new
-die and the placement trial of its hand-off are runs r27 and t08.
+350 ps limit. The first layout was not kept. The spare-cell stage of this
+layout was replaced after record run r26 (runs r26 to r28), so the release
+layout is that of r28.

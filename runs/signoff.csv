@@ -16,6 +16,23 @@ secchiara_dmc,setup_slack_ns,0.050637
 secchiara_dmc,synth_cells,72033
 secchiara_dmc,timed_endpoints,83928
 secchiara_dmc,wire_length_um,996029
+secchiara_dmc-1.3,bench_read_gbps,25.6
+secchiara_dmc-1.3,bench_window_end_ns,4788.8
+secchiara_dmc-1.3,bench_window_start_ns,1038.8
+secchiara_dmc-1.3,bench_write_gbps,25.6
+secchiara_dmc-1.3,cell_area_um2,14708
+secchiara_dmc-1.3,core_area_um2,32895.7
+secchiara_dmc-1.3,die_area_um2,34723.4
+secchiara_dmc-1.3,excepted_endpoints,12
+secchiara_dmc-1.3,exceptions,8
+secchiara_dmc-1.3,hold_slack_ns,0.010385
+secchiara_dmc-1.3,max_delays_ns,3.75
+secchiara_dmc-1.3,period_ns,1.25
+secchiara_dmc-1.3,power_mw,156.756
+secchiara_dmc-1.3,setup_slack_ns,0.069634
+secchiara_dmc-1.3,synth_cells,74503
+secchiara_dmc-1.3,timed_endpoints,88620
+secchiara_dmc-1.3,wire_length_um,1.04825e+06
 secchiara_dmc-eco,bench_read_gbps,25.6
 secchiara_dmc-eco,bench_window_end_ns,4788.8
 secchiara_dmc-eco,bench_window_start_ns,1038.8
