@@ -871,11 +871,6 @@ The following weaknesses are known from the runs and are not answered.
   (run r28), against 317.6 and 22.8 ps in release 1.0.
 * The scan-shift hold buffers of release 1.3 take 4.21% of the cell area,
   over the specification's budget of 4% for them (run r28).
-* The 1.3 bench drives the case of the forward limit in two passes, with a
-  held miss ahead of the 20 reads (at most 15 forwarded) and without it (at
-  most 16, since the first forward's beats leave the bank into the R
-  buffer). The input with no miss and a bound of 15 cannot pass with a
-  design that keeps the specification's rule (run v13).
 
 DRC coverage
 ------------

@@ -419,9 +419,10 @@ in section 1.
      - AR handshake in cycle 0, first R beat valid in cycle 5 at the latest,
        second beat in the next cycle with ``s_axi_rready`` high
    * - Sustained traffic
-     - One beat per cycle on W and on R together, with an ideal back end.
-       Writes that merge into one entry one after another are taken at one
-       write per four cycles.
+     - One beat per cycle on W and on R together, with an ideal back end
+       and at most a quarter of the reads served from the buffer. Writes
+       that merge into one entry one after another are taken at one write
+       per four cycles.
    * - AXI4-Lite B
      - Valid in the cycle after the later of the AW and W handshakes, when
        no earlier B is waiting

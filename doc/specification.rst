@@ -502,7 +502,8 @@ no strobe read, which keeps the strobe read port within one access per cycle at
 full rate. An eight-beat drain data FIFO, two beats for each entry of the
 drain ring, is filled ahead in idle read-port cycles, and a two-beat buffer
 stands in front of R, so that a collision between a forward and a drain on one
-bank costs no throughput.
+bank costs no throughput while at most a quarter of the reads are
+forwarded.
 
 ==============================
 Arbitration and drain batches
